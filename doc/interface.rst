@@ -1,0 +1,323 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``rxdsp`` and of
+its engine ``rxdsp_engine``, fully enough to verify the block from. The
+processing itself is defined in the specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.0 GHz core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_adc``
+     - in
+     - 1
+     -
+     - 468.75 MHz converter clock
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - converter-side reset, active low
+   * - ``adc_data``
+     - in
+     - 128
+     - ``clk_adc``
+     - sixteen 8-bit samples, sample i in bits ``8i+7:8i``, sample 0 first in time
+   * - ``fec_data``
+     - out
+     - 16
+     - ``clk_core``
+     - four 4-bit soft bits of one Alamouti pair
+   * - ``fec_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - ``fec_data`` holds a new word in this cycle
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - async
+     - configuration reset, active low
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - ``clk_cfg``
+     - AXI4-Lite slave, 12-bit address, 32-bit data
+   * - ``cfg_phase``
+     - out
+     - 1
+     - ``clk_core``
+     - high in the ``clk_core`` cycle that starts with a ``clk_cfg`` rising edge
+   * - ``sleep_req``
+     - in
+     - 1
+     - ``clk_core``
+     - request to sleep, held high for the sleep
+   * - ``sleep_ack``
+     - out
+     - 1
+     - ``clk_core``
+     - the block is asleep
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - 100 MHz shift clock
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static, ``clk_scan``
+     - test mode select and shift enable; both 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - ``clk_scan``
+     - chain 2e and 2e+1 through engine e, 16 and 17 ``clk_core``, 18 ``clk_cfg``, 19 ``clk_adc``
+
+The AXI ports are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[11:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. ``clk_cfg`` is made on the block, so
+a master clocked by ``clk_core`` changes these inputs only at the end of a
+cycle in which ``cfg_phase`` was high, and samples the outputs there.
+
+Engine ports
+------------
+
+Every engine port is registered inside the engine. The timing of each port
+is the schedule table of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - gated ``clk_core`` (``clk_scan`` in shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, registered on entry
+   * - ``deal_data``
+     - in
+     - 16
+     - two samples, the earlier in bits 7:0
+   * - ``ctl_start``
+     - in
+     - 1
+     - first cycle of a block
+   * - ``ctl_offset``
+     - in
+     - 4
+     - bin offset of the block, -7 to +7, taken with ``ctl_start``
+   * - ``ctl_slot``
+     - in
+     - 2
+     - static output slot, ``e mod 4``
+   * - ``ctl_radius``
+     - in
+     - 16
+     - ``cma_radius``, static while running
+   * - ``coef_data``
+     - in
+     - 80
+     - 10-bit parts of ``hxx, hxy, hyx, hyy`` for one bin, re then im, from bit 0
+   * - ``out_data``
+     - out
+     - 16
+     - one output sample, Q in 15:8, I in 7:0
+   * - ``out_offset``
+     - out
+     - 4
+     - bin offset the sample's block was split with
+   * - ``out_valid``
+     - out
+     - 1
+     - ``out_data`` holds a sample
+   * - ``grad_data``
+     - out
+     - 16
+     - gradient signs of one bin, 2 bits a part (00 zero, 01 +1, 11 -1)
+   * - ``grad_valid``
+     - out
+     - 1
+     - ``grad_data`` holds a bin
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan shift enable and two chains
+
+Soft-bit stream
+---------------
+
+Each word holds four signed 4-bit soft values ``{b2.im, b2.re, b1.im,
+b1.re}`` from bit 15 down, where ``b1`` and ``b2`` are the two symbols of one
+Alamouti pair. A positive value means that bit is more likely 0. Words come in
+time order, at most one per cycle and 32 per dealt round in steady state.
+``fec_valid`` is high for exactly one cycle per word; there is no back
+pressure.
+
+Registers
+---------
+
+Every register is 32 bits wide and word aligned. Bits not listed read 0 and
+ignore writes. ``wstrb`` is ignored: every write is a full word. An address
+outside the map reads 0 and ignores writes. Every response is OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``id``
+     - RO
+     - 0x52584453
+     - identification
+   * - 0x004
+     - ``control``
+     - RW
+     - 0
+     - 0 ``enable``: the dealer may deal; while 0 converter data is dropped
+   * - 0x008
+     - ``status``
+     - RO, W1C
+     - 0
+     - 0 ``asleep``; 1 ``offset_limit`` (sticky, write 1 to clear); 2
+       ``step_lockout``; 11:8 current bin offset (signed)
+   * - 0x00C
+     - ``cma_radius``
+     - RW
+     - 2048
+     - 15:0 ``R`` of the error sign
+   * - 0x010
+     - ``mu_shift``
+     - RW
+     - 0
+     - 2:0 update step shift
+   * - 0x014
+     - ``kp_shift``
+     - RW
+     - 9
+     - 4:0 common phase loop, proportional shift
+   * - 0x018
+     - ``ki_shift``
+     - RW
+     - 3
+     - 4:0 common phase loop, integral shift
+   * - 0x01C
+     - ``kd_shift``
+     - RW
+     - 6
+     - 4:0 differential phase loop shift
+   * - 0x020
+     - ``sb_shift``
+     - RW
+     - 4
+     - 2:0 soft-bit scaling shift
+   * - 0x024
+     - ``offset``
+     - RW
+     - 0
+     - 3:0 signed; a write sets the bin offset at the next round boundary and
+       is the value loaded by ``rst_core_n``; a read returns the value written
+   * - 0x028
+     - ``freq_init``
+     - RW
+     - 0
+     - 19:0 signed; loaded into ``nu`` by ``rst_core_n``
+   * - 0x02C
+     - ``track_threshold``
+     - RW
+     - 36864
+     - 19:0 frequency tracker threshold
+   * - 0x030
+     - ``dealt_rounds``
+     - RO
+     - 0
+     - 31:0 rounds dealt since ``rst_core_n``
+   * - 0x034
+     - ``idle_rounds``
+     - RO
+     - 0
+     - 31:0 idle rounds since ``rst_core_n``
+   * - 0x400 to 0x5FC
+     - ``coef``
+     - RW
+     - none
+     - bin ``j`` at ``0x400 + 16 j``, then ``hxx, hxy, hyx, hyy`` at steps of
+       4; 10:0 re, 26:16 im (both signed), 31 hold
+
+The loop shift reset values are those the reference model was tuned with.
+Registers reset with ``s_axi_aresetn``; ``dealt_rounds``, ``idle_rounds``, the
+current offset and ``step_lockout`` are core-side values and reset with
+``rst_core_n``. The coefficient memory is not reset and must be written before
+``enable`` is set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI read and write pending in the same cycle
+     - the write is done first, so a read of the same address returns the new
+       value
+   * - AXI write of a coefficient and the update of the same bin in one round
+     - the written value stands; if the update had not yet read the bin in
+       this round, that coefficient is left out of this update only
+   * - AXI read of a coefficient in a dealt round
+     - answered from the update's read of that bin, within one round
+   * - AXI read or write of a coefficient while no round is dealt (idle round,
+       ``enable`` low, asleep)
+     - answered from a free memory slot; in sleep the store's clock gate opens
+       for it
+   * - AXI access during ``s_axi_aresetn``
+     - not accepted; all ready outputs are low
+   * - AXI register access during ``rst_core_n`` alone
+     - answered normally
+   * - AXI coefficient access during ``rst_core_n``
+     - waits until the core reset has ended, then is answered
+   * - ``sleep_req`` rising during an idle round
+     - the block sleeps at the next round boundary, as from a dealt round
+   * - ``sleep_req`` falling before ``sleep_ack`` rises
+     - the sleep completes, ``sleep_ack`` pulses for at least one cycle, then
+       the block restarts
+   * - offset written over AXI while a tracker step is pending
+     - the written value wins at the next round boundary and the lockout
+       clears
+   * - tracker step while blocks with the old offset are in flight
+     - those blocks keep their tag, and the derotator switches at the first
+       symbol with the new tag
+   * - converter word arriving during ``rst_adc_n``, ``rst_core_n``, sleep or
+       with ``enable`` low
+     - dropped

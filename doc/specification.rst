@@ -1,0 +1,658 @@
+Tarqeq-RXDSP specification
+==========================
+
+Tarqeq-RXDSP is the receive DSP of a coherent PON ONU. The optical front end
+beats the downstream wavelength against an offset local oscillator on one
+balanced photodiode pair, and a converter outside the block delivers sixteen
+8-bit real samples per ``clk_adc`` cycle (7.5 GS/s). The block equalizes the
+two polarization tributaries of this heterodyne signal in the frequency
+domain, recovers the carrier, combines Alamouti pairs and sends 4-bit soft bits
+to the FEC decoder. It is built in ASAP7 and runs at 1.0 GHz.
+
+This document is the specification. The port and register behaviour that a
+testbench checks is in the interface description (``doc/interface.rst``), and
+the bit-accurate reference model in ``model/`` follows the equations given
+here. Where the model and this text disagree, this text is corrected.
+
+Data flow
+---------
+
+A round is 64 ``clk_core`` cycles. In a round each of the eight engines takes
+one 128-sample overlap-save block, 64 samples of which are new, so a dealt
+round consumes 512 new samples, or 8 per cycle. The converter supplies 7.5 per
+cycle. The dealer starts a round only when all 64 words of that round are in
+the input memories, and otherwise holds the round idle with the regional
+clock gates closed. At the nominal rate one round in sixteen is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Rate
+   * - converter FIFO
+     - top
+     - 128 bits per ``clk_adc`` cycle in, one 64-bit word per ``clk_core`` cycle out
+   * - input memories
+     - top
+     - at most one write and two reads of 64 bits per cycle
+   * - deal
+     - top to engines
+     - two samples per engine per cycle
+   * - real FFT (128 points)
+     - engine
+     - one block per 64 cycles
+   * - split at the bin offset
+     - engine
+     - 32 bins per tributary
+   * - 2x2 equalizer
+     - engine
+     - one bin pair per cycle in a 32-cycle burst
+   * - inverse FFT (32 points per tributary)
+     - engine
+     - 16 of 32 samples kept per tributary
+   * - gradient signs
+     - engine to top
+     - four coefficients of one bin per cycle in a 32-cycle burst
+   * - engine output
+     - engine to top
+     - 32 samples per block, one every other cycle
+   * - output collector and reorder
+     - top
+     - 256 samples per round, one 64-bit word per cycle
+   * - carrier recovery, Alamouti combining, demapping
+     - top
+     - 64 symbol times per round, 32 Alamouti pairs
+   * - soft-bit stream
+     - top
+     - 32 words of four 4-bit soft bits per round
+
+Frozen datapath
+~~~~~~~~~~~~~~~
+
+Every register from the engines' input ports to the soft-bit output
+register, together with the coefficient store's schedule, advances only in a
+dealt round. The engines are clocked through their regional gates, and the
+top's datapath registers through clock gates that open and close on exactly
+the same cycles. The part of the design that keeps running in an idle round is
+the converter FIFO, the input writer, the dealer, the configuration block, the
+sleep control, the AXI side of the coefficient store and the soft-bit output
+register.
+
+Because the frozen datapath is one synchronous machine that simply stops in
+idle rounds, its outputs depend only on the sequence of dealt rounds. Every
+latency below is therefore counted in dealt rounds, and idle rounds change
+nothing but the timing of the soft-bit stream. The reference model works in
+dealt rounds for the same reason.
+
+Number formats
+~~~~~~~~~~~~~~
+
+All datapath values are two's-complement integers. Two operations appear
+throughout:
+
+* ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic (floor) shift,
+  and ``rnd(v, 0) = v``. Ties round upwards.
+* ``sat(v, w)`` clamps ``v`` to ``[-2**(w-1), 2**(w-1) - 1]``.
+
+``sgn3(v)`` is -1, 0 or +1. For a complex value ``csgn3(a + jb) = sgn3(a) +
+j sgn3(b)``. ``conj`` is the complex conjugate. Twiddle factors are integers
+``round(cos(t) * S)`` and ``round(sin(t) * S)`` to the nearest integer, with
+the scale ``S`` given at each use; no twiddle value lies on a tie.
+
+Engine
+------
+
+The engine, ``rxdsp_engine``, is hardened once and placed eight times. Engine
+``e`` processes block ``b = 8 r + e`` of dealt round ``r``. The block holds
+samples ``x[0..127]``: chunk ``e-1`` (the overlap) followed by chunk ``e``,
+where chunk ``-1`` is chunk 7 of the previous round.
+
+Schedule
+~~~~~~~~
+
+Engine cycle 0 of block ``b`` is the cycle in which ``ctl_start`` and the
+first sample pair are on the engine's input ports. Cycle ``c`` of round
+``b + k`` means engine cycle ``64 k + c``. The engine is built so that these
+port timings hold exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Block b occupies
+     - Content
+   * - ``deal_data``
+     - cycles 0 to 63 of round b
+     - ``{x[2n+1], x[2n]}`` in cycle n
+   * - ``ctl_start``, ``ctl_offset``
+     - cycle 0 of round b
+     - block start and the bin offset ``o_b`` for this block
+   * - ``coef_data``
+     - cycles 0 to 31 of round b+3
+     - coefficients of band bin ``j = q ^ 16`` in cycle q
+   * - ``out_data``, ``out_offset``
+     - round b+4, cycle ``2 s + 2 d`` for sample s = 0 to 31
+     - output sample s, with ``d`` = ``ctl_slot``
+   * - ``grad_data``
+     - cycles 24 to 55 of round b+5
+     - gradient signs of band bin ``j = q ^ 16`` in cycle ``24 + q``
+
+Input values on ``coef_data`` are captured at the end of the stated cycle.
+Output values are on the port (the output of the engine's port register)
+during the stated cycle, and ``out_valid`` and ``grad_valid`` are high in
+exactly those cycles once the engine has seen a ``ctl_start`` for block b.
+``ctl_slot`` is a static strap that the top ties to ``e mod 4``; it spaces the
+engines' output so that the collector never receives more than two complete
+words at once.
+
+Real FFT
+~~~~~~~~
+
+The 128 real samples are packed into 64 complex samples ``z[n] = x[2n] + j
+x[2n+1]`` and transformed by a 64-point radix-2 decimation-in-frequency FFT.
+Stage ``s`` (1 to 6) has span ``h = 64 >> s``. For each group it forms, from
+``a = v[i]`` and ``c = v[i+h]`` with ``i`` the index within the group (0 to
+``h-1``)::
+
+    out[i]   = a + c
+    out[i+h] = rot((a - c), m),  m = i << (s - 1)
+
+``rot(d, m)`` multiplies by ``W64^m = exp(-j 2 pi m / 64)`` with twiddles of
+scale 256 (``wr = round(256 cos(2 pi m/64))``, ``wi = round(-256 sin(2 pi
+m/64))``)::
+
+    re = rnd(dr * wr - di * wi, 8)
+    im = rnd(dr * wi + di * wr, 8)
+
+This is exact for ``m = 0`` and ``m = 16``, so an implementation may replace
+those rotations by wiring. No stage scales, and stage ``s`` output parts fit
+``9 + s`` bits (the input parts are 8 bits, and a stage at most doubles the
+magnitude). ``Z[k]`` is the result in natural order, with 15-bit parts.
+
+The real split forms, for ``k = 0`` to 64 (``Z[64] = Z[0]``)::
+
+    A = Z[k] + conj(Z[(64 - k) mod 64])
+    B = Z[k] - conj(Z[(64 - k) mod 64])
+    C = rot128(B, k) * (-j)
+    X[k] = rnd(A + C, 1)
+
+where ``rot128`` uses ``W128^k`` with scale 256 and the same rounding as
+``rot``, and multiplying by ``-j`` maps ``(re, im)`` to ``(im, -re)``. ``X[k]``
+then has 16-bit parts and equals the 128-point DFT of ``x`` at bin ``k`` to
+within rounding.
+
+Splitter
+~~~~~~~~
+
+The two tributaries sit in bands centred on bins 16 and 48. With bin offset
+``o`` (-7 to +7), band bin ``j`` (0 to 31) of tributary x is ``X[o + j]`` and
+of tributary y is ``X[32 + o + j]``. A bin index outside 0 to 64 reads as zero.
+Each selected bin is scaled to 12 bits::
+
+    Xx[j] = sat(rnd(X[o + j], 3), 12)
+    Xy[j] = sat(rnd(X[32 + o + j], 3), 12)
+
+applied to each part. The offset is the ``ctl_offset`` value that came with
+the block's ``ctl_start``.
+
+Equalizer
+~~~~~~~~~
+
+For each band bin ``j`` the equalizer applies the four broadcast coefficients
+``hxx, hxy, hyx, hyy`` (10-bit parts, unity is 128)::
+
+    Yx[j] = sat(rnd(hxx * Xx[j] + hxy * Xy[j], 7), 12)
+    Yy[j] = sat(rnd(hyx * Xx[j] + hyy * Xy[j], 7), 12)
+
+with full complex products, rounding and saturation applied to each part of
+the sum. Bins are processed in the order of the inverse FFT input,
+``q = 0..31`` with ``j = q ^ 16``, one pair per cycle.
+
+Inverse FFT
+~~~~~~~~~~~
+
+Each tributary's 32 equalized bins are put in inverse-FFT order (``U[q] =
+Y[q ^ 16]``, so baseband frequency ``j - 16`` sits at index ``q``) and
+transformed by a 32-point radix-2 decimation-in-frequency pipeline with the
+conjugate twiddles ``exp(+j 2 pi m / 32)`` at scale 256, rounded as in the
+forward FFT. Stage ``s`` (1 to 5) has span ``32 >> s`` and twiddle index ``m =
+i << (s-1)``. No stage scales, so stage ``s`` output parts fit ``13 + s``
+bits. Of the 32 results ``u[n]``, overlap-save keeps ``n = 16..31``, and each
+kept sample is reduced to 8 bits::
+
+    y[i] = sat(rnd(u[16 + i], 2), 8),  i = 0..15
+
+Output order
+~~~~~~~~~~~~
+
+The kept samples of both tributaries leave the engine as 32 output samples
+``s = 4 m + p`` (``m = 0..7``), one every other cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - sample
+   * - 0
+     - ``yx[2m]`` (symbol centre, tributary x)
+   * - 1
+     - ``yy[2m]`` (symbol centre, tributary y)
+   * - 2
+     - ``yx[2m+1]``
+   * - 3
+     - ``yy[2m+1]``
+
+``out_data`` carries ``{Q[7:0], I[7:0]}`` and ``out_offset`` the block's bin
+offset. Four consecutive samples ``4m..4m+3`` form one 64-bit word at the
+collector, which is symbol time ``m`` of the block.
+
+Gradient
+~~~~~~~~
+
+The constant-modulus error sign is taken at the symbol centres only, the even
+kept samples. For tributary ``a`` and ``m = 0..7``::
+
+    eps_a[m] = sgn3(R - |ya[2m]|^2) * csgn3(ya[2m])
+
+where ``R`` is ``cma_radius`` and ``|y|^2 = I^2 + Q^2``. The error is placed at
+positions ``16 + 2m`` of a 32-point vector whose other entries are zero. Its
+32-point DFT at index ``q`` is ``(-1)^q F[q mod 16]`` with::
+
+    F[k] = sum over m of eps[m] * W16^(m k),  k = 0..15
+
+computed exactly with twiddles of scale 64 (``W16^t = round(64 cos(2 pi
+t/16)) - j round(64 sin(2 pi t/16))``). The gradient sign of coefficient
+``h_ab`` (output tributary a, input tributary b) at band bin ``j`` (``q = j ^
+16``) is::
+
+    E_a  = (-1)^q F_a[q mod 16]
+    G_ab[j] = csgn3(csgn3(E_a) * conj(csgn3(Xb[j])))
+
+Each part of ``G`` is -1, 0 or +1, and zero is carried as zero. This is the
+sign-sign update of Lavery et al. (Reduced Complexity Equalization for
+Coherent Long-Reach PON, section III.B.2) carried into the frequency domain.
+``grad_data`` holds, for one bin, eight 2-bit parts in the order re and im of
+``hxx, hxy, hyx, hyy`` from bit 0 upwards; each part is coded 00 for 0, 01 for
++1 and 11 for -1 (10 does not occur).
+
+Top
+---
+
+Converter FIFO
+~~~~~~~~~~~~~~
+
+The FIFO holds eight 128-bit entries with Gray-coded pointers and
+two-register synchronizers in each direction. The write side takes
+``adc_data`` on every ``clk_adc`` rising edge unless the FIFO is full, a reset
+is asserted on either side, or the block is asleep or waking; such a word is
+dropped and counted. The read side presents one 64-bit word per ``clk_core``
+cycle to the input writer, the low half of an entry first. Sample ``i`` of an
+entry is ``adc_data[8i+7:8i]``, and sample 0 is the earliest.
+
+Input memories
+~~~~~~~~~~~~~~
+
+A chunk is the 64 new samples of one engine, and a word holds eight
+samples, so a round is 64 words in eight chunks of eight words. The four
+64x64 memories form two pairs. Round ``r`` (counted from the last restart)
+goes to pair ``(r >> 1) & 1``, even chunks into the first macro of the pair
+and odd chunks into the second, at address ``32 (r & 1) + 8 (c >> 1) + w`` for
+word ``w`` of chunk ``c``. A pair therefore holds two rounds and the four
+memories hold four.
+
+Dealer
+~~~~~~
+
+Engine ``e`` needs chunk ``e-1`` in the first 32 cycles of its block and
+chunk ``e`` in the last 32. The dealer keeps two words of staging for each
+engine and fetches in a fixed four-cycle rotation, engines ``2i`` and ``2i+1``
+in cycle ``4k + i``. Their chunks always differ in parity, so each macro sees at
+most one read and one write per cycle.
+
+A round starts only when all 64 of its words are written. Because the dealer
+tests this before the round boundary, the decision is taken a fixed number of
+cycles ahead of the first deal, and the round-start flop sits near the spine
+centre and drives all eight regional gates and the top's datapath gates in
+the same cycle. After a restart the first dealt round has no previous round,
+so engine 0 gets zeros for its overlap chunk.
+
+The memories are never overrun: a round is written only into a slot whose
+round has finished dealing, and the writer drops words (and counts them) if
+the converter runs ahead of four rounds of capacity. With the converter
+slower than the engines, which is the normal case, that never happens.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+Each band bin has four complex coefficients with 11-bit parts and a hold bit
+each. Two 32x46 memories hold them, word ``j`` holding bin ``j``: the first
+macro ``hxx`` and ``hxy``, the second ``hyx`` and ``hyy``, each coefficient as
+``{hold, im[10:0], re[10:0]}`` in 23 bits. The broadcast carries bits 10 to 1
+of each part, 80 bits per bin, in the order re and im of ``hxx, hxy, hyx,
+hyy`` from bit 0 upwards.
+
+The read port serves the broadcast for 32 cycles of each dealt round and
+the update's read-modify-write for the other 32. In round ``r`` the update
+adds the gradient signs of the blocks dealt in round ``r - 5``, summed over
+the eight engines, so each part of the sum ``S`` lies in -8 to +8::
+
+    h = sat(h + (S << mu_shift), 11)   unless the coefficient's hold bit is set
+
+The broadcast that follows sees the new value, so the coefficients used for
+the blocks of dealt round ``r`` include every update of gradients from rounds
+up to ``r - 3``. Gradients from blocks whose output is discarded after a
+restart are not added.
+
+An AXI write of a coefficient takes effect between update writes. If the
+update of the same bin has not yet read it in the current round, that
+coefficient is left out of the update once, so the written value stands. An
+AXI read is answered from the update's read of that bin in a dealt round, or
+from a free read slot when no round is being dealt, so it waits at most about
+one round.
+
+Output collector
+~~~~~~~~~~~~~~~~
+
+The collector packs each engine's samples four at a time into a 64-bit word.
+Engines ``e`` and ``e+4`` complete a word in the same cycle and the other
+pairs two, four and six cycles later, so the collector writes one word and
+holds at most one. The word for symbol time ``m`` of engine ``e`` goes to
+address ``8 e + m`` of the ping-pong half for that round, so the readout in
+address order is in time order. Each round also records the bin offset that
+its blocks carry.
+
+Carrier recovery and combining
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout delivers the symbol times of a round in order, ``t = 0..63``,
+one per cycle, with the symbol centres ``u`` (tributary x) and ``v``
+(tributary y) and the block's engine index ``e = t >> 3`` and offset tag
+``o_b``. The odd samples are read with them and not used further. The stream
+index ``n`` counts symbols since the last restart. For each symbol, in this
+order:
+
+1. **Tag change.** If ``o_b`` differs from the previous symbol's tag by
+   ``D = o_b - o_prev``, then ``nu = sat(nu - D * 2^16, 20)`` and ``phi = phi
+   + (D mod 2) * 2^19``. A shift of the split by one bin lowers the baseband
+   frequency by one bin (``2^16`` per symbol), and since the first symbol of a
+   round starts 64 converter samples into a 128-sample period, the phase
+   reference turns by half a turn. The first symbol after a restart takes its
+   tag as ``o_prev``.
+2. **Block sign.** If ``o_b`` and ``e`` are both odd, ``u`` and ``v`` are
+   negated. Blocks start 64 samples apart, so a shift by ``o_b`` bins turns
+   block ``b`` by ``(-1)^(o_b b)``, and ``b`` has the parity of ``e``.
+3. **Derotation.** With ``k = phi[19:10]``, ``c = round(127 cos(2 pi k/1024))``
+   and ``s = round(127 sin(2 pi k/1024))``::
+
+       x = rnd(u * (c - js), 7)      y = rnd(v * (c - js), 7)
+
+   each part rounded separately, giving 9-bit parts.
+4. **Pair metric.** For the previous symbol (``x1, y1``) and this one (``x2,
+   y2``), when ``n >= 1``, ``g = x1 y2 - y1 x2``. Its magnitude estimate
+   ``|re g| + |im g|`` is added to ``M_cur`` if the previous symbol started a
+   pair, and to ``M_alt`` otherwise.
+5. **Pairing.** A symbol either starts a pair, ends one, or is dropped. After
+   a restart the first symbol starts a pair; a symbol that follows a starting
+   symbol ends the pair, and the symbol after that starts the next.
+6. **Combining.** When this symbol ends a pair, ``a1 = x1 + conj(y2)`` and
+   ``a2 = y1 - conj(x2)`` (10-bit parts), rotated by the differential phase
+   ``psi`` (16 bits, 2 pi = 2^16; ``k = psi[15:6]``, same table)::
+
+       b1 = rnd(a1 * (c - js), 7)    b2 = rnd(a2 * (c + js), 7)
+
+   giving 11-bit parts. The soft-bit word is emitted (step 9).
+7. **Loop errors.** For a pair ending at symbol ``n``: ``ep = sgn3(im g)``
+   and ``ed = sgn3(im(b1 conj(csgn3 b1))) - sgn3(im(b2 conj(csgn3 b2)))``.
+   Both take effect from symbol ``n + 8``: after symbol ``n + 7`` is
+   processed, ``phi`` gains ``ep << kp_shift``, ``nu`` gains ``ep <<
+   ki_shift`` (saturated to 20 bits) and ``psi`` gains ``ed << kd_shift``.
+   The common loop locks ``g`` to the positive real axis, so the two
+   tributaries' phases sum to zero and combining cannot cancel the signal. The
+   differential loop removes the phase that remains between ``b1`` and the
+   conjugate of ``b2``.
+8. **Advance.** After the symbol, ``phi = phi + nu`` modulo 2^20, using
+   ``nu`` before the loop corrections of step 7 that fall due at the same
+   time; ``phi``, ``psi`` wrap and ``nu`` saturates.
+9. **Soft bits.** Each of ``b1.re, b1.im, b2.re, b2.im`` becomes ``sat(rnd(v,
+   sb_shift), 4)``; a positive value means the bit is more likely 0. The
+   16-bit word is ``{b2.im, b2.re, b1.im, b1.re}`` from bit 15 down.
+
+At the end of every round, after its last symbol, the pair phase is
+compared: if ``M_alt > M_cur + (M_cur >> 2)`` the first symbol of the next
+round is dropped, which moves the pairing by one symbol. Both sums then
+restart at zero. A dropped symbol is derotated and takes part in the pair
+metric as a symbol that did not start a pair.
+
+A residual QPSK rotation by a multiple of 90 degrees, common to ``b1`` and
+the conjugate of ``b2``, remains, as in any blind QPSK receiver; framing in
+the FEC decoder resolves it. The equalizer must start near the identity, so
+that it does not converge with the tributaries swapped.
+
+Frequency tracker
+~~~~~~~~~~~~~~~~~
+
+At the end of each round's readout (after step 8 of its last symbol) the
+tracker compares ``nu`` with ``track_threshold``. If ``nu`` exceeds it the bin
+offset steps up by one, and if ``nu`` is below its negative the offset steps
+down. At +7 or -7 the offset stays and the sticky status bit
+``offset_limit`` is set. The new offset reaches every engine's splitter
+register within 12 cycles of the round's last output-buffer read, and the
+blocks dealt from the next round boundary carry it.
+
+After a step the tracker takes no further step until a complete round tagged
+with the new offset has been read and measured, so the first decision that
+can step again is the one at the end of that round. The tag change of step 1
+above then corrects ``nu`` and ``phi``. An offset written over AXI takes
+effect the same way, at the next round boundary, and clears the lockout.
+
+Restart and discard
+~~~~~~~~~~~~~~~~~~~
+
+A restart is the end of ``rst_core_n`` or ``rst_adc_n``, the end of sleep,
+or the setting of ``enable``. The input side then begins empty and the first
+dealt round after it is ``r = 0``. Engine 0's block of that round has no
+overlap data, so outputs and gradients of blocks dealt before round 1 are
+discarded: they produce no symbols, change no carrier or tracker state and
+add nothing to the coefficients. The frozen datapath is not reset by a wake,
+only by ``rst_core_n``; it resumes where it stopped. On ``rst_core_n`` the
+offset is loaded from ``offset_init``, ``nu`` from ``freq_init``, and
+``phi``, ``psi``, the pair state, the lockout and the pending loop
+corrections are cleared. At any other restart the pending loop corrections
+are dropped, the pairing starts again with a starting symbol and the stream
+index starts again at 0.
+
+Latency in dealt rounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the deal of the blocks of round r
+     - Dealt round
+   * - equalizer burst
+     - r + 3
+   * - engine output, collection
+     - r + 4
+   * - readout, carrier recovery, soft bits
+     - end of r + 4 to r + 5
+   * - gradient at the coefficient store, update
+     - r + 5
+   * - offset decided at the end of that readout, carried by blocks of
+     - r + 7
+
+The coefficients used for the blocks of dealt round ``r`` include every
+update from gradients of rounds up to ``r - 3``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``clk_core``
+     - port at the southwest corner
+     - 1.0 ns
+     - top registers and SRAMs, and every engine through its regional gate
+   * - ``gclk_eng[0:7]``
+     - regional gate at each engine's clock pin
+     - 1.0 ns
+     - one engine each
+   * - ``clk_cfg``
+     - ``clk_core`` divided by 2 in the spine
+     - 2.0 ns
+     - AXI slave and register file
+   * - ``clk_adc``
+     - port on the west edge
+     - 2.13333 ns
+     - converter FIFO write side
+   * - ``clk_scan``
+     - port at the southwest corner
+     - 10 ns
+     - every register in shift mode
+
+``clk_cfg`` is timed both ways against ``clk_core``; ``clk_adc`` is
+asynchronous to both. ``cfg_phase`` is a ``clk_core`` output that is high in
+the ``clk_core`` cycle that starts with a ``clk_cfg`` rising edge, so that an
+AXI master on ``clk_core`` can align its transfers.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously at its pin and
+released through a two-register synchronizer. Other registers reset
+synchronously from the synchronizer's output, or not at all, since the kit's
+scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - ``rst_core_n``
+     - FIFO pointers (both sides), writer, dealer, engines, collector,
+       carrier recovery, tracker and bin offset, coefficient store schedule,
+       soft-bit output, sleep control
+     - coefficient memory contents, configuration registers, ``clk_cfg``
+   * - ``rst_adc_n``
+     - FIFO pointers (both sides); the dealer restarts as after a wake
+     - everything else
+   * - ``s_axi_aresetn``
+     - AXI slave, configuration registers, the ``clk_cfg`` divider
+     - the datapath
+
+While ``rst_core_n`` is low, or for ``rst_min_cycles`` = 16 ``clk_core``
+cycles after it rises, every regional gate is held open, so that the engines'
+synchronous reset reaches every register behind its registered ``rst_n``
+port. A ``rst_core_n`` pulse must be at least 4 ``clk_core`` cycles long (the
+synchronizer and the engine's registered reset path). While either FIFO
+reset is asserted, writes are dropped; the read side sees an empty FIFO.
+
+An AXI access during ``s_axi_aresetn`` is not accepted (``awready``,
+``wready`` and ``arready`` are low). During ``rst_core_n`` alone the AXI slave
+answers every register; a coefficient access waits until the core reset has
+ended.
+
+Modes
+~~~~~
+
+There are two modes, ``func`` and ``shift``. A scan clock mux at the root of
+``clk_core``, ``clk_cfg`` (after the divider) and ``clk_adc`` selects
+``clk_scan`` when ``scan_mode`` is 1. In ``shift``, ``scan_mode`` and
+``scan_en`` are 1 by case analysis and only ``clk_scan`` is defined. The
+regional gates and every clock gate take ``scan_en`` on their test enable.
+Chains never cross a clock tree, and no chain ends on a synchronizer's first
+stage.
+
+Sleep
+~~~~~
+
+Sleep is entered at a round boundary after ``sleep_req`` rises. The dealer
+then stops dealing, closes all eight gates and drops converter data, the
+top's datapath gates close, and ``sleep_ack`` rises. When ``sleep_req``
+falls, ``sleep_ack`` falls and the block restarts (see Restart and discard):
+the input memories begin empty, converter data is accepted again, and the
+frozen datapath resumes where it stopped, keeping the coefficients, the bin
+offset and the carrier state. A coefficient access over AXI during sleep
+opens the coefficient store's clock gate until it is answered.
+
+Floorplan
+---------
+
+The engines stand in two rows of four, portrait, around a central spine that
+holds the SRAMs and the top's logic. The south row is placed R0 and the north
+row MX, so every engine's pin edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - First estimate
+   * - engine core
+     - cell area / 0.60, width to height 1:1.4
+     - 65 x 91 um
+   * - channels between engines
+     - at most 12 um
+     - 12 um
+   * - west and east margins
+     - trunk, converter bus, soft-bit pins
+     - 9 um
+   * - spine
+     - SRAM height 28 um plus halos
+     - 32 um
+   * - north and south margins
+     - pins and rings
+     - 5 um
+   * - die
+     - width 4w + 3c + 2m, about 1.4 times the height
+     - 314 x 224 um
+
+The outline is recomputed from the trial synthesis by this table; the
+figures actually used are in ``runs/``.
+
+Clock trunk
+-----------
+
+``clk_core`` enters at the southwest corner, passes its scan mux, rises on M7
+in the west margin to the spine, runs east on M6 along the spine centre to the
+die centre and then splits as a symmetric tree on M6 and M7 to the four engine
+columns. Each column point feeds the two regional gates of the engines above
+and below it. The gates sit in the spine at their engines' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at SS, before derate
+   * - pin to gate clock pin
+     - 240 ps
+   * - gate
+     - 30 ps
+   * - engine clock pin to its flops
+     - 265 ps
+   * - total, and with the 5% late derate
+     - 535 ps, 562 ps
+   * - margin to the 600 ps limit
+     - 38 ps
+
+The round-start flop at the spine centre must reach all eight gate enables
+in one cycle. The gates see the clock about 300 ps before the flop does, so
+after clock-to-output, the gate's enable setup, uncertainty and derate about
+520 ps remain for about 150 um of buffered wire.
+
+Power
+-----
+
+There is one supply. The engine grid uses M1 and M2 rails with M3 and M5
+straps and supply pins on M5; the top grid uses M8 and M9 over the whole die,
+stacked down to the engines' M5 pins and the spine's rails. The static drop
+limit of 2.5% per rail is shared as 2.0% at the top and 0.5% inside the
+engine. Each SRAM counts 3 mW. Asleep, the trunk up to the gates, the top's
+ungated tree, the configuration block, the sleep and dealer control, the
+``clk_adc`` tree and leakage remain.
