@@ -220,17 +220,17 @@ outside the map reads 0 and ignores writes. Every response is OKAY.
    * - 0x010
      - ``mu_shift``
      - RW
-     - 0
+     - 1
      - 2:0 update step shift
    * - 0x014
      - ``kp_shift``
      - RW
-     - 9
+     - 12
      - 4:0 common phase loop, proportional shift
    * - 0x018
      - ``ki_shift``
      - RW
-     - 3
+     - 4
      - 4:0 common phase loop, integral shift
    * - 0x01C
      - ``kd_shift``

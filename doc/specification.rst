@@ -284,11 +284,19 @@ Converter FIFO
 
 The FIFO holds eight 128-bit entries with Gray-coded pointers and
 two-register synchronizers in each direction. The write side takes
-``adc_data`` on every ``clk_adc`` rising edge unless the FIFO is full, a reset
-is asserted on either side, or the block is asleep or waking; such a word is
-dropped and counted. The read side presents one 64-bit word per ``clk_core``
-cycle to the input writer, the low half of an entry first. Sample ``i`` of an
-entry is ``adc_data[8i+7:8i]``, and sample 0 is the earliest.
+``adc_data`` on every ``clk_adc`` rising edge unless the FIFO is full or a
+reset is asserted on either side. The read side pops one 64-bit word per
+``clk_core`` cycle whenever one is present, the low half of an entry first,
+so the FIFO never fills in operation. Sample ``i`` of an entry is
+``adc_data[8i+7:8i]``, and sample 0 is the earliest.
+
+Whether a converter word is used is decided on the read side, in the
+``clk_core`` domain: the input writer drops popped words while ``enable`` is
+low, while the block is asleep or waking, and when the input memories hold
+four rounds that have not been dealt. The first word written after a restart
+is therefore the first word that the converter delivers once the restart has
+taken effect in the ``clk_core`` domain, and the write side needs no state
+from the core domain beyond the reset.
 
 Input memories
 ~~~~~~~~~~~~~~
@@ -420,14 +428,23 @@ order:
 
 At the end of every round, after its last symbol, the pair phase is
 compared: if ``M_alt > M_cur + (M_cur >> 2)`` the first symbol of the next
-round is dropped, which moves the pairing by one symbol. Both sums then
+round is dropped, which moves the pairing by one symbol. If that symbol
+would have ended a pair, the pair is abandoned and no word is emitted for
+it. Both sums then
 restart at zero. A dropped symbol is derotated and takes part in the pair
 metric as a symbol that did not start a pair.
 
 A residual QPSK rotation by a multiple of 90 degrees, common to ``b1`` and
 the conjugate of ``b2``, remains, as in any blind QPSK receiver; framing in
-the FEC decoder resolves it. The equalizer must start near the identity, so
-that it does not converge with the tributaries swapped.
+the FEC decoder resolves it.
+
+Acquisition has two limits that software must respect. The equalizer must
+start near the identity: with 20 degrees of leakage, starts with a random
+deviation of 0.25 rms converged in every trial of the model, while one in 24
+starts at 0.3 rms stayed in a mixed solution. The common phase loop pulls in
+only about 0.1 bin around ``freq_init``, so ``freq_init`` must hold the
+fractional frequency offset to that accuracy; the tracker then follows
+drift and takes whole-bin steps.
 
 Frequency tracker
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,199 @@
+# Testbench case generator
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from channel import Channel, generate
+from rxdsp import (BIN_STEP, ROUND_SAMPLES, CoefficientStore, Registers, RxDsp,
+                   identity_coefficients, perturbed_coefficients)
+from scoring import Scorer
+
+COMMAND = "python3 model/gen_cases.py"
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+ADC_SAMPLES = 16
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    channel: Channel
+    rounds: int
+    registers: Registers = field(default_factory=Registers)
+    perturbation: float = 0.0
+    perturbation_seed: int = 0
+    held_bins: tuple = ()
+    steps: int = 0
+    limit: bool = False
+    clean_by: int = 40
+
+
+CASES = [
+    Case("workload",
+         "Sign-sign adaptation from a perturbed start against 20 degree cross-polarization "
+         "leakage, then sustained traffic, with bins 0 and 31 held",
+         Channel(seed=101, leakage_degrees=20, offset_bins=0.02, phase_degrees=30,
+                 linewidth_symbol=2e-4, snr_db=20, level=22),
+         rounds=166, perturbation=0.3, perturbation_seed=8, held_bins=(0, 31), clean_by=100),
+    Case("offset_step",
+         "A drifting carrier makes the tracker step once, from offset 2 to the odd offset 3",
+         Channel(seed=102, leakage_degrees=20, offset_bins=2.5, drift_bins=0.03,
+                 phase_degrees=-30, linewidth_symbol=2e-4, snr_db=20, level=22),
+         rounds=106, registers=Registers(offset=2, freq_init=round(0.5 * BIN_STEP)), steps=1),
+    Case("offset_limit",
+         "A carrier 7.7 bins off drives the tracker from 5 to 7, where it stops and sets "
+         "offset_limit",
+         Channel(seed=103, leakage_degrees=20, offset_bins=7.7, phase_degrees=10,
+                 linewidth_symbol=2e-4, snr_db=20, level=22),
+         rounds=66, registers=Registers(offset=5, freq_init=round(2.7 * BIN_STEP)), steps=2,
+         limit=True),
+    Case("phase",
+         "A 90 degree starting phase with laser phase noise, and Alamouti pairs starting one "
+         "symbol late, so the pair phase switches once",
+         Channel(seed=104, leakage_degrees=20, phase_degrees=90, linewidth_symbol=3e-4,
+                 offset_bins=-0.03, pair_alignment=1, snr_db=20, level=22),
+         rounds=86),
+]
+
+
+def adc_words(samples):
+    # Pack sixteen samples per clk_adc word, sample 0 in the low byte
+    words = []
+    for start in range(0, len(samples), ADC_SAMPLES):
+        word = 0
+        for index, sample in enumerate(samples[start:start + ADC_SAMPLES]):
+            word |= (int(sample) & 0xFF) << (8 * index)
+        words.append(word)
+    return words
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def build(case):
+    signal = generate(case.channel, case.rounds * ROUND_SAMPLES)
+    start = (identity_coefficients() if case.perturbation == 0
+             else perturbed_coefficients(seed=case.perturbation_seed, size=case.perturbation))
+    hold = np.zeros((start.shape[0], 4), dtype=bool)
+    hold[list(case.held_bins), :] = True
+    initial_store = CoefficientStore(start, hold)
+    dsp = RxDsp(case.registers, start, hold)
+    for r in range(case.rounds):
+        dsp.run_round(signal["samples"][r * ROUND_SAMPLES:(r + 1) * ROUND_SAMPLES])
+    return signal, dsp, initial_store
+
+
+def expected_stream(case, signal, dsp):
+    # The soft-bit stream depends only on the sequence of dealt rounds, so it holds whichever
+    # rounds the block leaves idle. Keep the rounds whose readout ends within the last dealt round.
+    records = dsp.read_rounds()
+    pair_of_symbol = {int(start): pair for pair, start in enumerate(signal["pair_start"])}
+    words = []
+    bits = []
+    for record in records:
+        for word, start in zip(record["words"], record["starts"]):
+            words.append(word)
+            pair = pair_of_symbol.get(start)
+            if pair is None:
+                bits.append("x")
+            else:
+                value = sum(int(bit) << index for index, bit in enumerate(signal["bits"][pair]))
+                bits.append(f"{value:x}")
+    return records, words, bits
+
+
+def write_case(case):
+    print(f"case {case.name}: {case.rounds} dealt rounds")
+    signal, dsp, initial_store = build(case)
+    records, words, bits = expected_stream(case, signal, dsp)
+
+    # Check that the case does what it is for
+    scorer = Scorer(signal)
+    scorer.choose_rotation(records)
+    clean = scorer.clean_from(records)
+    errors = [scorer.round_errors(record) for record in records]
+    tracker = dsp.tracker
+    steps = [step for step in tracker.steps if step[0] <= records[-1]["round"]]
+    tags = sorted({record["tag"] for record in dsp.history})
+    drops = [record["round"] for record in records if record["dropped"]]
+    print(f"  {len(words)} expected words from rounds 1 to {records[-1]['round']}, "
+          f"bit errors {sum(e[0] for e in errors)}, none from round {clean} on")
+    print(f"  steps {steps}, offset tags {tags}, offset_limit {tracker.offset_limit}, "
+          f"pair-phase switches after rounds {drops}")
+    assert clean is not None and clean <= case.clean_by, "soft bits do not become correct"
+    assert len(steps) == case.steps and tracker.offset_limit == case.limit, "tracker misbehaves"
+    assert signal["clipped"] == 0
+
+    directory = os.path.join(CASES_DIRECTORY, case.name)
+    os.makedirs(directory, exist_ok=True)
+
+    # Stimulus, configuration and expected output
+    adc = adc_words(signal["samples"])
+    write_lines(os.path.join(directory, "adc.hex"), [f"{word:032x}" for word in adc])
+    write_lines(os.path.join(directory, "regs.hex"),
+                [line for address, value in case.registers.writes()
+                 for line in (f"{address:03x}", f"{value:08x}")])
+    write_lines(os.path.join(directory, "coef.hex"),
+                [f"{word:08x}" for word in initial_store.axi_words()])
+    write_lines(os.path.join(directory, "fec.hex"), [f"{word:04x}" for word in words])
+    write_lines(os.path.join(directory, "bits.hex"), bits)
+
+    # Description
+    registers = ", ".join(f"{name} {getattr(case.registers, name)}"
+                          for name in case.registers.__dataclass_fields__)
+    first_tag = {}
+    for record in dsp.history:
+        first_tag.setdefault(record["tag"], record["round"])
+    info = [
+        f"Case {case.name}",
+        f"{case.purpose}.",
+        f"Generated by {COMMAND} from the reference model; do not edit.",
+        "",
+        f"Channel: {case.channel.describe()}.",
+        f"Registers written before enable (regs.hex): {registers}.",
+        "Write them while rst_core_n is low, or pulse rst_core_n afterwards, because offset "
+        "and freq_init are loaded by rst_core_n.",
+        f"Coefficients (coef.hex, registers 0x400 to 0x5FC): "
+        + ("identity" if case.perturbation == 0
+           else f"identity plus a smooth random response of rms {case.perturbation} "
+                f"(seed {case.perturbation_seed})")
+        + (f", bins {', '.join(map(str, case.held_bins))} held" if case.held_bins else "")
+        + ".",
+        "",
+        f"Converter words (adc.hex): {len(adc)}, {case.rounds} dealt rounds of 32 words.",
+        f"Expected soft-bit words (fec.hex): {len(words)}, the readouts of the blocks dealt in "
+        f"rounds 1 to {records[-1]['round']}, which end within the last dealt round.",
+        "The block stops part way through the readout of the next round when the converter "
+        "data ends; the words it emits there are not listed.",
+        "The stream assumes that the bench enables the block, starts the converter with the "
+        "first word and never stalls it. Idle rounds change only the timing of the words.",
+        "",
+        f"Tracker steps (readout round, new offset): {steps}; offset tags by first dealt "
+        f"round: {first_tag}; offset_limit set at the end of the readout of round: "
+        f"{tracker.limit_round}.",
+        f"Pair-phase switches after the readout of rounds: {drops}.",
+        f"Transmitted bits (bits.hex): one hex digit per expected word, bit 0 b1.re, bit 1 "
+        f"b1.im, bit 2 b2.re, bit 3 b2.im, 1 for a negative part; x where the word is not an "
+        f"Alamouti pair.",
+        f"The combined symbols are b1 turned by j^a and b2 by j^-a with a = {scorer.rotation} "
+        f"(the QPSK ambiguity); after that rotation the hard decisions of fec.hex differ from "
+        f"bits.hex in {sum(e[0] for e in errors)} bits, none from round {clean} on.",
+    ]
+    write_lines(os.path.join(directory, "info.txt"), info)
+    print(f"  wrote {os.path.normpath(directory)}")
+
+
+def main(names):
+    sys.stdout.reconfigure(line_buffering=True)
+    for case in CASES:
+        if not names or case.name in names:
+            write_case(case)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,347 @@
+# Receive DSP model in dealt rounds
+import math
+from dataclasses import dataclass
+
+import numpy as np
+
+from engine import BAND_BINS, BLOCK, SYMBOLS, engine_batch
+from fixed import rnd, round_nearest, sat, sgn3
+
+ENGINES = 8
+CHUNK = BLOCK // 2
+ROUND_SAMPLES = ENGINES * CHUNK
+SYMBOL_TIMES = ENGINES * SYMBOLS
+
+# Latencies in dealt rounds
+COEF_LAG = 3
+READOUT_LAG = 5
+OFFSET_LAG = 7
+LOOP_DELAY = 8
+
+PHASE_BITS = 20
+PSI_BITS = 16
+BIN_STEP = 1 << 16
+
+COS_TABLE = [round_nearest(127 * math.cos(2 * math.pi * k / 1024)) for k in range(1024)]
+SIN_TABLE = [round_nearest(127 * math.sin(2 * math.pi * k / 1024)) for k in range(1024)]
+
+
+@dataclass
+class Registers:
+    cma_radius: int = 2048
+    mu_shift: int = 1
+    kp_shift: int = 12
+    ki_shift: int = 4
+    kd_shift: int = 6
+    sb_shift: int = 4
+    offset: int = 0
+    freq_init: int = 0
+    track_threshold: int = 36864
+
+    def writes(self):
+        # Return (address, value) pairs in register-map order
+        return [(0x00C, self.cma_radius), (0x010, self.mu_shift), (0x014, self.kp_shift),
+                (0x018, self.ki_shift), (0x01C, self.kd_shift), (0x020, self.sb_shift),
+                (0x024, self.offset & 0xF), (0x028, self.freq_init & 0xFFFFF),
+                (0x02C, self.track_threshold)]
+
+
+def identity_coefficients():
+    # Return 11-bit parts (bin j, hxx hxy hyx hyy, re im); unity is 256
+    values = np.zeros((BAND_BINS, 4, 2), dtype=np.int64)
+    values[:, 0, 0] = 256
+    values[:, 3, 0] = 256
+    return values
+
+
+def perturbed_coefficients(seed, size):
+    # Add a smooth random response (three taps per coefficient, rms size over the bins)
+    rng = np.random.default_rng(seed)
+    frequency = np.arange(BAND_BINS) - BAND_BINS // 2
+    values = identity_coefficients().astype(float)
+    for c in range(4):
+        taps = (rng.normal(0, size, 3) + 1j * rng.normal(0, size, 3)) / math.sqrt(6)
+        response = sum(taps[k] * np.exp(-2j * np.pi * frequency * (k - 1) / BAND_BINS)
+                       for k in range(3))
+        values[:, c, 0] += 256 * response.real
+        values[:, c, 1] += 256 * response.imag
+    return np.clip(np.round(values), -1024, 1023).astype(np.int64)
+
+
+class CoefficientStore:
+    def __init__(self, values, hold=None):
+        self.values = np.array(values, dtype=np.int64)
+        self.hold = np.zeros((BAND_BINS, 4), dtype=bool) if hold is None else np.array(hold)
+
+    def broadcast(self):
+        # Bits 10..1 of each part
+        return self.values >> 1
+
+    def update(self, total, mu_shift):
+        stepped = sat(self.values + total * (1 << mu_shift), 11)
+        self.values = np.where(self.hold[..., None], self.values, stepped)
+
+    def axi_words(self):
+        # Return the 128 register values at 0x400 + 4 i, i = 4 j + coefficient
+        words = []
+        for j in range(BAND_BINS):
+            for c in range(4):
+                real, imag = (int(v) for v in self.values[j, c])
+                words.append((int(self.hold[j, c]) << 31) | ((imag & 0x7FF) << 16) | (real & 0x7FF))
+        return words
+
+
+class Carrier:
+    """Carrier recovery, Alamouti combining and demapping, one symbol time per call."""
+
+    def __init__(self, registers):
+        self.registers = registers
+        self.phi = 0
+        self.nu = sat(registers.freq_init, PHASE_BITS)
+        self.psi = 0
+        self.previous_tag = None
+        self.index = 0
+        self.previous = None
+        self.previous_started = False
+        self.next_role = "start"
+        self.drop_first = False
+        self.metric_current = 0
+        self.metric_alternate = 0
+        self.pending = {}
+
+    def derotate(self, sample, k, direction):
+        # Multiply by c - j s (direction -1) or c + j s (direction +1), rounded
+        real, imag = sample
+        c = COS_TABLE[k]
+        s = SIN_TABLE[k] * -direction
+        return rnd(real * c + imag * s, 7), rnd(imag * c - real * s, 7)
+
+    def soft_word(self, values):
+        word = 0
+        for index, value in enumerate(values):
+            word |= (sat(rnd(value, self.registers.sb_shift), 4) & 0xF) << (4 * index)
+        return word
+
+    def symbol(self, u, v, engine, tag, first):
+        registers = self.registers
+        record = {}
+
+        # Tag change
+        if self.previous_tag is None:
+            self.previous_tag = tag
+        if tag != self.previous_tag:
+            difference = tag - self.previous_tag
+            self.nu = sat(self.nu - difference * BIN_STEP, PHASE_BITS)
+            self.phi = (self.phi + (difference % 2) * (1 << (PHASE_BITS - 1))) % (1 << PHASE_BITS)
+            self.previous_tag = tag
+
+        # Block sign
+        if tag % 2 and engine % 2:
+            u = (-u[0], -u[1])
+            v = (-v[0], -v[1])
+
+        # Derotation
+        k = self.phi >> (PHASE_BITS - 10)
+        x = self.derotate(u, k, -1)
+        y = self.derotate(v, k, -1)
+        assert all(-256 <= part < 256 for part in x + y), "derotation exceeds 9 bits"
+
+        # Pair metric
+        g = None
+        if self.index >= 1:
+            x1, y1 = self.previous
+            g = (x1[0] * y[0] - x1[1] * y[1] - (y1[0] * x[0] - y1[1] * x[1]),
+                 x1[0] * y[1] + x1[1] * y[0] - (y1[0] * x[1] + y1[1] * x[0]))
+            metric = abs(g[0]) + abs(g[1])
+            if self.previous_started:
+                self.metric_current += metric
+            else:
+                self.metric_alternate += metric
+
+        # Pairing
+        role = "drop" if first and self.drop_first else self.next_role
+        self.next_role = "end" if role == "start" else "start"
+        if first:
+            self.drop_first = False
+
+        # Combining, soft bits and loop errors
+        if role == "end":
+            x1, y1 = self.previous
+            a1 = (x1[0] + y[0], x1[1] - y[1])
+            a2 = (y1[0] - x[0], y1[1] + x[1])
+            k = self.psi >> (PSI_BITS - 10)
+            b1 = self.derotate(a1, k, -1)
+            b2 = self.derotate(a2, k, +1)
+            assert all(-1024 <= part < 1024 for part in b1 + b2), "combining exceeds 11 bits"
+            record["word"] = self.soft_word((b1[0], b1[1], b2[0], b2[1]))
+            record["pair"] = (b1, b2)
+            phase_error = sgn3(g[1])
+            sign1 = (sgn3(b1[0]), sgn3(b1[1]))
+            sign2 = (sgn3(b2[0]), sgn3(b2[1]))
+            differential_error = (sgn3(b1[1] * sign1[0] - b1[0] * sign1[1])
+                                  - sgn3(b2[1] * sign2[0] - b2[0] * sign2[1]))
+            self.pending[self.index + LOOP_DELAY - 1] = (phase_error, differential_error)
+
+        self.previous = (x, y)
+        self.previous_started = role == "start"
+
+        # Advance, with loop corrections due after this symbol
+        phase_error, differential_error = self.pending.pop(self.index, (0, 0))
+        phi = self.phi + self.nu + phase_error * (1 << registers.kp_shift)
+        self.phi = phi % (1 << PHASE_BITS)
+        self.nu = sat(self.nu + phase_error * (1 << registers.ki_shift), PHASE_BITS)
+        self.psi = (self.psi + differential_error * (1 << registers.kd_shift)) % (1 << PSI_BITS)
+        self.index += 1
+        record["role"] = role
+        return record
+
+    def end_of_round(self):
+        # Compare the pair phases and restart both sums
+        dropped = self.metric_alternate > self.metric_current + (self.metric_current >> 2)
+        self.drop_first = dropped
+        self.metric_current = 0
+        self.metric_alternate = 0
+        return dropped
+
+
+class Tracker:
+    """Bin offset decisions at the end of each round's readout."""
+
+    def __init__(self, registers):
+        self.threshold = registers.track_threshold
+        self.offset = registers.offset
+        self.offset_limit = False
+        self.limit_round = None
+        self.lockout_until = None
+        self.steps = []
+
+    def decide(self, nu, round_index):
+        # Return the step taken (first dealt round that carries it, new offset) or None
+        if self.lockout_until is not None and round_index < self.lockout_until:
+            return None
+        self.lockout_until = None
+        step = 0
+        if nu > self.threshold:
+            step = 1
+        elif nu < -self.threshold:
+            step = -1
+        if step == 0:
+            return None
+        if abs(self.offset + step) > 7:
+            if not self.offset_limit:
+                self.limit_round = round_index
+            self.offset_limit = True
+            return None
+        self.offset += step
+        self.lockout_until = round_index + OFFSET_LAG
+        self.steps.append((round_index, self.offset))
+        return round_index + OFFSET_LAG, self.offset
+
+    def write(self, offset):
+        self.offset = offset
+        self.lockout_until = None
+
+
+class RxDsp:
+    """The block from rst_core_n and enable, one dealt round per call.
+
+    history[r] describes the blocks dealt in round r; their readout, carrier recovery and soft
+    bits are filled in when round r + 5 is dealt.
+    """
+
+    def __init__(self, registers=None, coefficients=None, hold=None):
+        self.registers = registers or Registers()
+        self.store = CoefficientStore(identity_coefficients() if coefficients is None
+                                      else coefficients, hold)
+        self.carrier = Carrier(self.registers)
+        self.tracker = Tracker(self.registers)
+        self.round = 0
+        self.overlap = np.zeros(CHUNK, dtype=np.int64)
+        self.offset_changes = {0: self.registers.offset}
+        self.gradients = {}
+        self.outputs = {}
+        self.words = []
+        self.history = []
+
+    def read_rounds(self):
+        return [record for record in self.history if record["read"]]
+
+    def write_offset(self, offset):
+        # Model an AXI write of the offset register that lands before the next dealt round
+        self.offset_changes = {r: value for r, value in self.offset_changes.items()
+                               if r < self.round}
+        self.offset_changes[self.round] = offset
+        self.tracker.write(offset)
+
+    def offset_of_round(self, round_index):
+        start = max(r for r in self.offset_changes if r <= round_index)
+        return self.offset_changes[start]
+
+    def deal(self, samples):
+        # Engine e takes chunk e-1 and chunk e; engine 0 takes chunk 7 of the previous round
+        stream = np.concatenate([self.overlap, samples])
+        self.overlap = samples[-CHUNK:].copy()
+        return np.stack([stream[CHUNK * e: CHUNK * e + BLOCK] for e in range(ENGINES)])
+
+    def run_round(self, samples):
+        samples = np.asarray(samples, dtype=np.int64)
+        assert samples.shape == (ROUND_SAMPLES,)
+        r = self.round
+        registers = self.registers
+
+        # Update with the gradients of round r - 3, the last one this round's blocks see
+        total = self.gradients.pop(r - COEF_LAG, None)
+        if total is not None:
+            self.store.update(total, registers.mu_shift)
+
+        # Engines
+        tag = self.offset_of_round(r)
+        result = engine_batch(self.deal(samples), [tag] * ENGINES, self.store.broadcast(),
+                              registers.cma_radius)
+        self.history.append({"round": r, "tag": tag, "read": False, "words": [], "pairs": [],
+                             "starts": []})
+
+        # Discard blocks dealt before round 1
+        if r >= 1:
+            self.gradients[r] = result["grad_signs"].sum(axis=0)
+            self.outputs[r] = (result["y_x"], result["y_y"])
+
+        # Read out the blocks of round r - 5
+        finished = r - READOUT_LAG
+        if finished in self.outputs:
+            self.history[finished].update(self.read_out(finished))
+        self.round += 1
+        return self.history[finished] if finished >= 1 else None
+
+    def read_out(self, r):
+        carrier = self.carrier
+        tag = self.history[r]["tag"]
+        (x_real, x_imag), (y_real, y_imag) = self.outputs.pop(r)
+        words = []
+        pairs = []
+        starts = []
+        roles = []
+        for t in range(SYMBOL_TIMES):
+            e = t >> 3
+            m = t & 7
+            u = (int(x_real[e, 2 * m]), int(x_imag[e, 2 * m]))
+            v = (int(y_real[e, 2 * m]), int(y_imag[e, 2 * m]))
+            symbol = carrier.symbol(u, v, e, tag, t == 0)
+            roles.append(symbol["role"])
+            if "word" in symbol:
+                words.append(symbol["word"])
+                pairs.append(symbol["pair"])
+                starts.append(SYMBOL_TIMES * r + t - 1)
+        self.words.extend(words)
+        dropped = carrier.end_of_round()
+        tracker = self.tracker
+        change = tracker.decide(carrier.nu, r)
+        if change is not None:
+            self.offset_changes[change[0]] = change[1]
+        centres = np.stack([x_real[:, 0::2] + 1j * x_imag[:, 0::2],
+                            y_real[:, 0::2] + 1j * y_imag[:, 0::2]]).reshape(2, -1)
+        return {"read": True, "words": words, "pairs": pairs, "starts": starts, "roles": roles,
+                "centres": centres, "dropped": dropped, "step": change, "nu": carrier.nu,
+                "phi": carrier.phi, "psi": carrier.psi, "offset": tracker.offset,
+                "offset_limit": tracker.offset_limit,
+                "lockout": tracker.lockout_until is not None}
