@@ -4,9 +4,6 @@ from dataclasses import dataclass
 
 import numpy as np
 
-SAMPLES_PER_SYMBOL = 8
-FFT_LENGTH = 128
-BINS = (16, 48)
 FILTER_SPAN = 32
 
 
@@ -33,7 +30,7 @@ class Channel:
                 f"level {self.level} LSB rms, pair alignment {self.pair_alignment}")
 
 
-def root_raised_cosine(rolloff, span=FILTER_SPAN, oversampling=SAMPLES_PER_SYMBOL):
+def root_raised_cosine(rolloff, oversampling, span=FILTER_SPAN):
     # Return taps normalised to unit energy per symbol
     t = np.arange(-span * oversampling // 2, span * oversampling // 2 + 1) / oversampling
     taps = np.zeros(t.size)
@@ -51,14 +48,16 @@ def root_raised_cosine(rolloff, span=FILTER_SPAN, oversampling=SAMPLES_PER_SYMBO
     return taps * math.sqrt(oversampling / np.sum(taps ** 2))
 
 
-def generate(channel, samples):
+def generate(channel, samples, sizes):
     """Return converter samples (int8 values) and the transmitted Alamouti pairs.
 
-    Symbol N is centred on converter sample 8 N. Pair p starts at symbol 2 p + pair_alignment;
+    Symbol N is centred on converter sample 8 N (samples_per_symbol of sizes), and offset and
+    drift are in bins of the FFT length. Pair p starts at symbol 2 p + pair_alignment;
     bits[p] are the sign bits b1.re, b1.im, b2.re, b2.im (0 for a positive part).
     """
     rng = np.random.default_rng(channel.seed)
-    symbols = samples // SAMPLES_PER_SYMBOL
+    spacing = sizes.samples_per_symbol
+    symbols = samples // spacing
     margin = FILTER_SPAN // 2 + 2
     first_pair = -(margin // 2) - 1
     pairs = (symbols + 2 * margin) // 2 + 2
@@ -80,26 +79,26 @@ def generate(channel, samples):
     mixed_y = math.sin(angle) * rotation * tx_x + math.cos(angle) * tx_y
 
     # Pulse shaping on the converter grid
-    taps = root_raised_cosine(channel.rolloff)
+    taps = root_raised_cosine(channel.rolloff, spacing)
     half = taps.size // 2
     baseband = []
     for stream in (mixed_x, mixed_y):
-        impulses = np.zeros(stream.size * SAMPLES_PER_SYMBOL, dtype=complex)
-        impulses[::SAMPLES_PER_SYMBOL] = stream
+        impulses = np.zeros(stream.size * spacing, dtype=complex)
+        impulses[::spacing] = stream
         shaped = np.convolve(impulses, taps)
-        start = -first_symbol * SAMPLES_PER_SYMBOL + half
+        start = -first_symbol * spacing + half
         baseband.append(shaped[start:start + samples])
 
     # Carrier at the two intermediate frequencies, with phase and Wiener phase noise
     n = np.arange(samples)
     phase = math.radians(channel.phase_degrees) * np.ones(samples)
     if channel.linewidth_symbol > 0:
-        variance = 2 * math.pi * channel.linewidth_symbol / SAMPLES_PER_SYMBOL
+        variance = 2 * math.pi * channel.linewidth_symbol / spacing
         phase += np.cumsum(rng.normal(0, math.sqrt(variance), samples))
     signal = np.zeros(samples)
-    drift = channel.drift_bins / (1000 * SAMPLES_PER_SYMBOL)
-    for stream, centre in zip(baseband, BINS):
-        cycles = ((centre + channel.offset_bins) * n + drift * n * n / 2) / FFT_LENGTH
+    drift = channel.drift_bins / (1000 * spacing)
+    for stream, centre in zip(baseband, sizes.band_centres):
+        cycles = ((centre + channel.offset_bins) * n + drift * n * n / 2) / sizes.fft_length
         signal += np.real(stream * np.exp(1j * (2 * math.pi * cycles + phase)))
 
     # Noise, scaling and rounding

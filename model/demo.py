@@ -1,20 +1,23 @@
 # Model runs for adaptation, offsets and carrier recovery
+import argparse
 import sys
 
 from channel import Channel, generate
 from engine import self_check
-from rxdsp import ROUND_SAMPLES, BIN_STEP, Registers, RxDsp, perturbed_coefficients
+from rxdsp import Registers, RxDsp, perturbed_coefficients
 from scoring import Scorer, combined_evm, modulus_error
+from sizes import LENGTHS, Sizes
 
 ROUNDS = 166
 WINDOW = 20
 
 
-def run(channel, registers, rounds=ROUNDS, coefficients=None):
-    signal = generate(channel, rounds * ROUND_SAMPLES)
-    dsp = RxDsp(registers, coefficients)
+def run(sizes, channel, registers, rounds=ROUNDS, coefficients=None):
+    round_samples = sizes.round_samples
+    signal = generate(channel, rounds * round_samples, sizes)
+    dsp = RxDsp(sizes, registers, coefficients)
     for r in range(rounds):
-        dsp.run_round(signal["samples"][r * ROUND_SAMPLES:(r + 1) * ROUND_SAMPLES])
+        dsp.run_round(signal["samples"][r * round_samples:(r + 1) * round_samples])
     scorer = Scorer(signal)
     scorer.choose_rotation(dsp.read_rounds())
     return dsp, signal, scorer
@@ -39,11 +42,11 @@ def check(results, name, condition, detail):
     print(f"  {'PASS' if condition else 'FAIL'} {name}: {detail}")
 
 
-def adaptation(results):
+def adaptation(results, sizes):
     print("Sign-sign adaptation from a perturbed start, 20 degree leakage")
     channel = Channel(seed=11, leakage_degrees=20, snr_db=20, level=22)
-    start = perturbed_coefficients(seed=8, size=0.3)
-    dsp, signal, scorer = run(channel, Registers(), coefficients=start)
+    start = perturbed_coefficients(seed=8, size=0.3, sizes=sizes)
+    dsp, signal, scorer = run(sizes, channel, Registers(sizes), coefficients=start)
     print(f"  channel: {channel.describe()}")
     print_windows(dsp, scorer)
     clean = scorer.clean_from(dsp.read_rounds())
@@ -54,8 +57,8 @@ def adaptation(results):
     print("Adaptation from twelve random starts of rms 0.25")
     cleans = []
     for seed in range(1, 13):
-        start = perturbed_coefficients(seed=seed, size=0.25)
-        dsp, signal, scorer = run(channel, Registers(), coefficients=start)
+        start = perturbed_coefficients(seed=seed, size=0.25, sizes=sizes)
+        dsp, signal, scorer = run(sizes, channel, Registers(sizes), coefficients=start)
         cleans.append(scorer.clean_from(dsp.read_rounds()))
         first = sum(scorer.round_errors(record)[0] for record in dsp.read_rounds()[:WINDOW])
         print(f"  start {seed:2d}: {first:4d} bit errors in the first {WINDOW} rounds, "
@@ -64,12 +67,12 @@ def adaptation(results):
           f"latest clean round {max(c or 999 for c in cleans)}")
 
 
-def offsets(results):
+def offsets(results, sizes):
     print("Odd bin offset")
     channel = Channel(seed=12, leakage_degrees=20, offset_bins=3.1, phase_degrees=60,
                       linewidth_symbol=2e-4, snr_db=20, level=22)
-    registers = Registers(offset=3, freq_init=round(0.1 * BIN_STEP))
-    dsp, signal, scorer = run(channel, registers)
+    registers = Registers(sizes, offset=3, freq_init=round(0.1 * sizes.bin_step))
+    dsp, signal, scorer = run(sizes, channel, registers)
     print(f"  channel: {channel.describe()}")
     print_windows(dsp, scorer)
     clean = scorer.clean_from(dsp.read_rounds())
@@ -79,8 +82,8 @@ def offsets(results):
     print("Offset step from even to odd, taken by the tracker")
     channel = Channel(seed=13, leakage_degrees=20, offset_bins=2.5, drift_bins=0.03,
                       phase_degrees=-30, linewidth_symbol=2e-4, snr_db=20, level=22)
-    registers = Registers(offset=2, freq_init=round(0.5 * BIN_STEP))
-    dsp, signal, scorer = run(channel, registers)
+    registers = Registers(sizes, offset=2, freq_init=round(0.5 * sizes.bin_step))
+    dsp, signal, scorer = run(sizes, channel, registers)
     print(f"  channel: {channel.describe()}")
     print_windows(dsp, scorer)
     clean = scorer.clean_from(dsp.read_rounds())
@@ -94,14 +97,14 @@ def offsets(results):
           f"across the tag change at round {carried[0] if carried else None}")
 
 
-def carrier_recovery(results):
+def carrier_recovery(results, sizes):
     print("Starting phase, phase noise and pair alignment")
     for phase in (0, 90, 200):
         for alignment in (0, 1):
             channel = Channel(seed=20 + phase + alignment, leakage_degrees=20,
                               phase_degrees=phase, linewidth_symbol=2e-4,
                               offset_bins=0.03, pair_alignment=alignment, snr_db=20, level=22)
-            dsp, signal, scorer = run(channel, Registers(), rounds=106)
+            dsp, signal, scorer = run(sizes, channel, Registers(sizes), rounds=106)
             clean = scorer.clean_from(dsp.read_rounds())
             drops = sum(record["dropped"] for record in dsp.read_rounds())
             check(results, f"phase {phase} alignment {alignment}",
@@ -110,30 +113,36 @@ def carrier_recovery(results):
                   f"(of 100), QPSK rotation {scorer.rotation}")
 
 
-def limit(results):
+def limit(results, sizes):
     print("Tracker driven to its limit")
-    channel = Channel(seed=14, leakage_degrees=20, offset_bins=7.7, phase_degrees=10,
+    highest = sizes.offset_limit
+    channel = Channel(seed=14, leakage_degrees=20, offset_bins=highest + 0.7, phase_degrees=10,
                       linewidth_symbol=2e-4, snr_db=20, level=22)
-    registers = Registers(offset=5, freq_init=round(2.7 * BIN_STEP))
-    dsp, signal, scorer = run(channel, registers, rounds=106)
+    registers = Registers(sizes, offset=highest - 2, freq_init=round(2.7 * sizes.bin_step))
+    dsp, signal, scorer = run(sizes, channel, registers, rounds=106)
     print(f"  channel: {channel.describe()}")
     print_windows(dsp, scorer)
     clean = scorer.clean_from(dsp.read_rounds())
     tracker = dsp.tracker
     print(f"  steps: {tracker.steps}, offset {tracker.offset}, offset_limit {tracker.offset_limit}")
-    check(results, "offset limit", tracker.offset == 7 and tracker.offset_limit
+    check(results, "offset limit", tracker.offset == highest and tracker.offset_limit
           and len(tracker.steps) == 2 and clean is not None,
-          f"offset 7 with the sticky bit, no bit error from round {clean} on")
+          f"offset {highest} with the sticky bit, no bit error from round {clean} on")
 
 
 def main():
     sys.stdout.reconfigure(line_buffering=True)
-    self_check(100)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--length", type=int, choices=LENGTHS, default=128,
+                        help="FFT_LENGTH of the design")
+    sizes = Sizes(parser.parse_args().length)
+    print(f"FFT length {sizes.fft_length}")
+    self_check(sizes, 100)
     results = []
-    adaptation(results)
-    offsets(results)
-    carrier_recovery(results)
-    limit(results)
+    adaptation(results, sizes)
+    offsets(results, sizes)
+    carrier_recovery(results, sizes)
+    limit(results, sizes)
     failed = sum(1 for _, passed in results if not passed)
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0

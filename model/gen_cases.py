@@ -1,14 +1,16 @@
 # Testbench case generator
+import argparse
 import os
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, fields
 
 import numpy as np
 
 from channel import Channel, generate
-from rxdsp import (BIN_STEP, ROUND_SAMPLES, CoefficientStore, Registers, RxDsp,
-                   identity_coefficients, perturbed_coefficients)
+from rxdsp import (CoefficientStore, Registers, RxDsp, identity_coefficients,
+                   perturbed_coefficients)
 from scoring import Scorer
+from sizes import LENGTHS, Sizes
 
 COMMAND = "python3 model/gen_cases.py"
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -21,7 +23,7 @@ class Case:
     purpose: str
     channel: Channel
     rounds: int
-    registers: Registers = field(default_factory=Registers)
+    registers: Registers
     perturbation: float = 0.0
     perturbation_seed: int = 0
     held_bins: tuple = ()
@@ -30,32 +32,40 @@ class Case:
     clean_by: int = 40
 
 
-CASES = [
-    Case("workload",
-         "Sign-sign adaptation from a perturbed start against 20 degree cross-polarization "
-         "leakage, then sustained traffic, with bins 0 and 31 held",
-         Channel(seed=101, leakage_degrees=20, offset_bins=0.02, phase_degrees=30,
-                 linewidth_symbol=2e-4, snr_db=20, level=22),
-         rounds=166, perturbation=0.3, perturbation_seed=8, held_bins=(0, 31), clean_by=100),
-    Case("offset_step",
-         "A drifting carrier makes the tracker step once, from offset 2 to the odd offset 3",
-         Channel(seed=102, leakage_degrees=20, offset_bins=2.5, drift_bins=0.03,
-                 phase_degrees=-30, linewidth_symbol=2e-4, snr_db=20, level=22),
-         rounds=106, registers=Registers(offset=2, freq_init=round(0.5 * BIN_STEP)), steps=1),
-    Case("offset_limit",
-         "A carrier 7.7 bins off drives the tracker from 5 to 7, where it stops and sets "
-         "offset_limit",
-         Channel(seed=103, leakage_degrees=20, offset_bins=7.7, phase_degrees=10,
-                 linewidth_symbol=2e-4, snr_db=20, level=22),
-         rounds=66, registers=Registers(offset=5, freq_init=round(2.7 * BIN_STEP)), steps=2,
-         limit=True),
-    Case("phase",
-         "A 90 degree starting phase with laser phase noise, and Alamouti pairs starting one "
-         "symbol late, so the pair phase switches once",
-         Channel(seed=104, leakage_degrees=20, phase_degrees=90, linewidth_symbol=3e-4,
-                 offset_bins=-0.03, pair_alignment=1, snr_db=20, level=22),
-         rounds=86),
-]
+def cases(sizes):
+    last_bin = sizes.band_bins - 1
+    highest = sizes.offset_limit
+    return [
+        Case("workload",
+             "Sign-sign adaptation from a perturbed start against 20 degree cross-polarization "
+             f"leakage, then sustained traffic, with bins 0 and {last_bin} held",
+             Channel(seed=101, leakage_degrees=20, offset_bins=0.02, phase_degrees=30,
+                     linewidth_symbol=2e-4, snr_db=20, level=22),
+             rounds=166, registers=Registers(sizes), perturbation=0.3, perturbation_seed=8,
+             held_bins=(0, last_bin), clean_by=100),
+        Case("offset_step",
+             "A drifting carrier makes the tracker step once, from offset 2 to the odd offset 3",
+             Channel(seed=102, leakage_degrees=20, offset_bins=2.5, drift_bins=0.03,
+                     phase_degrees=-30, linewidth_symbol=2e-4, snr_db=20, level=22),
+             rounds=106,
+             registers=Registers(sizes, offset=2, freq_init=round(0.5 * sizes.bin_step)),
+             steps=1),
+        Case("offset_limit",
+             f"A carrier {highest + 0.7} bins off drives the tracker from {highest - 2} to "
+             f"{highest}, where it stops and sets offset_limit",
+             Channel(seed=103, leakage_degrees=20, offset_bins=highest + 0.7, phase_degrees=10,
+                     linewidth_symbol=2e-4, snr_db=20, level=22),
+             rounds=66,
+             registers=Registers(sizes, offset=highest - 2,
+                                 freq_init=round(2.7 * sizes.bin_step)),
+             steps=2, limit=True),
+        Case("phase",
+             "A 90 degree starting phase with laser phase noise, and Alamouti pairs starting one "
+             "symbol late, so the pair phase switches once",
+             Channel(seed=104, leakage_degrees=20, phase_degrees=90, linewidth_symbol=3e-4,
+                     offset_bins=-0.03, pair_alignment=1, snr_db=20, level=22),
+             rounds=86, registers=Registers(sizes)),
+    ]
 
 
 def adc_words(samples):
@@ -74,16 +84,18 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def build(case):
-    signal = generate(case.channel, case.rounds * ROUND_SAMPLES)
-    start = (identity_coefficients() if case.perturbation == 0
-             else perturbed_coefficients(seed=case.perturbation_seed, size=case.perturbation))
+def build(case, sizes):
+    round_samples = sizes.round_samples
+    signal = generate(case.channel, case.rounds * round_samples, sizes)
+    start = (identity_coefficients(sizes) if case.perturbation == 0
+             else perturbed_coefficients(seed=case.perturbation_seed, size=case.perturbation,
+                                         sizes=sizes))
     hold = np.zeros((start.shape[0], 4), dtype=bool)
     hold[list(case.held_bins), :] = True
     initial_store = CoefficientStore(start, hold)
-    dsp = RxDsp(case.registers, start, hold)
+    dsp = RxDsp(sizes, case.registers, start, hold)
     for r in range(case.rounds):
-        dsp.run_round(signal["samples"][r * ROUND_SAMPLES:(r + 1) * ROUND_SAMPLES])
+        dsp.run_round(signal["samples"][r * round_samples:(r + 1) * round_samples])
     return signal, dsp, initial_store
 
 
@@ -106,9 +118,9 @@ def expected_stream(case, signal, dsp):
     return records, words, bits
 
 
-def write_case(case):
+def write_case(case, sizes, cases_directory, command):
     print(f"case {case.name}: {case.rounds} dealt rounds")
-    signal, dsp, initial_store = build(case)
+    signal, dsp, initial_store = build(case, sizes)
     records, words, bits = expected_stream(case, signal, dsp)
 
     # Check that the case does what it is for
@@ -128,7 +140,7 @@ def write_case(case):
     assert len(steps) == case.steps and tracker.offset_limit == case.limit, "tracker misbehaves"
     assert signal["clipped"] == 0
 
-    directory = os.path.join(CASES_DIRECTORY, case.name)
+    directory = os.path.join(cases_directory, case.name)
     os.makedirs(directory, exist_ok=True)
 
     # Stimulus, configuration and expected output
@@ -143,28 +155,29 @@ def write_case(case):
     write_lines(os.path.join(directory, "bits.hex"), bits)
 
     # Description
-    registers = ", ".join(f"{name} {getattr(case.registers, name)}"
-                          for name in case.registers.__dataclass_fields__)
+    registers = ", ".join(f"{item.name} {getattr(case.registers, item.name)}"
+                          for item in fields(case.registers))
     first_tag = {}
     for record in dsp.history:
         first_tag.setdefault(record["tag"], record["round"])
     info = [
         f"Case {case.name}",
         f"{case.purpose}.",
-        f"Generated by {COMMAND} from the reference model; do not edit.",
+        f"Generated by {command} from the reference model; do not edit.",
         "",
         f"Channel: {case.channel.describe()}.",
         f"Registers written before enable (regs.hex): {registers}.",
         "Write them while rst_core_n is low, or pulse rst_core_n afterwards, because offset "
         "and freq_init are loaded by rst_core_n.",
-        f"Coefficients (coef.hex, registers 0x400 to 0x5FC): "
+        f"Coefficients (coef.hex, registers 0x400 to 0x{0x3FC + 16 * sizes.band_bins:03X}): "
         + ("identity" if case.perturbation == 0
            else f"identity plus a smooth random response of rms {case.perturbation} "
                 f"(seed {case.perturbation_seed})")
         + (f", bins {', '.join(map(str, case.held_bins))} held" if case.held_bins else "")
         + ".",
         "",
-        f"Converter words (adc.hex): {len(adc)}, {case.rounds} dealt rounds of 32 words.",
+        f"Converter words (adc.hex): {len(adc)}, {case.rounds} dealt rounds of "
+        f"{sizes.round_samples // ADC_SAMPLES} words.",
         f"Expected soft-bit words (fec.hex): {len(words)}, the readouts of the blocks dealt in "
         f"rounds 1 to {records[-1]['round']}, which end within the last dealt round.",
         "The block stops part way through the readout of the next round when the converter "
@@ -187,13 +200,21 @@ def write_case(case):
     print(f"  wrote {os.path.normpath(directory)}")
 
 
-def main(names):
+def main():
     sys.stdout.reconfigure(line_buffering=True)
-    for case in CASES:
-        if not names or case.name in names:
-            write_case(case)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--length", type=int, choices=LENGTHS, default=128,
+                        help="FFT_LENGTH of the design")
+    parser.add_argument("--directory", default=CASES_DIRECTORY, help="folder of the case folders")
+    arguments = parser.parse_args()
+    sizes = Sizes(arguments.length)
+    command = COMMAND if arguments.length == 128 else f"{COMMAND} --length {arguments.length}"
+    for case in cases(sizes):
+        if not arguments.names or case.name in arguments.names:
+            write_case(case, sizes, arguments.directory, command)
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main())

@@ -1,16 +1,12 @@
 # Receive DSP model in dealt rounds
 import math
-from dataclasses import dataclass
+from dataclasses import InitVar, dataclass
 
 import numpy as np
 
-from engine import BAND_BINS, BLOCK, SYMBOLS, engine_batch
+from engine import engine_batch
 from fixed import rnd, round_nearest, sat, sgn3
-
-ENGINES = 8
-CHUNK = BLOCK // 2
-ROUND_SAMPLES = ENGINES * CHUNK
-SYMBOL_TIMES = ENGINES * SYMBOLS
+from sizes import ENGINES, PHASE_BITS, Sizes
 
 # Latencies in dealt rounds
 COEF_LAG = 3
@@ -18,9 +14,7 @@ READOUT_LAG = 5
 OFFSET_LAG = 7
 LOOP_DELAY = 8
 
-PHASE_BITS = 20
 PSI_BITS = 16
-BIN_STEP = 1 << 16
 
 COS_TABLE = [round_nearest(127 * math.cos(2 * math.pi * k / 1024)) for k in range(1024)]
 SIN_TABLE = [round_nearest(127 * math.sin(2 * math.pi * k / 1024)) for k in range(1024)]
@@ -28,6 +22,7 @@ SIN_TABLE = [round_nearest(127 * math.sin(2 * math.pi * k / 1024)) for k in rang
 
 @dataclass
 class Registers:
+    sizes: InitVar[Sizes] = Sizes()
     cma_radius: int = 2048
     mu_shift: int = 1
     kp_shift: int = 12
@@ -36,32 +31,41 @@ class Registers:
     sb_shift: int = 4
     offset: int = 0
     freq_init: int = 0
-    track_threshold: int = 36864
+    track_threshold: int | None = None
+
+    def __post_init__(self, sizes):
+        self.offset_bits = sizes.offset_bits
+
+        # Reset the tracker threshold to 9/16 of a bin
+        if self.track_threshold is None:
+            self.track_threshold = 9 * sizes.bin_step // 16
 
     def writes(self):
         # Return (address, value) pairs in register-map order
+        offset_mask = (1 << self.offset_bits) - 1
         return [(0x00C, self.cma_radius), (0x010, self.mu_shift), (0x014, self.kp_shift),
                 (0x018, self.ki_shift), (0x01C, self.kd_shift), (0x020, self.sb_shift),
-                (0x024, self.offset & 0xF), (0x028, self.freq_init & 0xFFFFF),
+                (0x024, self.offset & offset_mask), (0x028, self.freq_init & 0xFFFFF),
                 (0x02C, self.track_threshold)]
 
 
-def identity_coefficients():
+def identity_coefficients(sizes):
     # Return 11-bit parts (bin j, hxx hxy hyx hyy, re im); unity is 256
-    values = np.zeros((BAND_BINS, 4, 2), dtype=np.int64)
+    values = np.zeros((sizes.band_bins, 4, 2), dtype=np.int64)
     values[:, 0, 0] = 256
     values[:, 3, 0] = 256
     return values
 
 
-def perturbed_coefficients(seed, size):
+def perturbed_coefficients(seed, size, sizes):
     # Add a smooth random response (three taps per coefficient, rms size over the bins)
     rng = np.random.default_rng(seed)
-    frequency = np.arange(BAND_BINS) - BAND_BINS // 2
-    values = identity_coefficients().astype(float)
+    band_bins = sizes.band_bins
+    frequency = np.arange(band_bins) - band_bins // 2
+    values = identity_coefficients(sizes).astype(float)
     for c in range(4):
         taps = (rng.normal(0, size, 3) + 1j * rng.normal(0, size, 3)) / math.sqrt(6)
-        response = sum(taps[k] * np.exp(-2j * np.pi * frequency * (k - 1) / BAND_BINS)
+        response = sum(taps[k] * np.exp(-2j * np.pi * frequency * (k - 1) / band_bins)
                        for k in range(3))
         values[:, c, 0] += 256 * response.real
         values[:, c, 1] += 256 * response.imag
@@ -71,7 +75,8 @@ def perturbed_coefficients(seed, size):
 class CoefficientStore:
     def __init__(self, values, hold=None):
         self.values = np.array(values, dtype=np.int64)
-        self.hold = np.zeros((BAND_BINS, 4), dtype=bool) if hold is None else np.array(hold)
+        self.hold = (np.zeros(self.values.shape[:2], dtype=bool) if hold is None
+                     else np.array(hold))
 
     def broadcast(self):
         # Bits 10..1 of each part
@@ -82,9 +87,9 @@ class CoefficientStore:
         self.values = np.where(self.hold[..., None], self.values, stepped)
 
     def axi_words(self):
-        # Return the 128 register values at 0x400 + 4 i, i = 4 j + coefficient
+        # Return the register values at 0x400 + 4 i, i = 4 j + coefficient
         words = []
-        for j in range(BAND_BINS):
+        for j in range(self.values.shape[0]):
             for c in range(4):
                 real, imag = (int(v) for v in self.values[j, c])
                 words.append((int(self.hold[j, c]) << 31) | ((imag & 0x7FF) << 16) | (real & 0x7FF))
@@ -94,8 +99,9 @@ class CoefficientStore:
 class Carrier:
     """Carrier recovery, Alamouti combining and demapping, one symbol time per call."""
 
-    def __init__(self, registers):
+    def __init__(self, registers, sizes):
         self.registers = registers
+        self.sizes = sizes
         self.phi = 0
         self.nu = sat(registers.freq_init, PHASE_BITS)
         self.psi = 0
@@ -131,8 +137,9 @@ class Carrier:
             self.previous_tag = tag
         if tag != self.previous_tag:
             difference = tag - self.previous_tag
-            self.nu = sat(self.nu - difference * BIN_STEP, PHASE_BITS)
-            self.phi = (self.phi + (difference % 2) * (1 << (PHASE_BITS - 1))) % (1 << PHASE_BITS)
+            self.nu = sat(self.nu - difference * self.sizes.bin_step, PHASE_BITS)
+            turn = difference * self.sizes.kept_start_phase
+            self.phi = (self.phi + turn) % (1 << PHASE_BITS)
             self.previous_tag = tag
 
         # Block sign
@@ -207,8 +214,9 @@ class Carrier:
 class Tracker:
     """Bin offset decisions at the end of each round's readout."""
 
-    def __init__(self, registers):
+    def __init__(self, registers, sizes):
         self.threshold = registers.track_threshold
+        self.limit = sizes.offset_limit
         self.offset = registers.offset
         self.offset_limit = False
         self.limit_round = None
@@ -227,7 +235,7 @@ class Tracker:
             step = -1
         if step == 0:
             return None
-        if abs(self.offset + step) > 7:
+        if abs(self.offset + step) > self.limit:
             if not self.offset_limit:
                 self.limit_round = round_index
             self.offset_limit = True
@@ -249,14 +257,15 @@ class RxDsp:
     bits are filled in when round r + 5 is dealt.
     """
 
-    def __init__(self, registers=None, coefficients=None, hold=None):
-        self.registers = registers or Registers()
-        self.store = CoefficientStore(identity_coefficients() if coefficients is None
+    def __init__(self, sizes, registers=None, coefficients=None, hold=None):
+        self.sizes = sizes
+        self.registers = registers or Registers(sizes)
+        self.store = CoefficientStore(identity_coefficients(sizes) if coefficients is None
                                       else coefficients, hold)
-        self.carrier = Carrier(self.registers)
-        self.tracker = Tracker(self.registers)
+        self.carrier = Carrier(self.registers, sizes)
+        self.tracker = Tracker(self.registers, sizes)
         self.round = 0
-        self.overlap = np.zeros(CHUNK, dtype=np.int64)
+        self.overlap = np.zeros(sizes.chunk, dtype=np.int64)
         self.offset_changes = {0: self.registers.offset}
         self.gradients = {}
         self.outputs = {}
@@ -279,13 +288,14 @@ class RxDsp:
 
     def deal(self, samples):
         # Engine e takes chunk e-1 and chunk e; engine 0 takes chunk 7 of the previous round
+        chunk = self.sizes.chunk
         stream = np.concatenate([self.overlap, samples])
-        self.overlap = samples[-CHUNK:].copy()
-        return np.stack([stream[CHUNK * e: CHUNK * e + BLOCK] for e in range(ENGINES)])
+        self.overlap = samples[-chunk:].copy()
+        return np.stack([stream[chunk * e: chunk * e + 2 * chunk] for e in range(ENGINES)])
 
     def run_round(self, samples):
         samples = np.asarray(samples, dtype=np.int64)
-        assert samples.shape == (ROUND_SAMPLES,)
+        assert samples.shape == (self.sizes.round_samples,)
         r = self.round
         registers = self.registers
 
@@ -297,7 +307,7 @@ class RxDsp:
         # Engines
         tag = self.offset_of_round(r)
         result = engine_batch(self.deal(samples), [tag] * ENGINES, self.store.broadcast(),
-                              registers.cma_radius)
+                              registers.cma_radius, self.sizes)
         self.history.append({"round": r, "tag": tag, "read": False, "words": [], "pairs": [],
                              "starts": []})
 
@@ -321,9 +331,10 @@ class RxDsp:
         pairs = []
         starts = []
         roles = []
-        for t in range(SYMBOL_TIMES):
-            e = t >> 3
-            m = t & 7
+        symbols = self.sizes.symbols
+        for t in range(self.sizes.symbol_times):
+            e = t // symbols
+            m = t % symbols
             u = (int(x_real[e, 2 * m]), int(x_imag[e, 2 * m]))
             v = (int(y_real[e, 2 * m]), int(y_imag[e, 2 * m]))
             symbol = carrier.symbol(u, v, e, tag, t == 0)
@@ -331,7 +342,7 @@ class RxDsp:
             if "word" in symbol:
                 words.append(symbol["word"])
                 pairs.append(symbol["pair"])
-                starts.append(SYMBOL_TIMES * r + t - 1)
+                starts.append(self.sizes.symbol_times * r + t - 1)
         self.words.extend(words)
         dropped = carrier.end_of_round()
         tracker = self.tracker
