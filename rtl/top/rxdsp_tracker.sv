@@ -1,0 +1,115 @@
+// Frequency tracker and bin offset
+module rxdsp_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic [19:0] round_nu,
+  input  logic        round_nu_valid,
+  input  logic [3:0]  sym_tag,
+  input  logic [19:0] track_threshold,
+  input  logic [3:0]  offset_value,
+  input  logic        offset_load_toggle,
+  input  logic        limit_clear_toggle,
+  output logic [3:0]  offset_next,
+  output logic [3:0]  offset_current,
+  output logic        step_lockout,
+  output logic        offset_limit
+);
+
+  logic        [3:0]  round_tag;
+  logic signed [20:0] nu_wide;
+  logic signed [20:0] threshold_wide;
+  logic               decide;
+  logic               decide_up;
+  logic               decide_down;
+  logic        [3:0]  decide_tag;
+  logic               load_seen;
+  logic               clear_seen;
+  logic               load_request;
+  logic               clear_request;
+  logic               step_allowed;
+  logic               at_top;
+  logic               at_bottom;
+  logic               step_up;
+  logic               step_down;
+  logic               limit_hit;
+  logic signed [3:0]  offset;
+
+  // Keep the tag of the last symbol, which round_nu_valid follows by one cycle
+  always_ff @(posedge clk) begin
+    if (run) begin
+      round_tag <= sym_tag;
+    end
+  end
+
+  // Compare nu with the threshold at the end of the round
+  assign nu_wide = 21'(signed'(round_nu));
+  assign threshold_wide = 21'(track_threshold);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide <= 1'b0;
+    end else begin
+      decide <= run & round_nu_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run && round_nu_valid) begin
+      decide_up <= nu_wide > threshold_wide;
+      decide_down <= nu_wide < -threshold_wide;
+      decide_tag <= round_tag;
+    end
+  end
+
+  // Detect register writes by their toggles
+  assign load_request = offset_load_toggle ^ load_seen;
+  assign clear_request = limit_clear_toggle ^ clear_seen;
+
+  always_ff @(posedge clk) begin
+    load_seen <= offset_load_toggle;
+    clear_seen <= limit_clear_toggle;
+  end
+
+  // Step unless a step is still on its way, and stop at +7 and -7
+  assign step_allowed = decide & (~step_lockout | (decide_tag == offset));
+  assign at_top = offset == 4'sd7;
+  assign at_bottom = offset == -4'sd7;
+  assign step_up = step_allowed & decide_up & ~at_top;
+  assign step_down = step_allowed & decide_down & ~at_bottom;
+  assign limit_hit = step_allowed & ((decide_up & at_top) | (decide_down & at_bottom));
+
+  // Load the offset register at reset and on its write, which wins over a step
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset <= offset_value;
+      step_lockout <= 1'b0;
+    end else if (load_request) begin
+      offset <= offset_value;
+      step_lockout <= 1'b0;
+    end else if (step_up) begin
+      offset <= offset + 4'sd1;
+      step_lockout <= 1'b1;
+    end else if (step_down) begin
+      offset <= offset - 4'sd1;
+      step_lockout <= 1'b1;
+    end else if (step_allowed) begin
+      step_lockout <= 1'b0;
+    end
+  end
+
+  // Hold the limit flag until it is cleared; a new limit wins over the clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_limit <= 1'b0;
+    end else if (limit_hit) begin
+      offset_limit <= 1'b1;
+    end else if (clear_request) begin
+      offset_limit <= 1'b0;
+    end
+  end
+
+  assign offset_next = offset;
+  assign offset_current = offset;
+
+endmodule

@@ -1,0 +1,39 @@
+# Top level: implementation settings for sign-off
+include = "signoff/rxdsp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rxdsp/synth.v"
+odb = "build/rxdsp/final.odb"
+gds = "build/rxdsp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxdsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxdsp_shift.sdc"]
+
+[[macro]]
+name = "rxdsp_engine"
+lef = "build/rxdsp_engine/rxdsp_engine.lef"
+gds = "build/rxdsp_engine/final.gds"
+lib = { slow = "build/rxdsp_engine/rxdsp_engine_SS.lib", fast = "build/rxdsp_engine/rxdsp_engine_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[sim]
+models = ["sim/ICGx2_ASAP7_75t_L.sv", "sim/AO22x2_ASAP7_75t_L.v", "sim/INVx1_ASAP7_75t_L.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement; the RTL declares the ports only"

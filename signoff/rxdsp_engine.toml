@@ -1,0 +1,41 @@
+# Engine partition: implementation settings for sign-off
+include = "signoff/rxdsp_engine.limits.toml"
+design = "designs/rxdsp_engine.json"
+
+[files]
+synth = "build/rxdsp_engine/synth.v"
+odb = "build/rxdsp_engine/final.odb"
+gds = "build/rxdsp_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxdsp_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxdsp_engine_shift.sdc"]
+
+# Port budgets: every port is registered in the engine and at a gate-site
+# register in the top's spine one cycle away; 400 ps of the cycle stays inside
+# the engine, 600 ps is the top's clock-to-output and wire (or wire and setup).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement; the RTL declares the ports only"
