@@ -147,6 +147,9 @@ $(ENGINE_DIR)/$(ENGINE)_FF.lib: $(ENGINE_DIR)/abstract.sha
 
 images: $(ENGINE_DIR)/layout.png $(TOP_DIR)/layout.png
 
+# Verification and sign-off targets
+include $(wildcard mk/*.mk)
+
 clean:
 	rm -rf $(ENGINE_DIR) $(TOP_DIR) $(LIB_DIR)
 

@@ -144,7 +144,10 @@ during the stated cycle, and ``out_valid`` and ``grad_valid`` are high in
 exactly those cycles once the engine has seen a ``ctl_start`` for block b.
 ``ctl_slot`` is a static strap that the top ties to ``e mod 4``; it spaces the
 engines' output so that the collector never receives more than two complete
-words at once.
+words at once. For a slot ``d`` of 1 or more the last samples of a block fall
+in cycles 0 to ``2d - 2`` of round b+5. Once started, ``ctl_start`` must come
+every 64 engine cycles; a start at another phase restarts the count and
+corrupts the blocks in flight. ``ctl_radius`` is unsigned.
 
 Real FFT
 ~~~~~~~~

@@ -113,28 +113,24 @@ foreach first $macros {
 }
 puts "floorplan: [llength $macros] macros placed, none overlapping"
 
-# Keep logic out of the channels and the margins beside the engine rows
-# The channels are blocked hard, since the placer pulls logic between the north pins and the
-# spine into them. The margins are blocked soft, which stops global placement only, so repair
-# can still put repeaters there.
-proc blockage {x0 y0 x1 y1 soft} {
+# Keep logic out of the channels and the margins
+# Hard blockages, since global placement pulls logic between the north pins and the spine into
+# soft ones; the placement stage opens them to repeaters.
+proc blockage {x0 y0 x1 y1} {
   global dbu
-  set blockage [odb::dbBlockage_create [ord::get_db_block] \
-    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  if {$soft} {
-    $blockage setSoft
-  }
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 foreach {row_bottom row_top} [list 0 $spine_bottom $spine_top $die_height] {
-  blockage 0 $row_bottom $margin_x $row_top 1
-  blockage [expr {$die_width - $margin_x}] $row_bottom $die_width $row_top 1
+  blockage 0 $row_bottom $margin_x $row_top
+  blockage [expr {$die_width - $margin_x}] $row_bottom $die_width $row_top
   for {set column 1} {$column < $engine_columns} {incr column} {
     set x [expr {$margin_x + $column * $column_pitch - $channel}]
-    blockage $x $row_bottom [expr {$x + $channel}] $row_top 0
+    blockage $x $row_bottom [expr {$x + $channel}] $row_top
   }
 }
-blockage 0 0 $die_width $south_y 1
-blockage 0 [expr {$die_height - $south_y}] $die_width $die_height 1
+blockage 0 0 $die_width $south_y
+blockage 0 [expr {$die_height - $south_y}] $die_width $die_height
 
 # Check the pin groups; pins are placed with the cells
 source flow/pins_$level.tcl

@@ -232,8 +232,8 @@ if {$level eq "rxdsp"} {
   set ratio [expr {$die_width / $die_height}]
   verdict "outline" [expr {$ratio >= 1.3 && $ratio <= 1.5}] [format "width to height %.2f, want about 1.4" $ratio]
 
-  # Keep-outs: blockages beside the engine rows, hard ones in the channels, no cell in a macro's
-  # halo, only repeaters and taps inside the blockages
+  # Keep-outs: blockages over the channels and margins, hard until placement opens them to
+  # repeaters, no cell in a macro's halo, only repeaters and taps inside the blockages
   set keep_outs {}
   set hard 0
   foreach blockage [$block getBlockages] {
@@ -276,8 +276,9 @@ if {$level eq "rxdsp"} {
       }
     }
   }
-  verdict "keep-outs" [expr {[llength $keep_outs] >= 12 && $hard == 2 * ($engine_columns - 1)}] \
-    "[llength $keep_outs] blockages beside the engine rows, $hard hard ones in the channels"
+  set want_hard [expr {$stage eq "4_place" ? 0 : [llength $keep_outs]}]
+  verdict "keep-outs" [expr {[llength $keep_outs] == 2 * ($engine_columns + 1) + 2 && $hard == $want_hard}] \
+    "[llength $keep_outs] blockages over the channels and margins, $hard of them hard"
   verdict "macro halos" [expr {![llength $in_halo]}] "[llength $in_halo] cells within $macro_halo um of a macro [lrange $in_halo 0 3]"
   verdict "channels" [expr {![llength $in_keep_out]}] "[llength $in_keep_out] logic cells in channels or margins [lrange $in_keep_out 0 3]"
 }

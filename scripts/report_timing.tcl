@@ -94,4 +94,5 @@ proc write_timing_reports {stage} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $setup_wns $setup_tns $hold_wns]
   puts [format "%s: %d cells, %.1f um2, utilization %.1f%%, SLVT %.1f%%" $stage $cells $area $utilization $slvt_pct]
   puts [exec cat $out_dir/reports/${stage}_worst_paths.txt]
+  return $slvt_pct
 }

@@ -39,3 +39,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after placement; the RTL declares the ports only"
+
+# The engine is tested where it stands, in the top's bench, which needs the
+# top's memories and kit cells
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[sim]
+models = ["sim/ICGx2_ASAP7_75t_L.sv", "sim/AO22x2_ASAP7_75t_L.v", "sim/INVx1_ASAP7_75t_L.v"]

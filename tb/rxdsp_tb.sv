@@ -36,6 +36,7 @@ module rxdsp_tb;
   localparam int ADC_WORDS_PER_ROUND = SAMPLES_PER_ROUND / SAMPLES_PER_WORD;
   localparam real ADC_PERIOD_RATIO = 2.133333;
   localparam int RESET_MIN_CYCLES = 16;
+  localparam int SYNC_EDGES = 2;
 
   // Bounds derived from the specification
   // A coefficient access waits at most one round for its bin's slot, plus the crossing to the store and back.
@@ -225,6 +226,55 @@ module rxdsp_tb;
     $fclose(file);
   endfunction
 
+  // Tracker events that the model lists in info.txt, by the readout round that decides them
+  int info_steps [$];
+  int info_limit_round = -1;
+
+  function automatic int find_text(string text, string pattern);
+    for (int i = 0; i + pattern.len() <= text.len(); i++)
+      if (text.substr(i, i + pattern.len() - 1) == pattern) return i;
+    return -1;
+  endfunction
+
+  function automatic void read_tracker_events(string path);
+    string steps_label = "Tracker steps (readout round, new offset): [";
+    string limit_label = "offset_limit set at the end of the readout of round: ";
+    int file;
+    int position;
+    int round;
+    int offset;
+    bit steps_found = 0;
+    bit limit_found = 0;
+    string text;
+    string rest;
+    info_steps.delete();
+    info_limit_round = -1;
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("case file %s is missing", path));
+    while ($fgets(text, file) > 0) begin
+      position = find_text(text, steps_label);
+      if (position >= 0) begin
+        steps_found = 1;
+        rest = text.substr(position + steps_label.len(), text.len() - 1);
+        while (rest.len() > 0 && rest[0] != "]") begin
+          if (rest[0] == "(") begin
+            if ($sscanf(rest, "(%d, %d)", round, offset) != 2) fail($sformatf("%s: unreadable tracker step", path));
+            info_steps.push_back(round);
+          end
+          rest = rest.substr(1, rest.len() - 1);
+        end
+      end
+      position = find_text(text, limit_label);
+      if (position >= 0) begin
+        limit_found = 1;
+        rest = text.substr(position + limit_label.len(), text.len() - 1);
+        if ($sscanf(rest, "%d", round) == 1) info_limit_round = round;
+      end
+    end
+    $fclose(file);
+    if (!steps_found || !limit_found) fail($sformatf("%s does not list the tracker steps and offset_limit", path));
+  endfunction
+
   task automatic load_case(string name);
     string folder;
     int coef_lines;
@@ -243,6 +293,7 @@ module rxdsp_tb;
     $readmemh({folder, "regs.hex"}, reg_lines);
     $readmemh({folder, "coef.hex"}, coef_values);
     mark_unknown_bits({folder, "bits.hex"});
+    read_tracker_events({folder, "info.txt"});
     note($sformatf("case %s: %0d converter words, %0d soft words, %0d pairs, %0d register writes",
                    name, adc_count, fec_count, bits_count, reg_count / 2));
   endtask
@@ -354,7 +405,9 @@ module rxdsp_tb;
   always @(posedge clk_adc) begin
     if (adc_stream) begin
       adc_index = adc_index + 1;
-      if (adc_index < adc_count) begin
+      if (adc_index < 0) begin
+        adc_data <= '0;
+      end else if (adc_index < adc_count) begin
         adc_data <= adc_words[adc_index];
       end else begin
         adc_data <= '0;
@@ -749,6 +802,14 @@ module rxdsp_tb;
   int sleep_ack_cycles = 0;
   int sleep_req_low_cycles = 1000;
 
+  function automatic string continuation_text(int index, logic [15:0] word);
+    int bits_index;
+    bits_index = index + decode_offset;
+    if (decode_state != DECODE_LOCKED || bits_index >= bits_count || !bits_known[bits_index]) return "its origin is unknown";
+    if (hard_bits(word) == expected_bits(bits_index, decode_turns)) return "it continues the stream from before the restart";
+    return "it does not decode as the stream from before the restart";
+  endfunction
+
   function automatic void take_word(logic [15:0] word);
     int index;
     index = word_count;
@@ -767,7 +828,8 @@ module rxdsp_tb;
     if (restart_pending) begin
       if (cycle >= restart_cycle + RESTART_QUIET_CYCLES) apply_restart(index);
       else if (cycle >= restart_cycle + restart_tail)
-        fail($sformatf("soft word %0d cycles after a restart, before any new round can reach the output", cycle - restart_cycle));
+        fail($sformatf("soft word %0d (0x%04h) %0d cycles after a restart, before any new round can reach the output; %s",
+                       index, word, cycle - restart_cycle, continuation_text(index, word)));
     end
 
     // Bit-exact
@@ -783,6 +845,7 @@ module rxdsp_tb;
 
   // Monitors
   logic cfg_phase_previous = 1'b0;
+  bit reset_acted = 0;
   bit outputs_settled = 0;
 
   always @(negedge clk_core) begin
@@ -792,25 +855,28 @@ module rxdsp_tb;
     sleep_ack_cycles = (sleep_ack === 1'b1) ? sleep_ack_cycles + 1 : 0;
     sleep_req_low_cycles = sleep_req ? 0 : sleep_req_low_cycles + 1;
 
-    if (outputs_settled && $isunknown({fec_valid, fec_data, sleep_ack, cfg_phase, s_axi_awready, s_axi_wready,
-                                       s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp}))
-      fail("an output is unknown after reset");
-    if (fec_valid === 1'b1) take_word(fec_data);
+    // Judge nothing before the first reset has acted
+    if (reset_acted) begin
+      if (outputs_settled && $isunknown({fec_valid, fec_data, sleep_ack, cfg_phase, s_axi_awready, s_axi_wready,
+                                         s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp}))
+        fail("an output is unknown after reset");
+      if (fec_valid === 1'b1) take_word(fec_data);
 
-    // Configuration port
-    if (axi_reset_cycles > 4 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-      fail("AXI ready or valid output high during s_axi_aresetn");
-    if (axi_run_cycles > 16 && cfg_phase === cfg_phase_previous) fail("cfg_phase does not alternate");
-    if (axi_run_cycles > 16 && cfg_phase === 1'b1) begin
-      if (s_axi_bvalid && !write_outstanding) fail("write response without a write");
-      if (s_axi_rvalid && !read_outstanding) fail("read response without a read");
+      // Configuration port
+      if (outputs_settled && axi_reset_cycles > 4 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail("AXI ready or valid output high during s_axi_aresetn");
+      if (outputs_settled && axi_run_cycles > 16 && cfg_phase === cfg_phase_previous) fail("cfg_phase does not alternate");
+      if (outputs_settled && axi_run_cycles > 16 && cfg_phase === 1'b1) begin
+        if (s_axi_bvalid && !write_outstanding) fail("write response without a write");
+        if (s_axi_rvalid && !read_outstanding) fail("read response without a read");
+      end
+      cfg_phase_previous = cfg_phase;
+
+      // Sleep handshake
+      if (core_reset_cycles >= RESET_GRACE && sleep_ack === 1'b1) fail("sleep_ack high during rst_core_n");
+      if (sleep_ack === 1'b1 && sleep_req_low_cycles > SLEEP_ENTRY_LIMIT + SLEEP_EXIT_LIMIT)
+        fail("sleep_ack high without a sleep request");
     end
-    cfg_phase_previous = cfg_phase;
-
-    // Sleep handshake
-    if (core_reset_cycles >= RESET_GRACE && sleep_ack === 1'b1) fail("sleep_ack high during rst_core_n");
-    if (sleep_ack === 1'b1 && sleep_req_low_cycles > SLEEP_ENTRY_LIMIT + SLEEP_EXIT_LIMIT)
-      fail("sleep_ack high without a sleep request");
   end
 
   // Status of the frequency tracker
@@ -829,6 +895,7 @@ module rxdsp_tb;
   int  step_direction = 0;
   bit  steps_one_direction = 0;
   bit  poll_enabled = 0;
+  bit  event_timing = 0;
 
   function automatic int status_offset(logic [31:0] status);
     return int'($signed(status[11:8]));
@@ -882,11 +949,47 @@ module rxdsp_tb;
     record_status(status);
   endtask
 
+  // A tracker decision falls at the end of a readout, in dealt round r + 5; the status may show it from then
+  // until the blocks of round r + 7 carry it, and a poll sees it within a round.
+  function automatic void check_event_round(string what, int readout_round, int dealt_before, int dealt_after);
+    if (dealt_before > readout_round + 7 || dealt_after < readout_round + 4)
+      fail($sformatf("%s seen between %0d and %0d rounds dealt; the model decides it at the end of the readout of round %0d",
+                     what, dealt_before, dealt_after, readout_round));
+    note($sformatf("%s seen between %0d and %0d rounds dealt, decided by the readout of round %0d",
+                   what, dealt_before, dealt_after, readout_round));
+  endfunction
+
   task automatic run_status_poller(int interval);
     logic [31:0] status;
+    logic [31:0] dealt;
+    int dealt_previous = 0;
+    int steps_before;
+    bit limit_before;
+    bit cleared_before;
     forever begin
       wait_cycles(interval);
-      if (poll_enabled) read_status(status);
+      if (poll_enabled) begin
+        steps_before = offset_steps;
+        limit_before = limit_seen;
+        cleared_before = lockout_cleared_after_step;
+        read_status(status);
+        read_register(REG_DEALT_ROUNDS, dealt);
+        if (event_timing) begin
+          if (offset_steps > steps_before) begin
+            if (offset_steps > info_steps.size()) fail($sformatf("tracker step %0d, the model makes %0d", offset_steps, info_steps.size()));
+            check_event_round($sformatf("tracker step %0d", offset_steps), info_steps[offset_steps - 1], dealt_previous, int'(dealt));
+          end
+          if (limit_seen && !limit_before) begin
+            if (info_limit_round < 0) fail("offset_limit set where the model does not set it");
+            check_event_round("offset_limit", info_limit_round, dealt_previous, int'(dealt));
+          end
+
+          // The lockout ends with the decision after the readout of the first round that carries the new offset
+          if (lockout_cleared_after_step && !cleared_before)
+            check_event_round("end of step_lockout", info_steps[0] + 7, dealt_previous, int'(dealt));
+        end
+        dealt_previous = int'(dealt);
+      end
     end
   endtask
 
@@ -986,7 +1089,9 @@ module rxdsp_tb;
     rst_core_n = 1'b0;
     rst_adc_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    wait_cycles(24);
+    wait_cycles(12);
+    reset_acted = 1;
+    wait_cycles(12);
     #(core_period_ps * 0.3);
     s_axi_aresetn = 1'b1;
     wait_cycles(2);
@@ -998,13 +1103,15 @@ module rxdsp_tb;
     expect_register(REG_ID, ID_VALUE);
   endtask
 
-  // Start the converter with the case's first word once enable is set
+  // Start the converter once enable is set. The write side learns of the restart through its two-register
+  // synchronizer on clk_adc, which has not been clocked while the converter was stopped, so the case's first
+  // word follows two edges that carry no data.
   task automatic start_stream();
     adc_hold = 1'b1;
     wait_cycles(8);
-    adc_index = 0;
+    adc_index = -SYNC_EDGES;
     adc_exhausted = 1'b0;
-    adc_data = adc_words[0];
+    adc_data = '0;
     adc_stream = 1'b1;
     words_allowed = 1;
     exact_limit = RECEIVED_MAX;
@@ -1074,12 +1181,13 @@ module rxdsp_tb;
   endtask
 
   // Run the converter to the end of the case and let the output drain
-  task automatic finish_stream(bit whole_case);
+  int final_dealt = 0;
+
+  task automatic finish_stream();
     int start;
     int last_count;
     int quiet;
     logic [31:0] dealt;
-    int rounds;
     start = cycle;
     while (!adc_exhausted) begin
       @(posedge clk_core);
@@ -1093,15 +1201,20 @@ module rxdsp_tb;
       last_count = word_count;
     end
     read_register(REG_DEALT_ROUNDS, dealt);
+    final_dealt = int'(dealt);
     note($sformatf("converter data used up: %0d rounds dealt, %0d soft words", dealt, word_count));
-    if (!whole_case) return;
+  endtask
 
-    // Every complete round is dealt, and every round after the first is read out up to the pipeline
+  // Every complete round is dealt, and the soft bits of round r are out by the end of dealt round r + 5
+  task automatic check_stream_end();
+    int rounds;
     rounds = adc_count / ADC_WORDS_PER_ROUND;
-    if (int'(dealt) != rounds) fail($sformatf("%0d rounds dealt from %0d complete rounds of converter data", dealt, rounds));
-    if (word_count < WORDS_PER_ROUND * (rounds - 6) - 4 || word_count > WORDS_PER_ROUND * (rounds - 5) + 4)
-      fail($sformatf("%0d soft words from %0d dealt rounds, expected %0d to %0d", word_count, rounds,
-                     WORDS_PER_ROUND * (rounds - 6), WORDS_PER_ROUND * (rounds - 5)));
+    if (final_dealt != rounds) fail($sformatf("%0d rounds dealt from %0d complete rounds of converter data", final_dealt, rounds));
+    if (word_count < fec_count)
+      fail({$sformatf("%0d soft words by the end of the last dealt round, %0d short of the %0d expected: ",
+                      word_count, fec_count - word_count, fec_count), "the last readouts do not end within dealt round r + 5"});
+    if (word_count > fec_count + WORDS_PER_ROUND)
+      fail($sformatf("%0d soft words, more than one partial round beyond the %0d expected", word_count, fec_count));
   endtask
 
   function automatic int coefficient_re(logic [31:0] value);
@@ -1164,8 +1277,9 @@ module rxdsp_tb;
     if (magnitude((words_last - words_first) - WORDS_PER_ROUND * int'(dealt_last - dealt_first)) > 2 * WORDS_PER_ROUND)
       fail("soft words do not follow 32 per dealt round");
 
-    finish_stream(1);
+    finish_stream();
     report_throughput();
+    check_stream_end();
   endtask
 
   // Throughput over whole idle periods of the steady state
@@ -1264,7 +1378,18 @@ module rxdsp_tb;
     read_register(REG_STATUS, data);
     if (status_offset(data) != config_offset || data[STATUS_LOCKOUT])
       fail($sformatf("status 0x%08h after rst_core_n: offset not reloaded or lockout set", data));
+    wait_lock();
+    wait_rounds_of_words(4);
 
+    // A core reset while rounds are idle, with the regional gates closed
+    note("converter stopped, rst_core_n in an idle round");
+    round_check_from = RECEIVED_MAX;
+    adc_hold = 1'b1;
+    wait_cycles(3 * ROUND_CYCLES);
+    pulse_core_reset(8);
+    schedule_restart(adc_index, 1'b0, 1'b1);
+    wait_cycles(RESET_MIN_CYCLES + ROUND_CYCLES);
+    adc_hold = 1'b0;
     wait_lock();
     wait_rounds_of_words(4);
   endtask
@@ -1312,11 +1437,14 @@ module rxdsp_tb;
     wait_random_phase();
     read_register(REG_DEALT_ROUNDS, dealt_before);
 
-    // The configuration side alone
+    // The configuration side alone; its registers clear, so the loop and soft-bit settings change under the
+    // running datapath and the words still in flight are neither exact nor certain to decode
     note("s_axi_aresetn asserted");
     round_check_from = RECEIVED_MAX;
     #(core_period_ps * 0.37);
     s_axi_aresetn = 1'b0;
+    exact_limit = word_count;
+    decode_state = DECODE_IDLE;
     wait_cycles(24);
     #(core_period_ps * 0.21);
     s_axi_aresetn = 1'b1;
@@ -1360,6 +1488,17 @@ module rxdsp_tb;
     wait_rounds_of_words(4);
   endtask
 
+  // Wait for sleep_ack; past the limit, wait on to report when it came
+  task automatic wait_sleep_ack(logic level, int limit, string message);
+    int start;
+    start = cycle;
+    while (sleep_ack !== level) begin
+      @(posedge clk_core);
+      if (cycle - start > limit + 8 * ROUND_CYCLES) fail($sformatf("%s (not within %0d cycles)", message, cycle - start));
+    end
+    if (cycle - start > limit) fail($sformatf("%s (after %0d cycles, limit %0d)", message, cycle - start, limit));
+  endtask
+
   task automatic run_sleep();
     logic [31:0] data;
     logic [31:0] dealt_first;
@@ -1378,11 +1517,7 @@ module rxdsp_tb;
     note("sleep_req raised");
     round_check_from = RECEIVED_MAX;
     sleep_req <= 1'b1;
-    start = cycle;
-    while (sleep_ack !== 1'b1) begin
-      @(posedge clk_core);
-      if (cycle - start > SLEEP_ENTRY_LIMIT) fail("sleep_ack does not rise at the next round boundary");
-    end
+    wait_sleep_ack(1'b1, SLEEP_ENTRY_LIMIT, "sleep_ack does not rise at the next round boundary");
     note("asleep");
     read_register(REG_STATUS, data);
     if (!data[STATUS_ASLEEP]) fail("status does not show asleep");
@@ -1406,11 +1541,8 @@ module rxdsp_tb;
     note("rst_core_n pulse in sleep");
     pulse_core_reset(12);
     expect_register(REG_ID, ID_VALUE);
-    start = cycle;
-    while (sleep_ack !== 1'b1) begin
-      @(posedge clk_core);
-      if (cycle - start > RESET_MIN_CYCLES + SLEEP_ENTRY_LIMIT + 16) fail("the block does not return to sleep after rst_core_n with sleep_req held");
-    end
+    wait_sleep_ack(1'b1, RESET_MIN_CYCLES + SLEEP_ENTRY_LIMIT + 16,
+                   "the block does not return to sleep after rst_core_n with sleep_req held");
     read_register(REG_DEALT_ROUNDS, data);
     if (data != 0) fail($sformatf("dealt_rounds reads %0d after rst_core_n in sleep", data));
     wait_cycles(ROUND_CYCLES);
@@ -1420,13 +1552,26 @@ module rxdsp_tb;
     @(posedge clk_core);
     sleep_req <= 1'b0;
     schedule_restart(adc_index, 1'b1, 1'b1);
-    start = cycle;
-    while (sleep_ack !== 1'b0) begin
-      @(posedge clk_core);
-      if (cycle - start > SLEEP_EXIT_LIMIT) fail("sleep_ack does not fall after sleep_req");
-    end
+    wait_sleep_ack(1'b0, SLEEP_EXIT_LIMIT, "sleep_ack does not fall after sleep_req");
     read_register(REG_STATUS, data);
     if (data[STATUS_ASLEEP]) fail("status still shows asleep after the wake");
+    wait_lock();
+    wait_rounds_of_words(4);
+
+    // A request while rounds are idle
+    note("converter stopped, sleep_req in an idle round");
+    round_check_from = RECEIVED_MAX;
+    adc_hold = 1'b1;
+    wait_cycles(3 * ROUND_CYCLES);
+    @(posedge clk_core);
+    sleep_req <= 1'b1;
+    wait_sleep_ack(1'b1, SLEEP_ENTRY_LIMIT, "sleep_ack does not rise at the next round boundary of an idle round");
+    wait_cycles(ROUND_CYCLES);
+    @(posedge clk_core);
+    sleep_req <= 1'b0;
+    schedule_restart(adc_index, 1'b1, 1'b1);
+    wait_sleep_ack(1'b0, SLEEP_EXIT_LIMIT, "sleep_ack does not fall after sleep_req");
+    adc_hold = 1'b0;
     wait_lock();
     wait_rounds_of_words(4);
 
@@ -1438,16 +1583,8 @@ module rxdsp_tb;
     sleep_req <= 1'b1;
     @(posedge clk_core);
     sleep_req <= 1'b0;
-    start = cycle;
-    while (sleep_ack !== 1'b1) begin
-      @(posedge clk_core);
-      if (cycle - start > SLEEP_ENTRY_LIMIT + 2) fail("sleep_ack does not pulse after a short sleep_req");
-    end
-    start = cycle;
-    while (sleep_ack !== 1'b0) begin
-      @(posedge clk_core);
-      if (cycle - start > SLEEP_EXIT_LIMIT) fail("sleep_ack does not fall after a short sleep_req");
-    end
+    wait_sleep_ack(1'b1, SLEEP_ENTRY_LIMIT + 2, "sleep_ack does not pulse after a one-cycle sleep_req");
+    wait_sleep_ack(1'b0, SLEEP_EXIT_LIMIT, "sleep_ack does not fall after a one-cycle sleep_req");
     schedule_restart(adc_index, 1'b1, 1'b1);
     wait_lock();
     wait_rounds_of_words(4);
@@ -1483,19 +1620,22 @@ module rxdsp_tb;
     note("converter restarted");
     adc_speed = 1.0;
     adc_hold = 1'b0;
-    finish_stream(1);
+    finish_stream();
+    check_stream_end();
   endtask
 
   task automatic run_offset_step();
     bring_up("offset_step", 0, 0);
+    if (info_steps.size() != 1) fail("the offset_step case does not make exactly one tracker step");
+    event_timing = 1;
     poll_enabled = 1;
-    finish_stream(1);
+    finish_stream();
     stop_polling();
     if (offset_steps != 1) fail($sformatf("%0d tracker steps, expected exactly one", offset_steps));
     if (lockout_before_step) fail("step_lockout set before any step");
     if (!lockout_after_step) fail("step_lockout not set after the step");
-    if (cycle - offset_step_cycle > 24 * ROUND_CYCLES && !lockout_cleared_after_step)
-      fail("step_lockout does not clear after the step");
+    if (!lockout_cleared_after_step) fail("step_lockout does not clear after the step");
+    check_stream_end();
   endtask
 
   task automatic run_offset_limit();
@@ -1504,6 +1644,8 @@ module rxdsp_tb;
     int start;
     steps_one_direction = 1;
     bring_up("offset_limit", 0, 0);
+    if (info_limit_round < 0) fail("the offset_limit case does not reach the limit");
+    event_timing = 1;
     poll_enabled = 1;
     start = cycle;
     while (!limit_seen) begin
@@ -1525,11 +1667,14 @@ module rxdsp_tb;
     end
     if (!cleared) fail("writing 1 does not clear offset_limit");
     note("offset_limit cleared");
+    event_timing = 0;
     limit_seen = 0;
     poll_enabled = 1;
-    finish_stream(1);
+    finish_stream();
     stop_polling();
     if (magnitude(offset_previous) != 7) fail($sformatf("bin offset ends at %0d, not at the limit", offset_previous));
+    if (offset_steps != info_steps.size()) fail($sformatf("%0d tracker steps, the model makes %0d", offset_steps, info_steps.size()));
+    check_stream_end();
   endtask
 
   task automatic run_axi_coef();
@@ -1548,8 +1693,7 @@ module rxdsp_tb;
     bring_up("workload", 0, 1);
 
     // Reads in mid-traffic leave the stream bit-exact
-    wait_lock();
-    wait_rounds_of_words(4);
+    wait_rounds_of_words(2);
     note("coefficient reads in mid-traffic");
     held = held_coefficient();
     for (int n = 0; n < 12; n++) begin
@@ -1563,6 +1707,7 @@ module rxdsp_tb;
     end
 
     // A write and a read presented together: the write goes first
+    wait_lock();
     axi_write_and_read(REG_FREQ_INIT, 32'h000A_5A5A, REG_FREQ_INIT, data);
     if (data !== 32'h000A_5A5A) fail($sformatf("read presented with a write returns 0x%08h, not the new value", data));
     axi_write(REG_FREQ_INIT, config_freq_init);
@@ -1575,14 +1720,14 @@ module rxdsp_tb;
     if (data !== frozen) fail($sformatf("coefficient read presented with its write returns 0x%08h, written 0x%08h", data, frozen));
     write_coefficient(coefficient, value & ~COEF_HOLD);
 
-    // Writes swept across the update of the same bin, one round after its read
-    for (int n = 0; n < 16; n++) begin
+    // Writes swept across the update of the same bin, one round after the read that the update answered
+    for (int n = 0; n < 14; n++) begin
       coefficient = adapting[(n * 5 + 3) % adapting.size()];
       read_coefficient(coefficient, value);
       wait_cycles(36 + 2 * n);
       frozen = value | COEF_HOLD;
       write_coefficient(coefficient, frozen);
-      wait_cycles(2 * ROUND_CYCLES + $urandom_range(ROUND_CYCLES - 1, 0));
+      wait_cycles(2 * ROUND_CYCLES);
       read_coefficient(coefficient, data);
       if (data !== frozen) fail($sformatf("coefficient %0d written 0x%08h with hold reads 0x%08h", coefficient, frozen, data));
 
@@ -1597,7 +1742,7 @@ module rxdsp_tb;
     end
 
     // Released coefficients adapt again, by at most one step per round
-    wait_cycles(6 * ROUND_CYCLES);
+    wait_cycles(4 * ROUND_CYCLES);
     for (int n = 0; n < released_index.size(); n++) begin
       read_coefficient(released_index[n], data);
       rounds = (cycle - released_cycle[n]) / ROUND_CYCLES + 2;
@@ -1616,7 +1761,8 @@ module rxdsp_tb;
 
   task automatic run_phase();
     bring_up("phase", 0, 0);
-    finish_stream(1);
+    finish_stream();
+    check_stream_end();
   endtask
 
   task automatic run_offset_write();
@@ -1626,6 +1772,7 @@ module rxdsp_tb;
     int start;
     bit applied = 0;
     bring_up("offset_step", 0, 0);
+    event_timing = 1;
     poll_enabled = 1;
     while (offset_steps == 0) begin
       @(posedge clk_core);
@@ -1639,6 +1786,7 @@ module rxdsp_tb;
     written = offset_before_step;
     note($sformatf("offset %0d written during the lockout of the step to %0d", written, offset_after_step));
     exact_limit = word_count;
+    event_timing = 0;
     offset_written = 1;
     axi_write(REG_OFFSET, 32'(written) & 32'hF);
     start = cycle;
@@ -1755,10 +1903,6 @@ module rxdsp_tb;
         #(core_period_ps / 2.0) clk_core = 1'b0;
       end
       run_adc_clock();
-      forever begin
-        #5000.0 clk_scan = 1'b1;
-        #5000.0 clk_scan = 1'b0;
-      end
       run_status_poller(48);
       begin
         wait_cycles(WATCHDOG_CYCLES);

@@ -44,8 +44,6 @@ module eng_pair_stage #(
   logic signed [BUTTERFLY_WIDTH-1:0] ax_im;
   logic signed [BUTTERFLY_WIDTH-1:0] cx_re;
   logic signed [BUTTERFLY_WIDTH-1:0] cx_im;
-  logic signed [BUTTERFLY_WIDTH-1:0] result_x_re;
-  logic signed [BUTTERFLY_WIDTH-1:0] result_x_im;
 
   eng_delay #(
     .WIDTH(2 * BUTTERFLY_WIDTH),
@@ -61,11 +59,6 @@ module eng_pair_stage #(
   assign push_x_re = second_half ? ax_re - cx_re : cx_re;
   assign push_x_im = second_half ? ax_im - cx_im : cx_im;
 
-  always_ff @(posedge clk) begin
-    result_x_re <= second_half ? ax_re + cx_re : ax_re;
-    result_x_im <= second_half ? ax_im + cx_im : ax_im;
-  end
-
   // Stream y rotates its difference before it enters the line (second half)
   localparam int REST = SPAN - 3;
 
@@ -77,8 +70,6 @@ module eng_pair_stage #(
   logic signed [BUTTERFLY_WIDTH-1:0] ay_im;
   logic signed [BUTTERFLY_WIDTH-1:0] cy_re;
   logic signed [BUTTERFLY_WIDTH-1:0] cy_im;
-  logic signed [BUTTERFLY_WIDTH-1:0] entry_y_re;
-  logic signed [BUTTERFLY_WIDTH-1:0] entry_y_im;
   logic signed [OUT_WIDTH-1:0]       result_y_re;
   logic signed [OUT_WIDTH-1:0]       result_y_im;
 
@@ -98,25 +89,27 @@ module eng_pair_stage #(
   assign cy_im = BUTTERFLY_WIDTH'(y_in_im);
 
   always_ff @(posedge clk) begin
-    entry_y_re <= second_half ? ay_re - cy_re : cy_re;
-    entry_y_im <= second_half ? ay_im - cy_im : cy_im;
     result_y_re <= second_half ? OUT_WIDTH'(ay_re + cy_re) : pop_y_re;
     result_y_im <= second_half ? OUT_WIDTH'(ay_im + cy_im) : pop_y_im;
   end
 
-  // Shared rotator: x in the first half, y in the second
+  // One rotator: the x difference in the first half, the y difference in the second;
+  // what is not rotated (the x sum or the raw y sample) passes beside it
   logic                              from_y;
   logic signed [BUTTERFLY_WIDTH-1:0] rotate_re;
   logic signed [BUTTERFLY_WIDTH-1:0] rotate_im;
+  logic signed [BUTTERFLY_WIDTH-1:0] beside_re;
+  logic signed [BUTTERFLY_WIDTH-1:0] beside_im;
   logic signed [OUT_WIDTH-1:0]       rotated_re;
   logic signed [OUT_WIDTH-1:0]       rotated_im;
 
   always_ff @(posedge clk) begin
     from_y <= second_half;
+    rotate_re <= second_half ? ay_re - cy_re : ax_re;
+    rotate_im <= second_half ? ay_im - cy_im : ax_im;
+    beside_re <= second_half ? ax_re + cx_re : cy_re;
+    beside_im <= second_half ? ax_im + cx_im : cy_im;
   end
-
-  assign rotate_re = from_y ? entry_y_re : result_x_re;
-  assign rotate_im = from_y ? entry_y_im : result_x_im;
 
   if (SPAN == 4) begin : g_eighth
     eng_eighth_rotator #(
@@ -171,29 +164,27 @@ module eng_pair_stage #(
     );
   end
 
-  // Bypass the rotator latency for what is not rotated
+  // Match the rotator latency beside it
   logic                              late_from_y;
-  logic signed [BUTTERFLY_WIDTH-1:0] pass_x_re;
-  logic signed [BUTTERFLY_WIDTH-1:0] pass_x_im;
-  logic signed [BUTTERFLY_WIDTH-1:0] pass_y_re;
-  logic signed [BUTTERFLY_WIDTH-1:0] pass_y_im;
+  logic signed [BUTTERFLY_WIDTH-1:0] pass_re;
+  logic signed [BUTTERFLY_WIDTH-1:0] pass_im;
 
   eng_delay #(
-    .WIDTH(4 * BUTTERFLY_WIDTH + 1),
+    .WIDTH(2 * BUTTERFLY_WIDTH + 1),
     .DEPTH(2)
   ) u_bypass (
     .clk     (clk),
-    .in_data ({from_y, entry_y_im, entry_y_re, result_x_im, result_x_re}),
-    .out_data({late_from_y, pass_y_im, pass_y_re, pass_x_im, pass_x_re})
+    .in_data ({from_y, beside_im, beside_re}),
+    .out_data({late_from_y, pass_im, pass_re})
   );
 
   // Complete the y line with the rotated difference or the raw sample
-  assign push_y_re = late_from_y ? rotated_re : OUT_WIDTH'(pass_y_re);
-  assign push_y_im = late_from_y ? rotated_im : OUT_WIDTH'(pass_y_im);
+  assign push_y_re = late_from_y ? rotated_re : OUT_WIDTH'(pass_re);
+  assign push_y_im = late_from_y ? rotated_im : OUT_WIDTH'(pass_im);
 
   // Both outputs leave SPAN + 3 cycles after their input
-  assign x_out_re = late_from_y ? OUT_WIDTH'(pass_x_re) : rotated_re;
-  assign x_out_im = late_from_y ? OUT_WIDTH'(pass_x_im) : rotated_im;
+  assign x_out_re = late_from_y ? OUT_WIDTH'(pass_re) : rotated_re;
+  assign x_out_im = late_from_y ? OUT_WIDTH'(pass_im) : rotated_im;
 
   eng_delay #(
     .WIDTH(2 * OUT_WIDTH),

@@ -69,6 +69,7 @@ module rxdsp (
   logic        run;
   logic        gate_enable;
   logic [3:0]  round_index;
+  logic        restart_start;
   logic        deal_next;
   logic        fetch_active;
   logic        fetch_done;
@@ -254,6 +255,7 @@ module rxdsp (
     .run         (run),
     .gate_enable (gate_enable),
     .round_index (round_index),
+    .restart_start(restart_start),
     .deal_next   (deal_next),
     .fetch_active(fetch_active),
     .fetch_done  (fetch_done),
@@ -368,6 +370,7 @@ module rxdsp (
     .run          (run),
     .round_cycle  (round_cycle),
     .round_index  (round_index),
+    .restart_start(restart_start),
     .out_data     (out_data),
     .engine_offset(engine_out_offset[3:0]),
     .write_enable (output_write_enable),
@@ -442,6 +445,7 @@ module rxdsp (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .run           (run),
+    .round_index   (round_index),
     .fec_word      (fec_word),
     .fec_word_valid(fec_word_valid),
     .fec_data      (fec_data),

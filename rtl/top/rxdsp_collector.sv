@@ -5,6 +5,7 @@ module rxdsp_collector (
   input  logic             run,
   input  logic [5:0]       round_cycle,
   input  logic [3:0]       round_index,
+  input  logic             restart_start,
   input  logic [127:0]      out_data,
   input  logic [3:0]       engine_offset,
   output logic [1:0]       write_enable,
@@ -23,9 +24,10 @@ module rxdsp_collector (
   output logic             sym_restart
 );
 
-  // Collector round k is read out in dealt round k + 1, and collector rounds before round index 5
-  // after a restart hold blocks that are discarded
-  localparam int KeptRoundIndex = 6;
+  // Collector rounds before round index 5 after a restart hold blocks that are discarded
+  localparam logic [3:0] FirstKeptRound = 4'd5;
+  localparam logic [5:0] ReadoutStart = 6'd52;
+  localparam logic [5:0] BypassTime = 6'd7;
 
   logic             parity;
   logic [3:0]       offset_site;
@@ -45,7 +47,12 @@ module rxdsp_collector (
   logic [5:0]       hold_address;
   logic             hold_half;
 
+  logic             readout_current;
+  logic             readout_half;
+  logic [5:0]       readout_time;
+  logic             readout_keep;
   logic             read_keep;
+  logic             read_bypass;
   logic             read_restart;
   logic [5:0]       read_time;
   logic [3:0]       read_tag;
@@ -145,31 +152,42 @@ module rxdsp_collector (
   assign write_enable[1] = run && write_half;
   assign write_data = {32'd0, write_word};
 
-  // Readout of the previous collector round, word 8e + m in cycle 8e + m
-  assign read_address = round_cycle;
-  assign read_enable[0] = run && parity;
-  assign read_enable[1] = run && !parity;
+  // Readout in time order from cycle 52 of the round that collects it, word 8e + m in cycle
+  // 52 + 8e + m. Symbol time t reaches the carrier in cycle 54 + t, and the carrier's ten-cycle
+  // latency then puts every soft word of the round into the next dealt round, as the round-based
+  // latencies require. Word 7 (engine 0, m = 7) is written in cycle 60, a cycle after its read, so it
+  // is taken from the write register instead.
+  assign readout_current = round_cycle >= ReadoutStart;
+  assign readout_time = round_cycle - ReadoutStart;
+  assign readout_keep = readout_current ? round_index >= FirstKeptRound : round_index > FirstKeptRound;
+  assign read_address = readout_time;
+  assign readout_half = parity ^ !readout_current;
+  assign read_enable[0] = run && !readout_half;
+  assign read_enable[1] = run && readout_half;
 
+  // The two symbols in flight at the end of a round are presented in the next dealt round, so a
+  // restart before that round drops them
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart_start) begin
       read_keep <= 1'b0;
     end else if (run) begin
-      read_keep <= round_index >= 4'(KeptRoundIndex);
+      read_keep <= readout_keep;
     end
   end
 
   always_ff @(posedge clk) begin
     if (run) begin
-      read_restart <= round_index == 4'(KeptRoundIndex);
-      read_time <= round_cycle;
-      read_tag <= tag[!parity];
-      read_half <= !parity;
+      read_restart <= readout_current && round_index == FirstKeptRound && readout_time == 6'd0;
+      read_bypass <= readout_time == BypassTime;
+      read_time <= readout_time;
+      read_tag <= tag[readout_half];
+      read_half <= readout_half;
     end
   end
 
   // Symbol stream, one register after the read data
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart_start) begin
       sym_valid <= 1'b0;
     end else if (run) begin
       sym_valid <= read_keep;
@@ -178,13 +196,18 @@ module rxdsp_collector (
 
   always_ff @(posedge clk) begin
     if (run) begin
-      sym_u <= read_data[64 * read_half +: 16];
-      sym_v <= read_data[64 * read_half + 16 +: 16];
+      if (read_bypass) begin
+        sym_u <= write_word[15:0];
+        sym_v <= write_word[31:16];
+      end else begin
+        sym_u <= read_data[64 * read_half +: 16];
+        sym_v <= read_data[64 * read_half + 16 +: 16];
+      end
       sym_engine <= read_time[5:3];
       sym_tag <= read_tag;
       sym_first <= read_time == 6'd0;
       sym_last <= read_time == 6'd63;
-      sym_restart <= read_restart && read_time == 6'd0;
+      sym_restart <= read_restart;
     end
   end
 

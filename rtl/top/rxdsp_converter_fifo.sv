@@ -25,6 +25,7 @@ module rxdsp_converter_fifo (
   logic [15:0] read_slot;
   logic [63:0] read_word;
   logic       accept_synced;
+  logic       write_ready;
   logic       full;
   logic       write_enable;
   logic       empty;
@@ -73,7 +74,17 @@ module rxdsp_converter_fifo (
     .data_out(write_gray_synced)
   );
 
-  assign empty = read_gray == write_gray_synced;
+  // The write pointer clears only on clk_adc edges, so after a reset the read side waits until the
+  // write side has left its reset; a converter clock stopped through rst_core_n would otherwise leave
+  // the old write pointer in place against a cleared read pointer
+  rxdsp_sync #(.WIDTH(1)) u_write_ready_sync (
+    .clk     (clk),
+    .rst_n   (read_rst_n),
+    .data_in (write_rst_n),
+    .data_out(write_ready)
+  );
+
+  assign empty = !write_ready || read_gray == write_gray_synced;
   assign load = !word_valid || word_take;
   assign read_pointer_next = read_pointer + 4'd1;
 

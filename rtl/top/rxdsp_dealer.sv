@@ -136,8 +136,9 @@ module rxdsp_dealer (
     end
   end
 
-  // Block start and bin offset; the offset is taken in cycle 62 of a dealt round, so the offset
-  // decided after a readout reaches the blocks of the round after the next one
+  // Block start and bin offset. The readout of a round ends in cycle 51 and its offset decision is
+  // due by cycle 58, so taking offset_next in cycle 52 of the following dealt round puts it on the
+  // blocks of the round after that, and never takes the next decision early.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_start_source <= 1'b0;
@@ -147,7 +148,7 @@ module rxdsp_dealer (
   end
 
   always_ff @(posedge clk) begin
-    if ((run && round_cycle == 6'd62) || never_dealt) begin
+    if ((run && round_cycle == 6'd52) || never_dealt) begin
       ctl_offset_source <= offset_next;
     end
   end

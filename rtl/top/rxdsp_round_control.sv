@@ -10,6 +10,7 @@ module rxdsp_round_control (
   output logic        run,
   output logic        gate_enable,
   output logic [3:0]  round_index,
+  output logic        restart_start,
   output logic        deal_next,
   output logic        fetch_active,
   output logic        fetch_done,
@@ -27,11 +28,14 @@ module rxdsp_round_control (
   localparam logic [5:0] DecideCycle = 6'd54;
   localparam logic [5:0] FetchStartCycle = 6'd55;
   localparam logic [5:0] LastCycle = 6'(rxdsp_pkg::ROUND_CYCLES - 1);
+  localparam logic [5:0] SleepCycle = 6'd1;
   localparam logic [4:0] ResetHoldCycles = 5'd16;
 
   logic [2:0] next_round;
   logic       fresh;
   logic       sleep_request;
+  logic       sleep_wanted;
+  logic       sleep_requested;
   logic       sleep_pending;
   logic       asleep;
   logic [4:0] hold_count;
@@ -70,14 +74,23 @@ module rxdsp_round_control (
     engine_rst_n <= rst_n;
   end
 
-  // Sleep request input register
+  // Sleep request input register; a request is remembered until the block is asleep, so that one
+  // that ends early still completes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sleep_request <= 1'b0;
+      sleep_wanted <= 1'b0;
     end else begin
       sleep_request <= sleep_req;
+      if (asleep) begin
+        sleep_wanted <= 1'b0;
+      end else if (sleep_request) begin
+        sleep_wanted <= 1'b1;
+      end
     end
   end
+
+  assign sleep_requested = sleep_request || sleep_wanted;
 
   // Accept converter data; after a drop, restart only once the dealer is idle
   assign accept_condition = enable && fifo_rst_n && !asleep && !sleep_pending && !holding;
@@ -94,7 +107,7 @@ module rxdsp_round_control (
 
   // Decide the next round ahead of its first fetch
   assign round_complete = write_round != next_round;
-  assign decide = accept && round_complete && !sleep_request;
+  assign decide = accept && round_complete && !sleep_requested;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,6 +159,8 @@ module rxdsp_round_control (
   end
 
   // Round index since the last restart, saturating
+  assign restart_start = boundary_cycle && deal_next && fetch_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_index <= '0;
@@ -160,18 +175,19 @@ module rxdsp_round_control (
     end
   end
 
-  // Sleep at a round boundary
+  // Sleep from the round boundary after the request; sleep_ack rises two cycles later, once the soft
+  // word of the last dealt cycle has left
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sleep_pending <= 1'b0;
       asleep <= 1'b0;
     end else begin
-      if (decide_cycle && sleep_request && !asleep) begin
+      if (decide_cycle && sleep_requested && !asleep) begin
         sleep_pending <= 1'b1;
-      end else if (boundary_cycle) begin
+      end else if (round_cycle == SleepCycle) begin
         sleep_pending <= 1'b0;
       end
-      if (boundary_cycle && sleep_pending) begin
+      if (round_cycle == SleepCycle && sleep_pending) begin
         asleep <= 1'b1;
       end else if (!sleep_request) begin
         asleep <= 1'b0;
@@ -181,10 +197,17 @@ module rxdsp_round_control (
 
   assign sleep_ack = asleep;
 
-  // Dealt and idle rounds for the registers; the counters step once a round, so the carry into
-  // the upper half is decided a cycle ahead to keep each adder at 16 bits
-  assign count_dealt = boundary_cycle && deal_next;
-  assign count_idle = boundary_cycle && !deal_next && enable && !asleep && !sleep_pending;
+  // Dealt and idle rounds for the registers, counted a cycle after the boundary. The counters step
+  // once a round, so the carry into the upper half is decided ahead to keep each adder at 16 bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_dealt <= 1'b0;
+      count_idle <= 1'b0;
+    end else begin
+      count_dealt <= boundary_cycle && deal_next;
+      count_idle <= boundary_cycle && !deal_next && enable && !asleep && !sleep_pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
