@@ -30,7 +30,7 @@ TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 REPORTS := scripts/report_timing.tcl scripts/check_supply.tcl
 
 # Views of the placed engine that the top reads
-ENGINE_VIEWS := $(ENGINE_DIR)/$(ENGINE).lef $(ENGINE_DIR)/$(ENGINE)_SS.lib $(ENGINE_DIR)/$(ENGINE)_FF.lib
+ENGINE_VIEWS := $(ENGINE_DIR)/$(ENGINE).lef $(ENGINE_DIR)/$(ENGINE)_SS.lib $(ENGINE_DIR)/$(ENGINE)_TT.lib $(ENGINE_DIR)/$(ENGINE)_FF.lib
 export ENGINE_LEF := $(ENGINE_DIR)/$(ENGINE).lef
 export ENGINE_LIB_SS := $(ENGINE_DIR)/$(ENGINE)_SS.lib
 export ENGINE_LIB_FF := $(ENGINE_DIR)/$(ENGINE)_FF.lib
@@ -144,6 +144,9 @@ $(ENGINE_DIR)/$(ENGINE)_SS.lib $(ENGINE_DIR)/$(ENGINE).lef &: $(ENGINE_DIR)/abst
 
 $(ENGINE_DIR)/$(ENGINE)_FF.lib: $(ENGINE_DIR)/abstract.sha
 	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=FF $(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_FF.log
+
+$(ENGINE_DIR)/$(ENGINE)_TT.lib: $(ENGINE_DIR)/abstract.sha
+	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=TT $(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_TT.log
 
 images: $(ENGINE_DIR)/layout.png $(TOP_DIR)/layout.png
 

@@ -9,10 +9,9 @@ source flow/pins_$level.tcl
 place_pins {*}$pin_args
 
 # Place for timing with the pins fixed
-# The placer's trial buffers are not kept: it leaves them over the macros, where no row can take
-# them, and repair_design buffers the long nets after legalization instead.
 puts "global_place: timing-driven placement"
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+set keep_args [expr {$keep_placer_buffers ? {} : {-keep_resize_below_overflow 0}}]
+global_placement -timing_driven -density $place_density {*}$keep_args
 
 # Report and save
 estimate_parasitics -placement

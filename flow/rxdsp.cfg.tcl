@@ -67,4 +67,7 @@ set memory_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 set cut_pitch {0.114 0.114}
 
 # Placement
+# The buffers that timing-driven placement tries are dropped: it leaves them over the engines,
+# where no row can take them, so repair_design buffers the long nets after legalization instead.
 set place_density 0.55
+set keep_placer_buffers 0

@@ -45,5 +45,6 @@ set rail_width 0.018
 set m3_strap {-width 0.018 -spacing 0.054 -pitch 4.32 -offset 1.08}
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54}
 
-# Placement
+# Placement: keep the buffers that timing-driven placement inserts
 set place_density 0.68
+set keep_placer_buffers 1

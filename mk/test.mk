@@ -30,7 +30,7 @@ early-engine: $(ENGINE_DIR)/4_1_global.odb
 	@echo "test: early checks of $(ENGINE) on its placed database"
 	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/4_1_global.odb
 
-early-top: $(TOP_DIR)/synth.v
+early-top: $(TOP_DIR)/synth.v $(ENGINE_VIEWS)
 	@echo "test: early checks of $(TOP) on its synthesized netlist"
 	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/synth.v
 

@@ -19,7 +19,7 @@ sdc = ["constraints/rxdsp_shift.sdc"]
 name = "rxdsp_engine"
 lef = "build/rxdsp_engine/rxdsp_engine.lef"
 gds = "build/rxdsp_engine/final.gds"
-lib = { slow = "build/rxdsp_engine/rxdsp_engine_SS.lib", fast = "build/rxdsp_engine/rxdsp_engine_FF.lib" }
+lib = { slow = "build/rxdsp_engine/rxdsp_engine_SS.lib", typical = "build/rxdsp_engine/rxdsp_engine_TT.lib", fast = "build/rxdsp_engine/rxdsp_engine_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
