@@ -23,15 +23,15 @@ run that covers it. The state of each test is in the README's results table.
      - Each engine paces its output at one sample every other cycle, and a
        static slot strap offsets the engines so that only two words complete
        together; the collector writes one and holds one.
-     - RTL assertion on the collector's holding word; 32 words a dealt round
-       in ``workload``
+     - the collector has one holding register by construction; the bench
+       requires 32 words a dealt round in ``workload``
    * - R2
      - A fixed 15-of-16 rhythm drifts against the asynchronous converter and
        deals stale words when it stops.
      - serious
      - A round is dealt only when all of its words are written (with S4);
        otherwise the round is idle.
-     - ``adc_rate``
+     - ``converter_rate``
    * - R3
      - An odd bin offset negates every other block.
      - serious
@@ -94,7 +94,7 @@ run that covers it. The state of each test is in the README's results table.
      - minor
      - The divider resets from ``s_axi_aresetn`` through a ``clk_core``
        synchronizer.
-     - ``reset_core`` (AXI answers), ``reset_cfg``
+     - ``reset_core`` (AXI answers), ``reset_axi``
    * - R13
      - The bin offset had about one bin of travel.
      - minor
@@ -151,7 +151,7 @@ run that covers it. The state of each test is in the README's results table.
      - A converter that stops mid-round lets the engines read stale words.
      - serious
      - A round starts only when all 64 of its words are written.
-     - ``adc_rate`` (converter stopped mid-traffic)
+     - ``converter_rate`` (converter stopped mid-traffic)
    * - S5
      - The tracker's lockout ended one round early and allowed a second
        step.

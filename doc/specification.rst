@@ -59,7 +59,7 @@ clock gates closed. At the nominal rate one round in sixteen is idle.
      - 32 samples per block, one every other cycle
    * - output collector and reorder
      - top
-     - 256 samples per round, one 64-bit word per cycle
+     - 128 symbol centres per round, one word per cycle
    * - carrier recovery, Alamouti combining, demapping
      - top
      - 64 symbol times per round, 32 Alamouti pairs
@@ -365,13 +365,24 @@ one round.
 Output collector
 ~~~~~~~~~~~~~~~~
 
-The collector packs each engine's samples four at a time into a 64-bit word.
-Engines ``e`` and ``e+4`` complete a word in the same cycle and the other
-pairs two, four and six cycles later, so the collector writes one word and
-holds at most one. The word for symbol time ``m`` of engine ``e`` goes to
+The collector keeps the two symbol centres of each symbol time, ``yx[2m]``
+and ``yy[2m]``, and drops the odd samples, which nothing downstream uses.
+Engines ``e`` and ``e+4`` complete a symbol time in the same cycle and the
+other pairs two, four and six cycles later, so the collector writes one word
+and holds at most one. The word for symbol time ``m`` of engine ``e`` goes to
 address ``8 e + m`` of the ping-pong half for that round, so the readout in
 address order is in time order. Each round also records the bin offset that
 its blocks carry.
+
+The readout of the blocks dealt in round ``r`` starts in round ``r + 4`` at
+cycle 52 and ends in round ``r + 5`` at cycle 51, one word per cycle. The
+carrier recovery takes ten cycles from a symbol to its soft-bit word, so the
+last word of a round leaves before the round ends, and nothing of a round is
+left in the frozen datapath when the next round is idle, the block sleeps or
+a restart begins. The readout window follows that latency: if the carrier's
+pipeline changes, the window moves with it. The soft-bit output register
+drops words while fewer than five rounds have been dealt since a restart;
+those can only be leftovers of discarded rounds.
 
 Carrier recovery and combining
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,15 +467,61 @@ At the end of each round's readout (after step 8 of its last symbol) the
 tracker compares ``nu`` with ``track_threshold``. If ``nu`` exceeds it the bin
 offset steps up by one, and if ``nu`` is below its negative the offset steps
 down. At +7 or -7 the offset stays and the sticky status bit
-``offset_limit`` is set. The new offset reaches every engine's splitter
-register within 12 cycles of the round's last output-buffer read, and the
-blocks dealt from the next round boundary carry it.
+``offset_limit`` is set. The blocks dealt from the next round boundary carry
+the new offset, so the decision at the end of the readout of the blocks of
+round ``r`` is carried by the blocks of round ``r + 6``.
+
+The frequency loop is counted from the cycle ``c`` in which the readout
+presents the last address of a round, which is cycle 51 of dealt round
+``r + 5``. Every stage of the loop is a register. The table gives the first
+cycle in which each one holds its part of the decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Valid in cycle
+   * - output-buffer read data
+     - ``c + 1``
+   * - symbol register (``sym_last``)
+     - ``c + 2``
+   * - carrier recovery input register
+     - ``c + 3``
+   * - tracker comparison
+     - ``c + 4``
+   * - tracker offset register (``offset_next``)
+     - ``c + 5``
+   * - dealer's control register, loaded in cycle 62 with the block start
+     - ``c + 12``
+   * - gate-site register, the engine's ``ctl_offset`` pin in cycle 0 of
+       round ``r + 6``
+     - ``c + 13``
+   * - engine port register
+     - ``c + 14``
+   * - splitter register
+     - ``c + 15``
+
+The loop therefore takes 15 cycles from the read to the splitter register of
+every engine, three more than its 12-cycle budget. The round boundary sets
+this count, not the pipeline. The engine takes ``ctl_offset`` only with
+``ctl_start`` in cycle 0 of a block, and the readout has to end at least 13
+cycles before that, because the carrier recovery needs ten cycles to bring out
+the last soft-bit word of a round before the round ends (see Output
+collector).
+The new offset waits in the tracker's register until the dealer takes it in
+cycle 62. The tracker must register its decision by the end of cycle
+``c + 7``. Counted in dealt cycles the loop is the same when idle rounds
+follow round ``r + 5``, because the dealer takes the offset in cycle 62 of
+the round just before each dealt round.
 
 After a step the tracker takes no further step until a complete round tagged
 with the new offset has been read and measured, so the first decision that
 can step again is the one at the end of that round. The tag change of step 1
 above then corrects ``nu`` and ``phi``. An offset written over AXI takes
-effect the same way, at the next round boundary, and clears the lockout.
+effect the same way and clears the lockout at once. The dealer takes it with
+the next block start, so it is carried from the next round boundary, or from
+the one after that if the write reaches the tracker in the last two cycles
+before the boundary.
 
 Restart and discard
 ~~~~~~~~~~~~~~~~~~~
@@ -499,7 +556,7 @@ Latency in dealt rounds
    * - gradient at the coefficient store, update
      - r + 5
    * - offset decided at the end of that readout, carried by blocks of
-     - r + 7
+     - r + 6
 
 The coefficients used for the blocks of dealt round ``r`` include every
 update from gradients of rounds up to ``r - 3``.

@@ -8,7 +8,7 @@ repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # Legalize the logic while the blockages still keep it out of channels and margins
 puts "place: detailed placement"
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 
 # Open the channels and margins to repeaters
 # Soft blockages stop nothing from here on.

@@ -71,3 +71,7 @@ set cut_pitch {0.114 0.114}
 # where no row can take them, so repair_design buffers the long nets after legalization instead.
 set place_density 0.55
 set keep_placer_buffers 0
+
+# The placer's bins are coarser than a channel, so it leaves registers of the north pins in the
+# middle channel; the first legalization may move them up to 800 rows, back into the spine.
+set legalize_displacement {1000 800}

@@ -48,3 +48,4 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54}
 # Placement: keep the buffers that timing-driven placement inserts
 set place_density 0.68
 set keep_placer_buffers 1
+set legalize_displacement {500 100}

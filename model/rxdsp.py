@@ -11,7 +11,7 @@ from sizes import ENGINES, PHASE_BITS, Sizes
 # Latencies in dealt rounds
 COEF_LAG = 3
 READOUT_LAG = 5
-OFFSET_LAG = 7
+OFFSET_LAG = 6
 LOOP_DELAY = 8
 
 PSI_BITS = 16

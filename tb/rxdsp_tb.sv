@@ -950,9 +950,9 @@ module rxdsp_tb;
   endtask
 
   // A tracker decision falls at the end of a readout, in dealt round r + 5; the status may show it from then
-  // until the blocks of round r + 7 carry it, and a poll sees it within a round.
+  // until the blocks of round r + 6 carry it, and a poll sees it within a round.
   function automatic void check_event_round(string what, int readout_round, int dealt_before, int dealt_after);
-    if (dealt_before > readout_round + 7 || dealt_after < readout_round + 4)
+    if (dealt_before > readout_round + 6 || dealt_after < readout_round + 4)
       fail($sformatf("%s seen between %0d and %0d rounds dealt; the model decides it at the end of the readout of round %0d",
                      what, dealt_before, dealt_after, readout_round));
     note($sformatf("%s seen between %0d and %0d rounds dealt, decided by the readout of round %0d",
@@ -986,7 +986,7 @@ module rxdsp_tb;
 
           // The lockout ends with the decision after the readout of the first round that carries the new offset
           if (lockout_cleared_after_step && !cleared_before)
-            check_event_round("end of step_lockout", info_steps[0] + 7, dealt_previous, int'(dealt));
+            check_event_round("end of step_lockout", info_steps[0] + 6, dealt_previous, int'(dealt));
         end
         dealt_previous = int'(dealt);
       end

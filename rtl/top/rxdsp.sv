@@ -441,6 +441,43 @@ module rxdsp (
     .offset_limit      (offset_limit)
   );
 
+  // Frequency loop check
+  // A tracker step must be on every engine's ctl_offset with the next block start, 13 dealt cycles
+  // after the readout's last read, so that the splitter registers hold it 15 cycles after that read.
+  // A step changes offset_next and sets step_lockout. An offset written over AXI clears the lockout
+  // and wins, so it also ends the check of a step that is still on its way.
+  logic       loop_last_read;
+  logic [3:0] loop_cycles;
+  logic [3:0] loop_offset;
+  logic [3:0] loop_step_offset;
+  logic       loop_step_pending;
+
+  assign loop_last_read = |output_read_enable && output_read_address == 6'd63;
+
+  // Count dealt cycles since the last read
+  always_ff @(posedge clk) begin
+    if (run) begin
+      loop_cycles <= loop_last_read ? 4'd1 : loop_cycles + 4'(loop_cycles != 4'd15);
+    end
+  end
+
+  // Hold each step until the next block start
+  always_ff @(posedge clk) begin
+    loop_offset <= offset_next;
+    if (!core_rst_n || !step_lockout || |ctl_start) begin
+      loop_step_pending <= 1'b0;
+    end else if (offset_next != loop_offset) begin
+      loop_step_pending <= 1'b1;
+      loop_step_offset <= offset_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_step_pending && |ctl_start) begin
+      assert (&ctl_start && run && loop_cycles == 4'd13 && ctl_offset == {4{loop_step_offset}});
+    end
+  end
+
   rxdsp_soft_output u_soft_output (
     .clk           (clk),
     .rst_n         (core_rst_n),

@@ -137,8 +137,9 @@ module rxdsp_dealer (
   end
 
   // Block start and bin offset. The readout of a round ends in cycle 51 and its offset decision is
-  // due by cycle 58, so taking offset_next in cycle 52 of the following dealt round puts it on the
-  // blocks of the round after that, and never takes the next decision early.
+  // due by cycle 58. Take offset_next in cycle 62 together with the block start, the last cycle that
+  // still reaches the engine pins with it, so that the blocks of the next dealt round carry the
+  // decision, and an offset written over AXI while rounds are idle goes with the next start as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_start_source <= 1'b0;
@@ -148,7 +149,7 @@ module rxdsp_dealer (
   end
 
   always_ff @(posedge clk) begin
-    if ((run && round_cycle == 6'd52) || never_dealt) begin
+    if ((round_cycle == 6'd62 && deal_next) || never_dealt) begin
       ctl_offset_source <= offset_next;
     end
   end
