@@ -6,7 +6,7 @@ create_clock -name clk_core -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Scan shift held off
+# Hold scan_en at 0, since no chain shifts in this mode
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation

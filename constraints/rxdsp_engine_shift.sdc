@@ -6,7 +6,7 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
-# Shift enabled
+# Hold scan_en at 1 so that every chain shifts
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation

@@ -19,9 +19,8 @@ create_clock -name clk_adc -period 2133.33 [get_ports clk_adc]
 set_clock_uncertainty -setup 30 [get_clocks clk_adc]
 set_clock_uncertainty -hold 8 [get_clocks clk_adc]
 
-# Scan held off: the root muxes pass the functional clocks, test enables are low
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan_mode and scan_en at 0: the root muxes pass the functional clocks, test enables are low
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -75,30 +74,38 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_input_delay {*}$core -max 500 [get_ports clk_scan]
 set_input_delay {*}$core -min 0 [get_ports clk_scan]
 
-# Asynchronous resets: assertion is bounded by one clk_core period into the synchronizers
-# Release is retimed there, so no hold requirement applies.
+# Asynchronous resets
 set async_resets [get_ports {rst_core_n rst_adc_n s_axi_aresetn}]
 set_input_delay {*}$core -max 0 $async_resets
 set_input_delay {*}$core -min 0 $async_resets
+
+# Bound reset assertion into the synchronizers by one clk_core period
 set_max_delay -ignore_clock_latency 1000 -from $async_resets
+
+# Release is retimed by the synchronizers, so no hold requirement applies
 set_false_path -hold -from $async_resets
 
 # Converter FIFO crossings between clk_adc and clk_core
-# Gray pointers and the accept flag change one bit at a time into two-register synchronizers;
-# one clk_core period keeps their skew below a pointer step, and hold does not apply.
-set fifo u_converter_fifo
-set write_pointer_sync [get_cells $fifo.u_write_pointer_sync.first_stage*]
-set read_pointer_sync [get_cells $fifo.u_read_pointer_sync.first_stage*]
-set accept_sync [get_cells $fifo.u_accept_sync.first_stage*]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_adc] -to $write_pointer_sync
-set_false_path -hold -from [get_clocks clk_adc] -to $write_pointer_sync
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to $read_pointer_sync
-set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_sync
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to $accept_sync
-set_false_path -hold -from [get_clocks clk_core] -to $accept_sync
+# Gray pointers, the accept and ready flags and the synchronized FIFO resets change one bit at a
+# time into the data inputs of two-register synchronizers; their resets stay within one clock.
+set synchronizers [get_pins u_converter_fifo.*_sync.first_stage*/D]
+
+# Bound the write side's crossings by one clk_core period, below a pointer step
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_adc] -to $synchronizers
+
+# A synchronizer's first stage has no hold requirement from the write side
+set_false_path -hold -from [get_clocks clk_adc] -to $synchronizers
+
+# Bound the read side's crossings by one clk_core period as well
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to $synchronizers
+
+# A synchronizer's first stage has no hold requirement from the read side
+set_false_path -hold -from [get_clocks clk_core] -to $synchronizers
 
 # FIFO entries are read on clk_core only after the write pointer has passed its synchronizer,
 # two clk_core cycles after the write, so one period bounds the data against the pointer.
-set entries [get_cells $fifo.entries*]
+set entries [get_cells u_converter_fifo.entries*]
 set_max_delay -ignore_clock_latency 1000 -from $entries -to [get_clocks clk_core]
+
+# An entry is stable for two clk_core cycles before it is read, so no hold requirement applies
 set_false_path -hold -from $entries -to [get_clocks clk_core]

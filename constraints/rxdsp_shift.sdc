@@ -6,9 +6,8 @@ create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 30 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
-# Shift: the root muxes select clk_scan, test enables open every clock gate
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan_mode and scan_en at 1: the root muxes select clk_scan and every clock gate is open
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -74,6 +74,7 @@
       "+test=converter_rate",
       "+test=offset_step",
       "+test=offset_limit",
+      "+test=offset_down",
       "+test=axi_coef",
       "+test=phase",
       "+test=offset_write"

@@ -100,7 +100,7 @@ run that covers it. The state of each test is in the README's results table.
      - minor
      - -7 to +7 bins, bins outside 0 to 64 read as zero, saturation with a
        sticky status bit.
-     - ``offset_limit``
+     - ``offset_limit`` (up to +7), ``offset_down`` (down to -7)
    * - R14
      - The sleep power list left out the top's ungated tree and the
        converter side.
@@ -140,7 +140,9 @@ run that covers it. The state of each test is in the README's results table.
      - serious
      - Each gradient part is -1, 0 or +1, coded on two bits, and the store
        adds zero as zero.
-     - ``workload`` bit-exact against the model
+     - ``workload`` bit-exact against the model; the model's drift probe
+       on uncorrelated input (mean change -3.6 LSB per part over 114
+       updates, against about 900 with zero coded as +1)
    * - S3
      - Nothing finds which symbol starts an Alamouti pair.
      - serious

@@ -30,7 +30,7 @@ view.set_config("ghost-cells-visible", "false")
 
 # Colour the layers: cell outlines, then the metals from M1 upwards
 colours = {"OUTLINE": 0x3070ff, "M1": 0x404040, "M2": 0x806040, "M3": 0x40a040, "M4": 0xc0a000,
-           "M5": 0xe04040, "M6": 0xa040e0, "M7": 0x40c0c0, "M8": 0xe0e0e0, "M9": 0xff80c0}
+           "M5": 0xe04040, "M6": 0xa040e0, "M7": 0x40c0c0}
 layout = view.cellview(0).layout()
 view.clear_layers()
 for index in layout.layer_indexes():

@@ -59,6 +59,15 @@ def cases(sizes):
              registers=Registers(sizes, offset=highest - 2,
                                  freq_init=round(2.7 * sizes.bin_step)),
              steps=2, limit=True),
+        Case("offset_down",
+             f"A carrier {highest + 0.7} bins below drives the tracker down from {1 - highest} to the "
+             f"odd offset {-highest}, where it stops and sets offset_limit",
+             Channel(seed=105, leakage_degrees=20, offset_bins=-(highest + 0.7), phase_degrees=-50,
+                     linewidth_symbol=2e-4, snr_db=20, level=22),
+             rounds=66,
+             registers=Registers(sizes, offset=1 - highest,
+                                 freq_init=round(-1.7 * sizes.bin_step)),
+             steps=1, limit=True),
         Case("phase",
              "A 90 degree starting phase with laser phase noise, and Alamouti pairs starting one "
              "symbol late, so the pair phase switches once",

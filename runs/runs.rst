@@ -39,7 +39,7 @@ need global and detailed routing, which have not been run.
      - not run
      - 7,293
      - first_placement.rst
-   * - T1
+   * - T0
      - top
      - placement
      - +3.3
@@ -48,6 +48,26 @@ need global and detailed routing, which have not been run.
      - not run
      - not run
      - 3,531 (own logic)
+     - first_placement.rst
+   * - T1
+     - top
+     - placement
+     - -124.4
+     - -124.4
+     - +19.3
+     - not run
+     - not run
+     - 3,585 (own logic)
+     - first_placement.rst
+   * - T2
+     - top
+     - placement
+     - -6.0
+     - -6.0
+     - +20.0
+     - not run
+     - not run
+     - 3,592 (own logic)
      - first_placement.rst
    * - S1
      - both
@@ -59,3 +79,7 @@ need global and detailed routing, which have not been run.
      - 
      - 
      - function.rst
+
+Runs E1 and T2 used the RTL and scripts of the commit that adds this table,
+except the three reset values of the register file, which the placement does
+not depend on. S1 is the test command's run at the same commit.

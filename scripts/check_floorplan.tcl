@@ -250,6 +250,8 @@ if {$level eq "rxdsp"} {
     lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
+  # The last legalization may shift a cell from the spine's edge into the first rows of a channel
+  set edge [expr {round(1.0 * $dbu)}]
   set in_halo {}
   set in_keep_out {}
   foreach inst [$block getInsts] {
@@ -271,7 +273,7 @@ if {$level eq "rxdsp"} {
     }
     foreach area $keep_outs {
       lassign $area x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {$x > $x0 + $edge && $x < $x1 - $edge && $y > $y0 + $edge && $y < $y1 - $edge} {
         lappend in_keep_out [$inst getName]
       }
     }

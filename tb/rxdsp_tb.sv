@@ -228,6 +228,7 @@ module rxdsp_tb;
 
   // Tracker events that the model lists in info.txt, by the readout round that decides them
   int info_steps [$];
+  int info_step_offsets [$];
   int info_limit_round = -1;
 
   function automatic int find_text(string text, string pattern);
@@ -248,6 +249,7 @@ module rxdsp_tb;
     string text;
     string rest;
     info_steps.delete();
+    info_step_offsets.delete();
     info_limit_round = -1;
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("case file %s is missing", path));
@@ -260,6 +262,7 @@ module rxdsp_tb;
           if (rest[0] == "(") begin
             if ($sscanf(rest, "(%d, %d)", round, offset) != 2) fail($sformatf("%s: unreadable tracker step", path));
             info_steps.push_back(round);
+            info_step_offsets.push_back(offset);
           end
           rest = rest.substr(1, rest.len() - 1);
         end
@@ -1005,6 +1008,16 @@ module rxdsp_tb;
   logic [31:0] config_freq_init = '0;
   logic [31:0] config_cma_radius = 32'd2048;
 
+  // Read-write settings, each with a distinct value; some set bits above the field
+  localparam int SETTING_COUNT = 9;
+  localparam logic [11:0] SETTING_ADDRESS [SETTING_COUNT] = '{
+    REG_CMA_RADIUS, REG_MU_SHIFT, REG_KP_SHIFT, REG_KI_SHIFT, REG_KD_SHIFT, REG_SB_SHIFT, REG_OFFSET,
+    REG_FREQ_INIT, REG_TRACK_THRESHOLD};
+  localparam logic [31:0] SETTING_PATTERN [SETTING_COUNT] = '{
+    32'h0003_5A3C, 32'h0000_00F5, 32'h0000_0013, 32'h0000_006B, 32'h0000_0016, 32'h0000_000A, 32'h0000_0039,
+    32'h0089_6C3A, 32'h0013_5E17};
+  logic [31:0] setting_reset [SETTING_COUNT];
+
   task automatic check_register_map();
     logic [31:0] data;
     int latency;
@@ -1015,9 +1028,9 @@ module rxdsp_tb;
     expect_register(REG_CONTROL, 32'd0);
     expect_register(REG_STATUS, 32'd0);
     expect_register(REG_CMA_RADIUS, 32'd2048);
-    expect_register(REG_MU_SHIFT, 32'd0);
-    expect_register(REG_KP_SHIFT, 32'd9);
-    expect_register(REG_KI_SHIFT, 32'd3);
+    expect_register(REG_MU_SHIFT, 32'd1);
+    expect_register(REG_KP_SHIFT, 32'd12);
+    expect_register(REG_KI_SHIFT, 32'd4);
     expect_register(REG_KD_SHIFT, 32'd6);
     expect_register(REG_SB_SHIFT, 32'd4);
     expect_register(REG_OFFSET, 32'd0);
@@ -1044,6 +1057,14 @@ module rxdsp_tb;
     expect_register(REG_TRACK_THRESHOLD, 32'h000F_FFFF);
     axi_write(REG_CMA_RADIUS, 32'd2048);
     axi_write(REG_TRACK_THRESHOLD, 32'd36864);
+
+    // Write every setting a distinct value, read all back, then restore
+    for (int i = 0; i < SETTING_COUNT; i++) read_register(SETTING_ADDRESS[i], setting_reset[i]);
+    for (int i = 0; i < SETTING_COUNT; i++) axi_write(SETTING_ADDRESS[i], SETTING_PATTERN[i]);
+    for (int i = 0; i < SETTING_COUNT; i++)
+      expect_register(SETTING_ADDRESS[i], SETTING_PATTERN[i] & register_fields(SETTING_ADDRESS[i]));
+    for (int i = 0; i < SETTING_COUNT; i++) axi_write(SETTING_ADDRESS[i], setting_reset[i]);
+    for (int i = 0; i < SETTING_COUNT; i++) expect_register(SETTING_ADDRESS[i], setting_reset[i]);
   endtask
 
   task automatic configure_registers();
@@ -1454,9 +1475,9 @@ module rxdsp_tb;
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_CONTROL, 32'd0);
     expect_register(REG_CMA_RADIUS, 32'd2048);
-    expect_register(REG_MU_SHIFT, 32'd0);
-    expect_register(REG_KP_SHIFT, 32'd9);
-    expect_register(REG_KI_SHIFT, 32'd3);
+    expect_register(REG_MU_SHIFT, 32'd1);
+    expect_register(REG_KP_SHIFT, 32'd12);
+    expect_register(REG_KI_SHIFT, 32'd4);
     expect_register(REG_KD_SHIFT, 32'd6);
     expect_register(REG_SB_SHIFT, 32'd4);
     expect_register(REG_OFFSET, 32'd0);
@@ -1635,6 +1656,30 @@ module rxdsp_tb;
     if (lockout_before_step) fail("step_lockout set before any step");
     if (!lockout_after_step) fail("step_lockout not set after the step");
     if (!lockout_cleared_after_step) fail("step_lockout does not clear after the step");
+    check_stream_end();
+  endtask
+
+  // One step down to an odd offset at the negative limit, where offset_limit sets
+  task automatic run_offset_down();
+    steps_one_direction = 1;
+    bring_up("offset_down", 0, 0);
+    if (info_steps.size() != 1 || info_step_offsets[0] >= config_offset)
+      fail("the offset_down case does not make exactly one downward tracker step");
+    if (info_limit_round < 0) fail("the offset_down case does not reach the limit");
+    event_timing = 1;
+    poll_enabled = 1;
+    finish_stream();
+    stop_polling();
+    if (offset_steps != 1) fail($sformatf("%0d tracker steps, expected exactly one", offset_steps));
+    if (offset_before_step != config_offset || offset_after_step != info_step_offsets[0])
+      fail($sformatf("bin offset stepped from %0d to %0d, the model steps from %0d to %0d",
+                     offset_before_step, offset_after_step, config_offset, info_step_offsets[0]));
+    if (step_direction != -1) fail($sformatf("tracker step direction %0d, expected -1", step_direction));
+    if (lockout_before_step) fail("step_lockout set before any step");
+    if (!lockout_after_step) fail("step_lockout not set after the step");
+    if (!lockout_cleared_after_step) fail("step_lockout does not clear after the step");
+    if (!limit_seen) fail("offset_limit not set at the negative limit");
+    if (offset_previous != -7) fail($sformatf("bin offset ends at %0d, not at -7", offset_previous));
     check_stream_end();
   endtask
 
@@ -1869,6 +1914,13 @@ module rxdsp_tb;
   end
   initial begin
     wait (started);
+    if (test_name == "offset_down") begin
+      run_offset_down();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (started);
     if (test_name == "axi_coef") begin
       run_axi_coef();
       test_done = 1;
@@ -1911,7 +1963,7 @@ module rxdsp_tb;
     join_none
 
     // Start the selected test's process and wait for it
-    if (!(test_name inside {"workload", "reset_core", "reset_adc", "reset_axi", "sleep", "converter_rate", "offset_step", "offset_limit", "axi_coef", "phase", "offset_write"}))
+    if (!(test_name inside {"workload", "reset_core", "reset_adc", "reset_axi", "sleep", "converter_rate", "offset_step", "offset_limit", "offset_down", "axi_coef", "phase", "offset_write"}))
       fail($sformatf("unknown test %s", test_name));
     started = 1;
     wait (test_done || failed);

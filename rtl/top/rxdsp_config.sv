@@ -233,9 +233,9 @@ module rxdsp_config (
     if (!rst_n) begin
       enable <= 1'b0;
       cma_radius <= 16'd2048;
-      mu_shift <= 3'd0;
-      kp_shift <= 5'd9;
-      ki_shift <= 5'd3;
+      mu_shift <= 3'd1;
+      kp_shift <= 5'd12;
+      ki_shift <= 5'd4;
       kd_shift <= 5'd6;
       sb_shift <= 3'd4;
       offset_value <= 4'd0;

@@ -9,7 +9,7 @@ pairs and streams 4-bit soft bits to the FEC decoder. Eight identical engines
 (`rxdsp_engine`, hardened once and placed eight times) run in lockstep around
 a central spine that holds the top's logic and eight SRAMs.
 
-![Top level after placement](runs/rxdsp_placed.png)
+![Top level after placement: eight engines in two rows around the spine of SRAMs](runs/rxdsp_placed.png)
 
 The design is **not signed off**. This state of the repository carries the
 full-size RTL with its bit-accurate model and a passing bench, and both
@@ -22,25 +22,28 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, `signoff run --only bench` at 4ceaa09 |
+| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, final CI run |
 | cycles between block starts | at most 64 | 64 | same run |
-| bench runs (both levels) | all pass | 11 of 11 | `signoff run --only lock,design,bench` at 4ceaa09 |
+| bench runs (both levels) | all pass | 12 of 12 | `signoff run --only lock,design,bench`, final CI run |
+| mutants, engine | 85% of 30, 70% of 20 in control | passes | `signoff run --only mutants`, final CI run |
+| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control 18 of 20 | `signoff run --only mutants` (runs/function.rst) |
+| frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
 | engine size (plan) | about 26,000 instances | 46,042 placed (45,035 synthesized) | flow run E1 |
-| top's own logic (plan) | about 17,000 instances | 26,005 placed (23,231 synthesized) | flow run T1 |
+| top's own logic (plan) | about 17,000 instances | 25,316 placed | flow run T2 |
 | engine setup slack after placement, SS with OCV | no worse than -50 ps | +45.3 ps | flow run E1 |
-| top setup slack after placement, SS with OCV | no worse than -50 ps | +3.3 ps | flow run T1 |
+| top setup slack after placement, SS with OCV | no worse than -50 ps | -6.0 ps | flow run T2 |
 | engine utilization at the floorplan | 60% | 60.1% with scan cells | flow run E1 |
-| die outline | about 1.4:1 | 450.6 x 321.8 um (1.40:1) | flow run T1 |
-| channels between engines | at most 12 um | 11.66 um | flow run T1 |
-| SLVT share | at most 25% | 0.2% (top), 0% (engine), before the clock tree | flow runs E1, T1 |
-| four-state reset check | no control output unknown | passes | `scripts/fourstate.sh` at 4ceaa09 |
+| die outline | about 1.4:1 | 450.6 x 321.8 um (1.40:1) | flow run T2 |
+| channels between engines | at most 12 um | 11.66 um | flow run T2 |
+| SLVT share | at most 25% | 1.1% (top), 0% (engine), before the clock tree | flow runs E1, T2 |
+| four-state reset check | no control output unknown | passes | `scripts/fourstate.sh` |
 | insertion, skew, trunk arrival, idle power, IR drop, DRC, LVS | see the specification | not measured yet | no clock tree or routing yet |
 
 ## Status
 
 Closed in this state: the specification with its derivations and the
 review table, the reference model and its demonstration, the complete RTL of
-both levels, the self-checking bench with eleven runs, the four-state reset
+both levels, the self-checking bench with twelve runs, the four-state reset
 check, constraints of both levels in both modes, and the flow through
 placement at both levels.
 
@@ -48,7 +51,14 @@ Open, each listed in `signoff/pending` with its figure:
 
 - `FFT_LENGTH` stays at 128, although 64 brings the engine nearest its
   estimate (`runs/sizing.rst`).
-- Mutants and coverage have not yet been judged in full (see `runs/`).
+- Both levels are well over the plan's instance estimates, within the
+  locked limits.
+- The top's mutants: 25 of 30 caught against 26 needed; the survivors sit on
+  the engines' odd-sample path, which no top output uses
+  (`runs/function.rst`).
+- The frequency loop takes 15 cycles from the last output-buffer read to the
+  engines' splitter registers, against 12 in the plan.
+- Coverage joins at RTL freeze and has not been judged.
 - Scan insertion, clock trees and the trunk, routing, GDS and every sign-off
   check after placement have not been run.
 
