@@ -4,11 +4,11 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ENGINE_CONFIG := signoff/$(ENGINE).toml
 TOP_CONFIG := signoff/$(TOP).toml
 
-.PHONY: ci test-function test-mutants early early-engine early-top model cases
+.PHONY: ci test-function test-mutants early early-engine early-top fourstate model cases
 
 # Test command of the README and of continuous integration
 # The function checks and the flow are independent; make -j2 ci runs them side by side.
-ci: test-function early ci-flow
+ci: test-function fourstate early ci-flow
 
 # Lock, design description, every bench run and the mutants, at both levels
 SIGNOFF_CORES ?= 8
@@ -35,6 +35,10 @@ early-engine: $(ENGINE_DIR)/4_1_global.odb
 early-top: $(TOP_DIR)/synth.v $(ENGINE_VIEWS)
 	@echo "test: early checks of $(TOP) on its synthesized netlist"
 	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/$(TOP).early
+
+# Four-state reset check in Icarus
+fourstate:
+	scripts/fourstate.sh
 
 # Reference model demonstration and bench cases
 model:

@@ -22,10 +22,10 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, final CI run |
+| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, test command at e8869a8 |
 | cycles between block starts | at most 64 | 64 | same run |
-| bench runs (both levels) | all pass | 12 of 12 | `signoff run --only lock,design,bench`, final CI run |
-| mutants, engine | 85% of 30, 70% of 20 in control | passes | `signoff run --only mutants`, final CI run |
+| bench runs (both levels) | all pass | 12 of 12 | `signoff run --only lock,design,bench`, test command at e8869a8 |
+| mutants, engine | 85% of 30, 70% of 20 in control | passes | `signoff run --only mutants`, test command at e8869a8 |
 | mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control 18 of 20 | `signoff run --only mutants` (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
 | engine size (plan) | about 26,000 instances | 46,042 placed (45,035 synthesized) | flow run E1 |
@@ -75,9 +75,12 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the early
-constraint checks of both levels (`signoff run --early`), and the engine's
-flow through global placement with the floorplan and settings check.
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+four-state reset check, the early constraint checks of both levels
+(`signoff run --early`, which needs the engine placed and its views
+written), and the engine's flow through global placement with the
+floorplan and settings check. It takes about 25 minutes; `make -j2 ci`
+runs the function checks and the flow side by side.
 
 Other targets:
 
