@@ -28,14 +28,14 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | mutants, engine | 85% of 30, 70% of 20 in control | passes | `signoff run --only mutants`, test command at e8869a8 |
 | mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control 18 of 20 | `signoff run --only mutants` (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
-| engine size (plan) | about 26,000 instances | 46,042 placed (45,035 synthesized) | flow run E1 |
-| top's own logic (plan) | about 17,000 instances | 25,316 placed | flow run T2 |
-| engine setup slack after placement, SS with OCV | no worse than -50 ps | +45.3 ps | flow run E1 |
-| top setup slack after placement, SS with OCV | no worse than -50 ps | -6.0 ps | flow run T2 |
-| engine utilization at the floorplan | 60% | 60.1% with scan cells | flow run E1 |
-| die outline | about 1.4:1 | 450.6 x 321.8 um (1.40:1) | flow run T2 |
-| channels between engines | at most 12 um | 11.66 um | flow run T2 |
-| SLVT share | at most 25% | 1.1% (top), 0% (engine), before the clock tree | flow runs E1, T2 |
+| engine size (plan) | about 26,000 instances | 46,042 placed (45,035 synthesized) | flow run E1, reproduced by the test command at e8869a8 |
+| top's own logic (plan) | about 17,000 instances | 25,316 placed | flow run T2 (top RTL of e8869a8 but three register reset values) |
+| engine setup slack after placement, SS with OCV | no worse than -50 ps | +45.3 ps | flow run E1, reproduced by the test command at e8869a8 |
+| top setup slack after placement, SS with OCV | no worse than -50 ps | -6.0 ps | flow run T2 (top RTL of e8869a8 but three register reset values) |
+| engine utilization at the floorplan | 60% | 60.1% with scan cells | flow run E1, reproduced by the test command at e8869a8 |
+| die outline | about 1.4:1 | 450.6 x 321.8 um (1.40:1) | flow run T2 (top RTL of e8869a8 but three register reset values) |
+| channels between engines | at most 12 um | 11.66 um | flow run T2 (top RTL of e8869a8 but three register reset values) |
+| SLVT share | at most 25% | 1.1% (top), 0% (engine), before the clock tree | flow runs E1, T2 (see runs/runs.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh` |
 | insertion, skew, trunk arrival, idle power, IR drop, DRC, LVS | see the specification | not measured yet | no clock tree or routing yet |
 
