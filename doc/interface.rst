@@ -88,9 +88,9 @@ Top ports
      - test mode select and shift enable; both 0 in operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20 each
+     - 36 each
      - ``clk_scan``
-     - chain 2e and 2e+1 through engine e, 16 and 17 ``clk_core``, 18 ``clk_cfg``, 19 ``clk_adc``
+     - chains 4e to 4e+3 through engine e, 32 and 33 ``clk_core``, 34 ``clk_cfg``, 35 ``clk_adc``
 
 The AXI ports are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
@@ -168,8 +168,8 @@ is the schedule table of the specification.
      - ``grad_data`` holds a bin
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 2, 2
-     - scan shift enable and two chains
+     - 1, 4, 4
+     - scan shift enable and four chains
 
 Soft-bit stream
 ---------------

@@ -94,8 +94,8 @@ module rxdsp_tb;
   logic         sleep_ack;
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [35:0]  scan_in = '0;
+  logic [35:0]  scan_out;
 
   rxdsp dut (
     .clk_core      (clk_core),

@@ -16,8 +16,8 @@ module rxdsp_engine
   output logic [15:0] grad_data,
   output logic        grad_valid,
   input  logic        scan_en,
-  input  logic [1:0]  scan_in,
-  output logic [1:0]  scan_out
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out
 );
 
   function automatic int log2(int value);
@@ -392,7 +392,7 @@ module rxdsp_engine
   // Scan is inserted in the netlist
   logic scan_unused;
 
-  assign scan_unused = scan_en ^ scan_in[0] ^ scan_in[1];
-  assign scan_out = 2'b00;
+  assign scan_unused = scan_en ^ (^scan_in);
+  assign scan_out = 4'b0000;
 
 endmodule

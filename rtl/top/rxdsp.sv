@@ -31,8 +31,8 @@ module rxdsp (
   input  logic         clk_scan,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [35:0]  scan_in,
+  output logic [35:0]  scan_out
 );
 
   // Clocks and resets
@@ -338,13 +338,13 @@ module rxdsp (
       .grad_data (engine_grad_data[16 * engine +: 16]),
       .grad_valid(),
       .scan_en   (scan_en),
-      .scan_in   (scan_in[2 * engine +: 2]),
-      .scan_out  (scan_out[2 * engine +: 2])
+      .scan_in   (scan_in[4 * engine +: 4]),
+      .scan_out  (scan_out[4 * engine +: 4])
     );
   end
 
-  // Chains 16 to 19 of the top's own registers are inserted in the netlist
-  assign scan_out[19:16] = '0;
+  // Chains 32 to 35 of the top's own registers are inserted in the netlist
+  assign scan_out[35:32] = '0;
 
   rxdsp_coef_store u_coef_store (
     .clk        (clk),
