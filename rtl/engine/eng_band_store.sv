@@ -3,12 +3,13 @@ module eng_band_store #(
   parameter int POINTS = 64,
   parameter int POSITION_WIDTH = 6,
   parameter int X_WIDTH = 12,
+  parameter int OFFSET_BITS = 4,
   parameter int ODD_DELAY = 11
 ) (
   input  logic                      clk,
   input  logic [POSITION_WIDTH-1:0] write_position,
   input  logic [POSITION_WIDTH-1:0] read_position,
-  input  logic signed [3:0]         offset,
+  input  logic signed [OFFSET_BITS-1:0] offset,
   input  logic signed [X_WIDTH-1:0] even_a_re,
   input  logic signed [X_WIDTH-1:0] even_a_im,
   input  logic signed [X_WIDTH-1:0] even_b_re,

@@ -9,6 +9,9 @@ module eng_delay #(
 );
 
   if (DEPTH == 0) begin : g_wire
+    logic clock_unused;
+
+    assign clock_unused = clk;
     assign out_data = in_data;
   end else begin : g_line
     // Store every other stage inverted: the kit's flops have inverting outputs,

@@ -48,6 +48,8 @@ module eng_gradient #(
   localparam int SYMBOLS = KEPT / 2;
   localparam int SYMBOL_BITS = bits_of(SYMBOLS);
   localparam int DFT_BITS = bits_of(KEPT);
+  localparam int TERMS = KEPT / 4;
+  localparam int TERM_BITS = bits_of(TERMS);
   localparam int ROUND = 2 ** POSITION_WIDTH;
   localparam int ERROR_LATENCY = 3;
   localparam int SPECTRUM_OFFSET = GRAD_OFFSET - 2 * KEPT;
@@ -201,8 +203,9 @@ module eng_gradient #(
     end
   end
 
-  // Spectrum of tributary c[4] at bin c[3:0] in spectrum cycle c < 32, which ends as the output starts
-  // F[k0 + 4l] = sum over r of (-j)^(r l) W16^(r k0) (eps[r] + (-j)^k0 eps[r+4])
+  // Spectrum of tributary c / KEPT at bin c mod KEPT in spectrum cycle c < 2 KEPT, which ends as the
+  // output starts. With P = KEPT points, T = P / 4 terms and k = k0 + T l:
+  // F[k] = sum over r < T of (-j)^(r l) W_P^(r k0) (eps[r] + (-j)^k eps[r + T])
   logic                tributary;
   logic [DFT_BITS-1:0] bin;
   logic [1:0]          low;
@@ -211,14 +214,14 @@ module eng_gradient #(
   assign bin = spectrum_position[DFT_BITS-1:0];
   assign low = bin[1:0];
 
-  // Step 1: fold the symbols four apart
-  logic signed [2:0]   folded_re [4];
-  logic signed [2:0]   folded_im [4];
-  logic [1:0]          folded_low;
-  logic [1:0]          folded_high;
-  logic [DFT_BITS+1:0] folded_index;
+  // Step 1: fold the symbols T apart
+  logic signed [2:0]    folded_re [TERMS];
+  logic signed [2:0]    folded_im [TERMS];
+  logic [TERM_BITS-1:0] folded_low;
+  logic [1:0]           folded_high;
+  logic [DFT_BITS+1:0]  folded_index;
 
-  for (genvar r = 0; r < 4; r++) begin : g_fold
+  for (genvar r = 0; r < TERMS; r++) begin : g_fold
     logic [3:0]        first;
     logic [3:0]        second;
     logic signed [2:0] first_re;
@@ -229,17 +232,13 @@ module eng_gradient #(
     logic signed [2:0] turned_im;
 
     assign first = errors[read_bank][tributary][r];
-    if (r + 4 < SYMBOLS) begin : g_second
-      assign second = errors[read_bank][tributary][r+4];
-    end else begin : g_none
-      assign second = '0;
-    end
+    assign second = errors[read_bank][tributary][r+TERMS];
     assign first_re = 3'(signed'(first[1:0]));
     assign first_im = 3'(signed'(first[3:2]));
     assign second_re = 3'(signed'(second[1:0]));
     assign second_im = 3'(signed'(second[3:2]));
 
-    // Turn the second symbol by (-j)^k0
+    // Turn the second symbol by (-j)^k
     always_comb begin
       case (low)
         2'd0: begin
@@ -268,12 +267,12 @@ module eng_gradient #(
   end
 
   always_ff @(posedge clk) begin
-    folded_low <= low;
+    folded_low <= bin[TERM_BITS-1:0];
     folded_high <= bin[DFT_BITS-1:DFT_BITS-2];
     folded_index <= spectrum_position[DFT_BITS+1:0];
   end
 
-  // Step 2: multiply by W16^(r k0) = c - js at scale 64
+  // Step 2: multiply by W_P^(r k0) = W16^(r k0 16 / P) = c - js at scale 64
   function automatic int twiddle_cos(int t);
     case (t % 16)
       0: return 64;
@@ -301,12 +300,12 @@ module eng_gradient #(
 
   localparam int TERM_WIDTH = 10;
 
-  logic signed [TERM_WIDTH-1:0] term_re [4];
-  logic signed [TERM_WIDTH-1:0] term_im [4];
+  logic signed [TERM_WIDTH-1:0] term_re [TERMS];
+  logic signed [TERM_WIDTH-1:0] term_im [TERMS];
   logic [1:0]                   term_high;
   logic [DFT_BITS+1:0]          term_index;
 
-  for (genvar r = 0; r < 4; r++) begin : g_term
+  for (genvar r = 0; r < TERMS; r++) begin : g_term
     logic signed [TERM_WIDTH-1:0] cu;
     logic signed [TERM_WIDTH-1:0] sv;
     logic signed [TERM_WIDTH-1:0] cv;
@@ -318,15 +317,15 @@ module eng_gradient #(
       sv = '0;
       cv = '0;
       su = '0;
-      for (int k0 = 0; k0 < 4; k0++) begin
+      for (int k0 = 0; k0 < TERMS; k0++) begin
         for (int value = -2; value <= 2; value++) begin
-          if (folded_low == 2'(k0) && folded_re[r] == 3'(value)) begin
-            cu = TERM_WIDTH'(twiddle_cos(r * k0) * value);
-            su = TERM_WIDTH'(twiddle_sin(r * k0) * value);
+          if (folded_low == TERM_BITS'(k0) && folded_re[r] == 3'(value)) begin
+            cu = TERM_WIDTH'(twiddle_cos(r * k0 * 16 / KEPT) * value);
+            su = TERM_WIDTH'(twiddle_sin(r * k0 * 16 / KEPT) * value);
           end
-          if (folded_low == 2'(k0) && folded_im[r] == 3'(value)) begin
-            cv = TERM_WIDTH'(twiddle_cos(r * k0) * value);
-            sv = TERM_WIDTH'(twiddle_sin(r * k0) * value);
+          if (folded_low == TERM_BITS'(k0) && folded_im[r] == 3'(value)) begin
+            cv = TERM_WIDTH'(twiddle_cos(r * k0 * 16 / KEPT) * value);
+            sv = TERM_WIDTH'(twiddle_sin(r * k0 * 16 / KEPT) * value);
           end
         end
       end
@@ -344,20 +343,21 @@ module eng_gradient #(
     term_index <= folded_index;
   end
 
-  // Step 3: add the four terms turned by (-j)^(r l) and keep the signs
+  // Step 3: add the terms turned by (-j)^(r l) and keep the signs
   localparam int F_WIDTH = TERM_WIDTH + 2;
 
   logic [1:0] spectrum_sign [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_spectrum
-    logic [5*F_WIDTH-1:0] rows;
-    logic [3:0]           inverted;
-    logic [F_WIDTH-1:0]   sum;
-    logic [F_WIDTH-1:0]   carry;
-    logic [F_WIDTH-1:0]   total;
+    logic [(TERMS+1)*F_WIDTH-1:0] rows;
+    logic [TERMS-1:0]             inverted;
+    logic [F_WIDTH-1:0]           correction;
+    logic [F_WIDTH-1:0]           sum;
+    logic [F_WIDTH-1:0]           carry;
+    logic [F_WIDTH-1:0]           total;
 
     // Part 0 of (-j)^n T is re, im, -re, -im; part 1 is im, -re, -im, re
-    for (genvar r = 0; r < 4; r++) begin : g_term
+    for (genvar r = 0; r < TERMS; r++) begin : g_term
       logic [1:0]                   turn;
       logic signed [TERM_WIDTH-1:0] chosen;
 
@@ -367,10 +367,18 @@ module eng_gradient #(
       assign rows[F_WIDTH*r +: F_WIDTH] = F_WIDTH'(chosen) ^ {F_WIDTH{turn[1]}};
     end
 
-    assign rows[F_WIDTH*4 +: F_WIDTH] = F_WIDTH'(inverted[0]) + F_WIDTH'(inverted[1]) + F_WIDTH'(inverted[2]) + F_WIDTH'(inverted[3]);
+    // Complete the two's-complement negations of the inverted terms
+    always_comb begin
+      correction = '0;
+      for (int r = 0; r < TERMS; r++) begin
+        correction = correction + F_WIDTH'(inverted[r]);
+      end
+    end
+
+    assign rows[F_WIDTH*TERMS +: F_WIDTH] = correction;
 
     eng_csa_tree #(
-      .ROWS (5),
+      .ROWS (TERMS + 1),
       .WIDTH(F_WIDTH)
     ) u_tree (
       .rows (rows),

@@ -2,7 +2,8 @@
 module eng_output_store #(
   parameter int KEPT = 16,
   parameter int POSITION_WIDTH = 6,
-  parameter int SAMPLE_WIDTH = 8
+  parameter int SAMPLE_WIDTH = 8,
+  parameter int LAG = 0
 ) (
   input  logic                           clk,
   input  logic [POSITION_WIDTH-1:0]      write_position,
@@ -58,11 +59,11 @@ module eng_output_store #(
     assign samples[2*index+1] = value_y;
   end
 
-  // Output sample s = 4m + p leaves in port cycle 2s + 2 slot; p selects the tributary and the phase
+  // Output sample s = 4m + p leaves in port cycle 2s + 2 slot + LAG; p selects the tributary and the phase
   logic [KEPT_BITS:0] address;
 
   always_ff @(posedge clk) begin
-    address <= (KEPT_BITS + 1)'((cycle + POSITION_WIDTH'(2) - POSITION_WIDTH'({slot, 1'b0})) >> 1);
+    address <= (KEPT_BITS + 1)'((cycle + POSITION_WIDTH'(2 - LAG) - POSITION_WIDTH'({slot, 1'b0})) >> 1);
   end
 
   assign sample = samples[address];

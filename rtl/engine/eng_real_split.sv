@@ -4,7 +4,8 @@ module eng_real_split #(
   parameter int POSITION_WIDTH = 6,
   parameter int Z_WIDTH = 15,
   parameter int X_WIDTH = 12,
-  parameter int ODD_DELAY = 11
+  parameter int ODD_DELAY = 11,
+  parameter int SHIFT = 3
 ) (
   input  logic                      clk,
   input  logic [POSITION_WIDTH-1:0] position,
@@ -126,7 +127,8 @@ module eng_real_split #(
     .Z_WIDTH  (Z_WIDTH),
     .X_WIDTH  (X_WIDTH),
     .LENGTH   (2 * POINTS),
-    .BIN_WIDTH(BIN_WIDTH)
+    .BIN_WIDTH(BIN_WIDTH),
+    .SHIFT    (SHIFT)
   ) u_unit (
     .clk  (clk),
     .za_re(pair_a_re),

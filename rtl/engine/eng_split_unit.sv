@@ -3,7 +3,8 @@ module eng_split_unit #(
   parameter int Z_WIDTH = 15,
   parameter int X_WIDTH = 12,
   parameter int LENGTH = 128,
-  parameter int BIN_WIDTH = 7
+  parameter int BIN_WIDTH = 7,
+  parameter int SHIFT = 3
 ) (
   input  logic                      clk,
   input  logic signed [Z_WIDTH-1:0] za_re,
@@ -17,11 +18,11 @@ module eng_split_unit #(
   output logic signed [X_WIDTH-1:0] xb_im
 );
 
-  // |Z| is at most 64 x 181, so B and its rotation fit AB_WIDTH and A + C one bit more
+  // |Z| is at most LENGTH / 2 x 181, so B and its rotation fit AB_WIDTH and A + C one bit more
   localparam int AB_WIDTH = Z_WIDTH + 1;
   localparam int ROTATED_WIDTH = AB_WIDTH;
   localparam int SUM_WIDTH = AB_WIDTH + 1;
-  localparam int ROUNDED_WIDTH = SUM_WIDTH - 4;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - 1 - SHIFT;
 
   // A = Za + conj(Zb), B = Za - conj(Zb)
   logic signed [AB_WIDTH-1:0] a_re;
@@ -53,7 +54,8 @@ module eng_split_unit #(
     weight_im <= twiddle_im;
   end
 
-  // P = B W128^k; the mirror bin 64-k sees B' = -conj(B) and W' = -conj(W), so P' = conj(P)
+  // P = B W^k with W = W_LENGTH; the mirror bin LENGTH/2 - k sees B' = -conj(B) and W' = -conj(W),
+  // so P' = conj(P)
   logic signed [ROTATED_WIDTH-1:0] rotated_re;
   logic signed [ROTATED_WIDTH-1:0] rotated_im;
   logic                            tie;
@@ -97,14 +99,14 @@ module eng_split_unit #(
     sum[3] <= -SUM_WIDTH'(held_im) - SUM_WIDTH'(rotated_re);
   end
 
-  // rnd(rnd(v, 1), 3) is (v + 8 + v[0]) >> 4
+  // rnd(rnd(v, 1), SHIFT) is (v + 2^SHIFT + v[0]) >> (SHIFT + 1)
   logic signed [X_WIDTH-1:0] scaled [4];
   logic signed [X_WIDTH-1:0] result [4];
 
   for (genvar n = 0; n < 4; n++) begin : g_scale
     logic signed [ROUNDED_WIDTH-1:0] rounded;
 
-    assign rounded = ROUNDED_WIDTH'((sum[n] + SUM_WIDTH'(8) + SUM_WIDTH'(sum[n][0])) >>> 4);
+    assign rounded = ROUNDED_WIDTH'((sum[n] + SUM_WIDTH'(2 ** SHIFT) + SUM_WIDTH'(sum[n][0])) >>> (SHIFT + 1));
 
     eng_saturate #(
       .IN_WIDTH (ROUNDED_WIDTH),

@@ -6,12 +6,12 @@ module rxdsp_engine
   input  logic        rst_n,
   input  logic [15:0] deal_data,
   input  logic        ctl_start,
-  input  logic [3:0]  ctl_offset,
+  input  logic [OFFSET_BITS-1:0] ctl_offset,
   input  logic [1:0]  ctl_slot,
   input  logic [15:0] ctl_radius,
   input  logic [79:0] coef_data,
   output logic [15:0] out_data,
-  output logic [3:0]  out_offset,
+  output logic [OFFSET_BITS-1:0] out_offset,
   output logic        out_valid,
   output logic [15:0] grad_data,
   output logic        grad_valid,
@@ -20,41 +20,21 @@ module rxdsp_engine
   output logic [3:0]  scan_out
 );
 
-  function automatic int log2(int value);
-    int bits;
-    bits = 0;
-    while ((1 << bits) < value) begin
-      bits = bits + 1;
-    end
-    return bits;
-  endfunction
-
   localparam int ROUND = ROUND_CYCLES;
   localparam int POINTS = FFT_POINTS;
   localparam int BINS = BAND_BINS;
   localparam int KEPT = KEPT_SAMPLES;
-  localparam int POSITION_WIDTH = log2(ROUND);
+  localparam int POSITION_WIDTH = ROUND_BITS;
   localparam int STAGES = log2(POINTS);
 
   // Schedule, in engine cycles from ctl_start of a block (cycle 0)
-  // A delay-feedback stage takes its span plus one cycle, and two more with a rotator.
-  function automatic int fft_latency(int points, int stages);
-    int total;
-    int span;
-    total = 0;
-    for (int s = 1; s <= stages; s++) begin
-      span = points >> s;
-      total = total + span + 1 + ((span > 2) ? 2 : 0);
-    end
-    return total;
-  endfunction
 
   // Band store read for bin q = 0: coef_data of round b+3 is registered in the next cycle
   localparam int BAND_READ = 3 * ROUND;
 
   // The FFT sends the odd bins first; they are split first and held back by ODD_DELAY.
   // Every band store entry then lives at most one round, which holds only when the
-  // first split slot leads the first read by BAND_LEAD cycles (62, with no slack).
+  // first split slot leads the first read by BAND_LEAD cycles, with no slack.
   localparam int ODD_DELAY = 11 * POINTS / 64;
   localparam int BAND_LEAD = POINTS - 2;
   localparam int SPLIT_LATENCY = 7;
@@ -63,23 +43,23 @@ module rxdsp_engine
   localparam int FFT_INPUT = SPLIT_INPUT - fft_latency(POINTS, STAGES);
   localparam int INPUT_DELAY = FFT_INPUT - 1;
 
-  // Equalizer output and inverse FFT kept samples; the output store keeps each
-  // sample for at most one round only if kept position 0 is in cycle 4R - 16 or 4R - 15.
-  // The schedule holds at FFT_LENGTH 128; other lengths are elaborated for sizing only.
+  // Equalizer output and inverse FFT kept samples (KEPT_LATENCY); the output store keeps
+  // each sample for at most one round only if kept position 0 is in cycle
+  // 4R - KEPT + OUTPUT_LAG or the cycle after it
   localparam int IFFT_INPUT = BAND_READ + 4;
-  localparam int KEPT_OUTPUT = 4 * ROUND - 16;
-  localparam int KEPT_LATENCY = IFFT_INPUT + fft_latency(BINS, STAGES - 2) + 2;
-  localparam int KEPT_DELAY = (KEPT_OUTPUT > KEPT_LATENCY) ? KEPT_OUTPUT - KEPT_LATENCY : 0;
+  localparam int KEPT_WINDOW = 4 * ROUND - KEPT + OUTPUT_LAG;
+  localparam int KEPT_OUTPUT = (KEPT_LATENCY > KEPT_WINDOW) ? KEPT_LATENCY : KEPT_WINDOW;
+  localparam int KEPT_DELAY = KEPT_OUTPUT - KEPT_LATENCY;
 
   // Gradient
-  localparam int GRAD_LOAD = 5 * ROUND + 24 - 1;
+  localparam int GRAD_LOAD = 5 * ROUND + GRADIENT_FIRST - 1;
   localparam int SIGN_DELAY = GRAD_LOAD - (BAND_READ + 1);
 
   // Port registers
   logic        reset_q;
   logic [15:0] deal_q;
   logic        start_q;
-  logic [3:0]  offset_q;
+  logic [OFFSET_BITS-1:0] offset_q;
   logic [1:0]  slot_q;
   logic [15:0] radius_q;
   logic [79:0] coef_q;
@@ -113,10 +93,10 @@ module rxdsp_engine
   // Block history: entry k describes the block that started k rounds before the next cycle
   localparam int HISTORY = 5;
 
-  logic             current_valid;
-  logic [3:0]       current_offset;
-  logic [HISTORY:1] history_valid;
-  logic [3:0]       history_offset [HISTORY:1];
+  logic                   current_valid;
+  logic [OFFSET_BITS-1:0] current_offset;
+  logic [HISTORY:1]       history_valid;
+  logic [OFFSET_BITS-1:0] history_offset [HISTORY:1];
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -174,7 +154,7 @@ module rxdsp_engine
     .out_data(samples)
   );
 
-  // Packed 64-point FFT, odd bins first
+  // Packed FFT, odd bins first
   localparam int Z_WIDTH = 9 + STAGES;
 
   logic signed [Z_WIDTH-1:0] z_re;
@@ -196,8 +176,9 @@ module rxdsp_engine
     .out_im  (z_im)
   );
 
-  // Real split
+  // Real split, scaled to 13 bits before saturation to the band width
   localparam int X_WIDTH = 12;
+  localparam int SPLIT_SHIFT = STAGES - 3;
 
   logic signed [X_WIDTH-1:0] even_a_re;
   logic signed [X_WIDTH-1:0] even_a_im;
@@ -213,7 +194,8 @@ module rxdsp_engine
     .POSITION_WIDTH(POSITION_WIDTH),
     .Z_WIDTH       (Z_WIDTH),
     .X_WIDTH       (X_WIDTH),
-    .ODD_DELAY     (ODD_DELAY)
+    .ODD_DELAY     (ODD_DELAY),
+    .SHIFT         (SPLIT_SHIFT)
   ) u_real_split (
     .clk      (clk),
     .position (split_position),
@@ -239,6 +221,7 @@ module rxdsp_engine
     .POINTS        (POINTS),
     .POSITION_WIDTH(POSITION_WIDTH),
     .X_WIDTH       (X_WIDTH),
+    .OFFSET_BITS   (OFFSET_BITS),
     .ODD_DELAY     (ODD_DELAY)
   ) u_band_store (
     .clk           (clk),
@@ -328,7 +311,8 @@ module rxdsp_engine
   eng_output_store #(
     .KEPT          (KEPT),
     .POSITION_WIDTH(POSITION_WIDTH),
-    .SAMPLE_WIDTH  (8)
+    .SAMPLE_WIDTH  (8),
+    .LAG           (OUTPUT_LAG)
   ) u_output_store (
     .clk           (clk),
     .write_position(kept_position),
@@ -374,7 +358,7 @@ module rxdsp_engine
   logic                      late_sample;
 
   assign port_cycle = cycle + POSITION_WIDTH'(1);
-  assign late_sample = port_cycle < POSITION_WIDTH'({slot_q, 1'b0});
+  assign late_sample = port_cycle < POSITION_WIDTH'({slot_q, 1'b0}) + POSITION_WIDTH'(OUTPUT_LAG);
 
   always_ff @(posedge clk) begin
     out_data <= sample;
@@ -385,7 +369,7 @@ module rxdsp_engine
       grad_valid <= 1'b0;
     end else begin
       out_valid <= ~port_cycle[0] & (late_sample ? history_valid[5] : history_valid[4]);
-      grad_valid <= history_valid[5] && port_cycle >= POSITION_WIDTH'(24) && port_cycle < POSITION_WIDTH'(24 + BINS);
+      grad_valid <= history_valid[5] && port_cycle >= POSITION_WIDTH'(GRADIENT_FIRST) && port_cycle < POSITION_WIDTH'(GRADIENT_FIRST + BINS);
     end
   end
 
