@@ -6,7 +6,7 @@ from channel import Channel, generate
 from engine import self_check
 from rxdsp import Registers, RxDsp, perturbed_coefficients
 from scoring import Scorer, combined_evm, modulus_error
-from sizes import LENGTHS, Sizes
+from sizes import FFT_LENGTH, LENGTHS, Sizes
 
 ROUNDS = 166
 WINDOW = 20
@@ -133,7 +133,7 @@ def limit(results, sizes):
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
-    parser.add_argument("--length", type=int, choices=LENGTHS, default=128,
+    parser.add_argument("--length", type=int, choices=LENGTHS, default=FFT_LENGTH,
                         help="FFT_LENGTH of the design")
     sizes = Sizes(parser.parse_args().length)
     print(f"FFT length {sizes.fft_length}")

@@ -11,7 +11,7 @@ BLOCKS = 8
 
 
 def main():
-    sizes = Sizes(128)
+    sizes = Sizes()
     registers = Registers(sizes)
     rng = np.random.default_rng(5)
     dsp = RxDsp(sizes, registers)

@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 from fixed import fits, rnd, sat, sgn3
-from sizes import LENGTHS, Sizes
+from sizes import FFT_LENGTH, LENGTHS, Sizes
 
 
 def rotate(real, imag, table, index):
@@ -295,7 +295,7 @@ def self_check(sizes, trials=200, seed=1):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("trials", nargs="?", type=int, default=200)
-    parser.add_argument("--length", type=int, choices=LENGTHS, default=128,
+    parser.add_argument("--length", type=int, choices=LENGTHS, default=FFT_LENGTH,
                         help="FFT_LENGTH of the design")
     arguments = parser.parse_args()
     self_check(Sizes(arguments.length), arguments.trials)

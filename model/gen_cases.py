@@ -10,7 +10,7 @@ from channel import Channel, generate
 from rxdsp import (CoefficientStore, Registers, RxDsp, identity_coefficients,
                    perturbed_coefficients)
 from scoring import Scorer
-from sizes import LENGTHS, Sizes
+from sizes import FFT_LENGTH, LENGTHS, Sizes
 
 COMMAND = "python3 model/gen_cases.py"
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -213,12 +213,13 @@ def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
-    parser.add_argument("--length", type=int, choices=LENGTHS, default=128,
+    parser.add_argument("--length", type=int, choices=LENGTHS, default=FFT_LENGTH,
                         help="FFT_LENGTH of the design")
     parser.add_argument("--directory", default=CASES_DIRECTORY, help="folder of the case folders")
     arguments = parser.parse_args()
     sizes = Sizes(arguments.length)
-    command = COMMAND if arguments.length == 128 else f"{COMMAND} --length {arguments.length}"
+    command = (COMMAND if arguments.length == FFT_LENGTH
+               else f"{COMMAND} --length {arguments.length}")
     for case in cases(sizes):
         if not arguments.names or case.name in arguments.names:
             write_case(case, sizes, arguments.directory, command)

@@ -8,10 +8,8 @@ from engine import engine_batch
 from fixed import rnd, round_nearest, sat, sgn3
 from sizes import ENGINES, PHASE_BITS, Sizes
 
-# Latencies in dealt rounds
+# Latencies in dealt rounds; the readout and the offset decision follow sizes.readout_lag
 COEF_LAG = 3
-READOUT_LAG = 5
-OFFSET_LAG = 6
 LOOP_DELAY = 8
 
 PSI_BITS = 16
@@ -217,6 +215,7 @@ class Tracker:
     def __init__(self, registers, sizes):
         self.threshold = registers.track_threshold
         self.limit = sizes.offset_limit
+        self.lag = sizes.readout_lag + 1
         self.offset = registers.offset
         self.offset_limit = False
         self.limit_round = None
@@ -241,9 +240,9 @@ class Tracker:
             self.offset_limit = True
             return None
         self.offset += step
-        self.lockout_until = round_index + OFFSET_LAG
+        self.lockout_until = round_index + self.lag
         self.steps.append((round_index, self.offset))
-        return round_index + OFFSET_LAG, self.offset
+        return round_index + self.lag, self.offset
 
     def write(self, offset):
         self.offset = offset
@@ -254,7 +253,7 @@ class RxDsp:
     """The block from rst_core_n and enable, one dealt round per call.
 
     history[r] describes the blocks dealt in round r; their readout, carrier recovery and soft
-    bits are filled in when round r + 5 is dealt.
+    bits are filled in when round r + sizes.readout_lag is dealt.
     """
 
     def __init__(self, sizes, registers=None, coefficients=None, hold=None):
@@ -317,7 +316,7 @@ class RxDsp:
             self.outputs[r] = (result["y_x"], result["y_y"])
 
         # Read out the blocks of round r - 5
-        finished = r - READOUT_LAG
+        finished = r - self.sizes.readout_lag
         if finished in self.outputs:
             self.history[finished].update(self.read_out(finished))
         self.round += 1

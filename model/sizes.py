@@ -4,6 +4,7 @@ import numpy as np
 from fixed import twiddles
 
 LENGTHS = (64, 128, 256)
+FFT_LENGTH = 64
 ENGINES = 8
 PHASE_BITS = 20
 
@@ -11,7 +12,7 @@ PHASE_BITS = 20
 class Sizes:
     """Every quantity of the model that follows from FFT_LENGTH (64, 128 or 256)."""
 
-    def __init__(self, fft_length=128):
+    def __init__(self, fft_length=FFT_LENGTH):
         assert fft_length in LENGTHS, f"FFT length {fft_length} is not one of {LENGTHS}"
         self.fft_length = fft_length
         log2_length = fft_length.bit_length() - 1
@@ -46,6 +47,11 @@ class Sizes:
         # Phase of one bin over a symbol and at the first kept sample, 2^PHASE_BITS a turn
         self.bin_step = (self.samples_per_symbol << PHASE_BITS) // fft_length
         self.kept_start_phase = (self.chunk << PHASE_BITS) // fft_length
+
+        # Dealt rounds from the deal of a block to the end of its readout. Below 128 the engines'
+        # last symbols of a round reach the output buffer after the readout would need them, so the
+        # readout starts a round later.
+        self.readout_lag = 5 if fft_length >= 128 else 6
 
         # Twiddle tables
         self.forward_twiddles = twiddles(self.fft_points, 256)

@@ -24,7 +24,7 @@ package rxdsp_pkg;
   endfunction
 
   // Block length of the real FFT; the sizing parameter of the engine
-  localparam int FFT_LENGTH = 128;
+  localparam int FFT_LENGTH = 64;
 
   // Derived sizes
   localparam int ENGINES = 8;

@@ -1,5 +1,7 @@
 // Tarqeq-RXDSP top level
-module rxdsp (
+module rxdsp
+  import rxdsp_pkg::*;
+(
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         clk_adc,
@@ -52,20 +54,20 @@ module rxdsp (
   logic [4:0]  ki_shift;
   logic [4:0]  kd_shift;
   logic [2:0]  sb_shift;
-  logic [3:0]  offset_value;
+  logic [OFFSET_BITS-1:0] offset_value;
   logic        offset_load_toggle;
   logic [19:0] freq_init;
   logic [19:0] track_threshold;
   logic        limit_clear_toggle;
   logic        coef_req;
   logic        coef_write;
-  logic [6:0]  coef_addr;
+  logic [BIN_BITS+1:0] coef_addr;
   logic [22:0] coef_wdata;
   logic        coef_ack;
   logic [22:0] coef_rdata;
 
   // Round control
-  logic [5:0]  round_cycle;
+  logic [ROUND_BITS-1:0] round_cycle;
   logic        run;
   logic        gate_enable;
   logic [3:0]  round_index;
@@ -96,17 +98,17 @@ module rxdsp (
   logic [255:0]      input_read_data;
   logic [127:0]      deal_source;
   logic              ctl_start_source;
-  logic [3:0]        ctl_offset_source;
+  logic [OFFSET_BITS-1:0] ctl_offset_source;
 
   // Engines
   logic [7:0]        gclk_engine;
   logic [3:0]        site_rst_n;
   logic [127:0]      deal_data;
   logic [3:0]        ctl_start;
-  logic [15:0]       ctl_offset;
+  logic [4*OFFSET_BITS-1:0] ctl_offset;
   logic [319:0]      coef_data;
   logic [127:0]      engine_out_data;
-  logic [31:0]       engine_out_offset;
+  logic [8*OFFSET_BITS-1:0] engine_out_offset;
   logic [127:0]      engine_grad_data;
   logic [127:0]      out_data;
   logic [127:0]      grad_data;
@@ -123,7 +125,7 @@ module rxdsp (
   logic [15:0]       sym_u;
   logic [15:0]       sym_v;
   logic [2:0]        sym_engine;
-  logic [3:0]        sym_tag;
+  logic [OFFSET_BITS-1:0] sym_tag;
   logic              sym_first;
   logic              sym_last;
   logic              sym_restart;
@@ -131,8 +133,8 @@ module rxdsp (
   logic              fec_word_valid;
   logic [19:0]       round_nu;
   logic              round_nu_valid;
-  logic [3:0]        offset_next;
-  logic [3:0]        offset_current;
+  logic [OFFSET_BITS-1:0] offset_next;
+  logic [OFFSET_BITS-1:0] offset_current;
   logic              step_lockout;
   logic              offset_limit;
 
@@ -309,7 +311,7 @@ module rxdsp (
       .deal_data_south  (deal_data[16 * column +: 16]),
       .deal_data_north  (deal_data[16 * (column + 4) +: 16]),
       .ctl_start        (ctl_start[column]),
-      .ctl_offset       (ctl_offset[4 * column +: 4]),
+      .ctl_offset       (ctl_offset[OFFSET_BITS * column +: OFFSET_BITS]),
       .coef_data        (coef_data[80 * column +: 80]),
       .engine_out_south (engine_out_data[16 * column +: 16]),
       .engine_out_north (engine_out_data[16 * (column + 4) +: 16]),
@@ -322,18 +324,18 @@ module rxdsp (
     );
   end
 
-  for (genvar engine = 0; engine < rxdsp_pkg::ENGINES; engine++) begin : engine_instance
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : engine_instance
     rxdsp_engine u_engine (
       .clk       (gclk_engine[engine]),
       .rst_n     (site_rst_n[engine % 4]),
       .deal_data (deal_data[16 * engine +: 16]),
       .ctl_start (ctl_start[engine % 4]),
-      .ctl_offset(ctl_offset[4 * (engine % 4) +: 4]),
+      .ctl_offset(ctl_offset[OFFSET_BITS * (engine % 4) +: OFFSET_BITS]),
       .ctl_slot  (2'(engine % 4)),
       .ctl_radius(cma_radius),
       .coef_data (coef_data[80 * (engine % 4) +: 80]),
       .out_data  (engine_out_data[16 * engine +: 16]),
-      .out_offset(engine_out_offset[4 * engine +: 4]),
+      .out_offset(engine_out_offset[OFFSET_BITS * engine +: OFFSET_BITS]),
       .out_valid (),
       .grad_data (engine_grad_data[16 * engine +: 16]),
       .grad_valid(),
@@ -372,7 +374,7 @@ module rxdsp (
     .round_index  (round_index),
     .restart_start(restart_start),
     .out_data     (out_data),
-    .engine_offset(engine_out_offset[3:0]),
+    .engine_offset(engine_out_offset[OFFSET_BITS-1:0]),
     .write_enable (output_write_enable),
     .write_address(output_write_address),
     .write_data   (output_write_data),
@@ -446,13 +448,13 @@ module rxdsp (
   // after the readout's last read, so that the splitter registers hold it 15 cycles after that read.
   // A step changes offset_next and sets step_lockout. An offset written over AXI clears the lockout
   // and wins, so it also ends the check of a step that is still on its way.
-  logic       loop_last_read;
-  logic [3:0] loop_cycles;
-  logic [3:0] loop_offset;
-  logic [3:0] loop_step_offset;
-  logic       loop_step_pending;
+  logic                   loop_last_read;
+  logic [3:0]             loop_cycles;
+  logic [OFFSET_BITS-1:0] loop_offset;
+  logic [OFFSET_BITS-1:0] loop_step_offset;
+  logic                   loop_step_pending;
 
-  assign loop_last_read = |output_read_enable && output_read_address == 6'd63;
+  assign loop_last_read = |output_read_enable && output_read_address[ROUND_BITS-1:0] == ROUND_BITS'(ROUND_CYCLES - 1);
 
   // Count dealt cycles since the last read
   always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
 // Carrier recovery, Alamouti combining and soft bits
-module rxdsp_carrier (
+module rxdsp_carrier
+  import rxdsp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        run,
@@ -7,7 +9,7 @@ module rxdsp_carrier (
   input  logic [15:0] sym_u,
   input  logic [15:0] sym_v,
   input  logic [2:0]  sym_engine,
-  input  logic [3:0]  sym_tag,
+  input  logic [OFFSET_BITS-1:0] sym_tag,
   input  logic        sym_first,
   input  logic        sym_last,
   input  logic        sym_restart,
@@ -119,7 +121,7 @@ module rxdsp_carrier (
   endfunction
 
   // Input stage and loop state
-  logic        [3:0]  previous_tag;
+  logic        [OFFSET_BITS-1:0] previous_tag;
   logic               tag_known;
   logic signed [4:0]  tag_difference;
   logic               tag_changed;
@@ -300,7 +302,7 @@ module rxdsp_carrier (
   // Apply the correction due after the previous symbol, or this symbol's tag change
   assign error_ahead = error_pending | error_due;
   assign nu_stepped = step_saturate(nu, error_pending, ki_below, ki_beyond);
-  assign nu_retagged = saturate20(22'(nu_ahead) - (22'(tag_difference) <<< 16));
+  assign nu_retagged = saturate20(22'(nu_ahead) - (22'(tag_difference) <<< BIN_STEP_BITS));
   assign nu_next = tag_changed ? nu_retagged : nu_stepped;
 
   // Precompute nu after this symbol's own correction, for a tag change in the next symbol. Tags change

@@ -1,29 +1,36 @@
 // Coefficient store
-module rxdsp_coef_store (
+module rxdsp_coef_store
+  import rxdsp_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             run,
-  input  logic [5:0]       round_cycle,
+  input  logic [ROUND_BITS-1:0] round_cycle,
   input  logic [3:0]       round_index,
   input  logic [2:0]       mu_shift,
   input  logic [7:0][15:0] grad_data,
   output logic [79:0]      coef_bcast,
   input  logic             coef_req,
   input  logic             coef_write,
-  input  logic [6:0]       coef_addr,
+  input  logic [BIN_BITS+1:0] coef_addr,
   input  logic [22:0]      coef_wdata,
   output logic             coef_ack,
   output logic [22:0]      coef_rdata
 );
 
-  // Cycles of the round schedule: reads for the update in 29..60, its writes in 30..61
-  localparam logic [5:0] UpdateReadFirst = 6'd29;
-  localparam logic [5:0] UpdateReadLast = 6'd60;
-  localparam logic [5:0] UpdateWriteFirst = 6'd30;
-  localparam logic [5:0] UpdateWriteLast = 6'd61;
-  localparam logic [5:0] BroadcastLoadFirst = 6'd62;
-  localparam logic [5:0] BroadcastLoadLast = 6'd29;
-  localparam int GradientDelay = 5;
+  // Cycles of the round schedule: reads for the update from BAND_BINS - 3 to ROUND_CYCLES - 4, its
+  // writes a cycle later; the gradient of the first bin arrives from the engines' gate sites in
+  // GRADIENT_FIRST + 1 and waits for its write
+  localparam int UpdateWriteStart = BAND_BINS - 2;
+  localparam logic [ROUND_BITS-1:0] UpdateReadFirst = ROUND_BITS'(BAND_BINS - 3);
+  localparam logic [ROUND_BITS-1:0] UpdateReadLast = ROUND_BITS'(ROUND_CYCLES - 4);
+  localparam logic [ROUND_BITS-1:0] UpdateWriteFirst = ROUND_BITS'(UpdateWriteStart);
+  localparam logic [ROUND_BITS-1:0] UpdateWriteLast = ROUND_BITS'(ROUND_CYCLES - 3);
+  localparam logic [ROUND_BITS-1:0] BroadcastLoadFirst = ROUND_BITS'(ROUND_CYCLES - 2);
+  localparam logic [ROUND_BITS-1:0] BroadcastLoadLast = ROUND_BITS'(BAND_BINS - 3);
+  localparam logic [ROUND_BITS-1:0] LastCycle = ROUND_BITS'(ROUND_CYCLES - 1);
+  localparam logic [BIN_BITS-1:0] BinSwap = BIN_BITS'(BAND_BINS / 2);
+  localparam int GradientDelay = UpdateWriteStart - 1 - GRADIENT_FIRST;
 
   // Step one 11-bit coefficient part by a gradient sum, saturating
   function automatic logic [10:0] step_part(input logic [10:0] value, input logic signed [4:0] total,
@@ -51,22 +58,22 @@ module rxdsp_coef_store (
   // Memory ports
   logic               read_enable;
   logic        [4:0]  read_address;
+  logic        [4:0]  write_address;
   logic        [45:0] read_data [2];
   logic        [1:0]  write_enable;
-  logic        [4:0]  write_address;
   logic        [45:0] write_data [2];
   logic        [45:0] write_mask [2];
 
   // Schedule
-  logic        [4:0]  schedule_bin;
-  logic        [4:0]  schedule_address;
-  logic        [4:0]  update_address;
+  logic        [BIN_BITS-1:0] schedule_bin;
+  logic        [BIN_BITS-1:0] schedule_address;
+  logic        [BIN_BITS-1:0] update_address;
   logic               update_read;
   logic               update_write;
   logic               update_active;
   logic               broadcast_load;
   logic               run_delayed;
-  logic        [5:0]  last_cycle;
+  logic        [ROUND_BITS-1:0] last_cycle;
   logic        [45:0] read_hold [2];
   logic        [45:0] read_current [2];
 
@@ -78,7 +85,7 @@ module rxdsp_coef_store (
   logic        [45:0]                      updated_word [2];
 
   // Configuration access
-  logic        [4:0]  access_address;
+  logic        [BIN_BITS-1:0] access_address;
   logic               access_macro;
   logic               access_half;
   logic               access_pending;
@@ -92,24 +99,25 @@ module rxdsp_coef_store (
   logic               capture_half;
   logic               write_blocked;
   logic               write_now;
-  logic        [5:0]  access_position;
-  logic        [5:0]  access_update_write;
+  logic        [ROUND_BITS-1:0] access_position;
+  logic        [ROUND_BITS-1:0] access_update_write;
   logic               skip_needed;
   logic               skip_valid;
-  logic        [4:0]  skip_address;
+  logic        [BIN_BITS-1:0] skip_address;
   logic        [1:0]  skip_coefficient;
   logic               skip_hit;
   logic               skip_clear;
   logic               keep_upper;
   logic               keep_lower;
 
-  // Read bin q = (c + 3) mod 32 in cycle c: the broadcast of cycles 61..28 and the update's read of 29..60
-  assign schedule_bin = 5'(round_cycle + 6'd3);
-  assign schedule_address = schedule_bin ^ 5'd16;
+  // Read bin q = (c + 3) mod BAND_BINS in cycle c: the broadcast from the third-last cycle of the
+  // round to BAND_BINS - 4, then the update's read
+  assign schedule_bin = BIN_BITS'(round_cycle + ROUND_BITS'(3));
+  assign schedule_address = schedule_bin ^ BinSwap;
   assign update_read = run && round_cycle >= UpdateReadFirst && round_cycle <= UpdateReadLast;
 
-  // The update of bin q reads it in cycle 29 + q and writes it in cycle 30 + q
-  assign update_address = 5'(round_cycle + 6'd2) ^ 5'd16;
+  // The update of bin q reads it in cycle UpdateReadFirst + q and writes it in the cycle after
+  assign update_address = BIN_BITS'(round_cycle + ROUND_BITS'(2)) ^ BinSwap;
   assign update_active = round_index >= 4'd6;
   assign update_write = run && update_active && round_cycle >= UpdateWriteFirst && round_cycle <= UpdateWriteLast;
   assign broadcast_load = run && (round_cycle >= BroadcastLoadFirst || round_cycle <= BroadcastLoadLast);
@@ -125,7 +133,7 @@ module rxdsp_coef_store (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_cycle <= 6'd63;
+      last_cycle <= LastCycle;
     end else if (run) begin
       last_cycle <= round_cycle;
     end
@@ -176,7 +184,7 @@ module rxdsp_coef_store (
                             step_coefficient(read_current[1][22:0], gradient_due[4], gradient_due[5], mu_shift)};
 
   // Decode the configuration address into bin, macro and half
-  assign access_address = coef_addr[6:2];
+  assign access_address = coef_addr[BIN_BITS+1:2];
   assign access_macro = coef_addr[1];
   assign access_half = coef_addr[0];
   assign access_pending = rst_n && coef_req && !coef_ack;
@@ -189,7 +197,7 @@ module rxdsp_coef_store (
 
   // A written coefficient is left out of this round's update if the update has not yet written its bin
   assign access_position = run ? round_cycle : last_cycle;
-  assign access_update_write = 6'(access_address ^ 5'd16) + UpdateWriteFirst;
+  assign access_update_write = ROUND_BITS'(access_address ^ BinSwap) + UpdateWriteFirst;
   assign skip_needed = access_update_write > access_position;
 
   // Write in a cycle that the update does not use, and not onto the word being read
@@ -197,7 +205,7 @@ module rxdsp_coef_store (
   assign write_now = write_pending && !write_blocked;
 
   assign skip_hit = skip_valid && skip_address == update_address;
-  assign skip_clear = (update_write && skip_hit) || (run && round_cycle == 6'd63);
+  assign skip_clear = (update_write && skip_hit) || (run && round_cycle == LastCycle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,8 +229,9 @@ module rxdsp_coef_store (
 
   // Memory port selection
   assign read_enable = run || read_in_idle;
-  assign read_address = run ? schedule_address : access_address;
-  assign write_address = update_write ? update_address : access_address;
+  // Use the low words of the memories; at BAND_BINS below 32 the upper words stay unused
+  assign read_address = 5'(run ? schedule_address : access_address);
+  assign write_address = 5'(update_write ? update_address : access_address);
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_memory
     always_comb begin

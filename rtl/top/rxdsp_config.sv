@@ -1,5 +1,7 @@
 // AXI4-Lite slave and register file
-module rxdsp_config (
+module rxdsp_config
+  import rxdsp_pkg::*;
+(
   input  logic        clk_cfg,
   input  logic        rst_n,
   input  logic [11:0] s_axi_awaddr,
@@ -25,7 +27,7 @@ module rxdsp_config (
   output logic [4:0]  ki_shift,
   output logic [4:0]  kd_shift,
   output logic [2:0]  sb_shift,
-  output logic [3:0]  offset_value,
+  output logic [OFFSET_BITS-1:0] offset_value,
   output logic        offset_load_toggle,
   output logic [19:0] freq_init,
   output logic [19:0] track_threshold,
@@ -33,12 +35,12 @@ module rxdsp_config (
   input  logic        asleep,
   input  logic        offset_limit,
   input  logic        step_lockout,
-  input  logic [3:0]  offset_current,
+  input  logic [OFFSET_BITS-1:0] offset_current,
   input  logic [31:0] dealt_rounds,
   input  logic [31:0] idle_rounds,
   output logic        coef_req,
   output logic        coef_write,
-  output logic [6:0]  coef_addr,
+  output logic [BIN_BITS+1:0] coef_addr,
   output logic [22:0] coef_wdata,
   input  logic        coef_ack,
   input  logic [22:0] coef_rdata
@@ -65,6 +67,10 @@ module rxdsp_config (
   localparam logic [9:0] AddressDealtRounds = 10'h00C;
   localparam logic [9:0] AddressIdleRounds = 10'h00D;
   localparam logic [31:0] IdValue = 32'h5258_4453;
+
+  // Coefficients from 0x400, four words for each band bin
+  localparam int CoefBits = BIN_BITS + 2;
+  localparam logic [9:0] CoefBase = 10'h100;
 
   access_state_t state;
   logic          aw_full;
@@ -94,8 +100,8 @@ module rxdsp_config (
 
   // One access at a time; a pending write goes before a pending read
   assign write_pending = aw_full && w_full;
-  assign write_coef = aw_word[9:7] == 3'b010;
-  assign read_coef = ar_word[9:7] == 3'b010;
+  assign write_coef = aw_word[9:CoefBits] == CoefBase[9:CoefBits];
+  assign read_coef = ar_word[9:CoefBits] == CoefBase[9:CoefBits];
   assign start_write = state == Idle && write_pending && !bvalid;
   assign start_read = state == Idle && !write_pending && ar_full && !rvalid;
 
@@ -105,14 +111,14 @@ module rxdsp_config (
     case (ar_word)
       AddressId: register_value = IdValue;
       AddressControl: register_value[0] = enable;
-      AddressStatus: register_value = {20'd0, offset_current, 5'd0, step_lockout, offset_limit, asleep};
+      AddressStatus: register_value = {20'd0, 4'(signed'(offset_current)), 5'd0, step_lockout, offset_limit, asleep};
       AddressCmaRadius: register_value[15:0] = cma_radius;
       AddressMuShift: register_value[2:0] = mu_shift;
       AddressKpShift: register_value[4:0] = kp_shift;
       AddressKiShift: register_value[4:0] = ki_shift;
       AddressKdShift: register_value[4:0] = kd_shift;
       AddressSbShift: register_value[2:0] = sb_shift;
-      AddressOffset: register_value[3:0] = offset_value;
+      AddressOffset: register_value[OFFSET_BITS-1:0] = offset_value;
       AddressFreqInit: register_value[19:0] = freq_init;
       AddressTrackThreshold: register_value[19:0] = track_threshold;
       AddressDealtRounds: register_value = dealt_rounds;
@@ -220,11 +226,11 @@ module rxdsp_config (
   always_ff @(posedge clk_cfg) begin
     if (start_write && write_coef) begin
       coef_write <= 1'b1;
-      coef_addr <= aw_word[6:0];
+      coef_addr <= aw_word[CoefBits-1:0];
       coef_wdata <= {w_hold, w_data[26:16], w_data[10:0]};
     end else if (start_read && read_coef) begin
       coef_write <= 1'b0;
-      coef_addr <= ar_word[6:0];
+      coef_addr <= ar_word[CoefBits-1:0];
     end
   end
 
@@ -238,10 +244,10 @@ module rxdsp_config (
       ki_shift <= 5'd4;
       kd_shift <= 5'd6;
       sb_shift <= 3'd4;
-      offset_value <= 4'd0;
+      offset_value <= '0;
       offset_load_toggle <= 1'b0;
       freq_init <= 20'd0;
-      track_threshold <= 20'd36864;
+      track_threshold <= TRACK_THRESHOLD_RESET;
       limit_clear_toggle <= 1'b0;
     end else if (start_write && !write_coef) begin
       case (aw_word)
@@ -254,7 +260,7 @@ module rxdsp_config (
         AddressKdShift: kd_shift <= w_data[4:0];
         AddressSbShift: sb_shift <= w_data[2:0];
         AddressOffset: begin
-          offset_value <= w_data[3:0];
+          offset_value <= w_data[OFFSET_BITS-1:0];
           offset_load_toggle <= !offset_load_toggle;
         end
         AddressFreqInit: freq_init <= w_data[19:0];

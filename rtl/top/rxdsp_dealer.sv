@@ -1,27 +1,34 @@
 // Dealer: input memory fetch, staging and deal source registers
-module rxdsp_dealer (
+module rxdsp_dealer
+  import rxdsp_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             run,
-  input  logic [5:0]       round_cycle,
+  input  logic [ROUND_BITS-1:0] round_cycle,
   input  logic             deal_next,
   input  logic             fetch_active,
   input  logic [1:0]       fetch_round,
   input  logic             fetch_first,
   input  logic             never_dealt,
-  input  logic [3:0]       offset_next,
+  input  logic [OFFSET_BITS-1:0] offset_next,
   output logic [3:0]       read_enable,
   output logic [5:0]       even_address,
   output logic [5:0]       odd_address,
   input  logic [255:0]     read_data,
   output logic [127:0]     deal_source,
   output logic             ctl_start_source,
-  output logic [3:0]       ctl_offset_source
+  output logic [OFFSET_BITS-1:0] ctl_offset_source
 );
 
-  logic [5:0]  fetch_index;
-  logic [3:0]  fetch_word;
-  logic [1:0]  fetch_pair;
+  // Words of a block: a chunk of overlap, then a chunk of new samples
+  localparam int BlockWordBits = CHUNK_WORD_BITS + 1;
+  localparam logic [ROUND_BITS-1:0] FetchStartCycle = ROUND_BITS'(ROUND_CYCLES - 9);
+  localparam logic [ROUND_BITS-1:0] StartCycle = ROUND_BITS'(ROUND_CYCLES - 2);
+
+  logic [ROUND_BITS-1:0]    fetch_index;
+  logic [BlockWordBits-1:0] fetch_word;
+  logic [1:0]               fetch_pair;
   logic        fetch_next;
   logic        overlap_half;
   logic [1:0]  odd_round;
@@ -51,11 +58,11 @@ module rxdsp_dealer (
 
   // Fetch for the next cycle. Word j of engines 2i and 2i+1 is read in cycle 4j + i - 8 of their
   // block, late enough not to overwrite staging slot j & 1 before word j - 2 is used up
-  assign fetch_index = round_cycle + 6'd9;
-  assign fetch_word = fetch_index[5:2];
+  assign fetch_index = round_cycle + ROUND_BITS'(9);
+  assign fetch_word = fetch_index[ROUND_BITS-1:2];
   assign fetch_pair = fetch_index[1:0];
-  assign fetch_next = round_cycle == 6'd55 ? deal_next : fetch_active;
-  assign overlap_half = !fetch_word[3];
+  assign fetch_next = round_cycle == FetchStartCycle ? deal_next : fetch_active;
+  assign overlap_half = !fetch_word[BlockWordBits-1];
 
   // Even chunk 2i; odd chunk 2i-1 in the first half (chunk 7 of the previous round for i = 0), else 2i+1
   assign odd_round = fetch_round - 2'(overlap_half && fetch_pair == 2'd0);
@@ -74,9 +81,10 @@ module rxdsp_dealer (
     end
   end
 
+  // Word w of chunk c of round r is at ROUND_WORDS / 2 (r & 1) + CHUNK_WORDS (c >> 1) + w
   always_ff @(posedge clk) begin
-    even_address <= {fetch_round[0], fetch_pair, fetch_word[2:0]};
-    odd_address <= {odd_round[0], fetch_pair - 2'(overlap_half), fetch_word[2:0]};
+    even_address <= 6'({fetch_round[0], fetch_pair, fetch_word[CHUNK_WORD_BITS-1:0]});
+    odd_address <= 6'({odd_round[0], fetch_pair - 2'(overlap_half), fetch_word[CHUNK_WORD_BITS-1:0]});
     address_pair <= fetch_pair;
     address_overlap <= overlap_half;
     address_slot <= fetch_word[0];
@@ -108,7 +116,7 @@ module rxdsp_dealer (
 
   // Staging, two words per engine
   always_ff @(posedge clk) begin
-    for (int engine = 0; engine < rxdsp_pkg::ENGINES; engine++) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
       if (stage_active && stage_pair == 2'(engine >> 1)) begin
         if ((engine % 2 == 0) == stage_overlap) begin
           staging[engine][stage_slot] <= odd_lane;
@@ -126,30 +134,31 @@ module rxdsp_dealer (
   end
 
   // Hold the deal bus still outside a dealt round, since it crosses the die
-  assign source_enable = (run && round_cycle < 6'd62) || (deal_next && round_cycle >= 6'd62);
+  assign source_enable = (run && round_cycle < StartCycle) || (deal_next && round_cycle >= StartCycle);
 
   always_ff @(posedge clk) begin
     if (source_enable) begin
-      for (int engine = 0; engine < rxdsp_pkg::ENGINES; engine++) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
         deal_source[16 * engine +: 16] <= staging[engine][source_select[2]][16 * source_select[1:0] +: 16];
       end
     end
   end
 
-  // Block start and bin offset. The readout of a round ends in cycle 51 and its offset decision is
-  // due by cycle 58. Take offset_next in cycle 62 together with the block start, the last cycle that
-  // still reaches the engine pins with it, so that the blocks of the next dealt round carry the
-  // decision, and an offset written over AXI while rounds are idle goes with the next start as well.
+  // Block start and bin offset. The readout of a round ends 13 cycles before the round boundary and
+  // its offset decision is due 6 cycles before it. Take offset_next two cycles before the boundary
+  // together with the block start, the last cycle that still reaches the engine pins with it, so
+  // that the blocks of the next dealt round carry the decision, and an offset written over AXI while
+  // rounds are idle goes with the next start as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_start_source <= 1'b0;
     end else begin
-      ctl_start_source <= round_cycle == 6'd62 && deal_next;
+      ctl_start_source <= round_cycle == StartCycle && deal_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((round_cycle == 6'd62 && deal_next) || never_dealt) begin
+    if ((round_cycle == StartCycle && deal_next) || never_dealt) begin
       ctl_offset_source <= offset_next;
     end
   end

@@ -1,5 +1,7 @@
 // Gate-site registers and regional clock gates of one engine column
-module rxdsp_engine_column (
+module rxdsp_engine_column
+  import rxdsp_pkg::*;
+(
   input  logic        clk,
   input  logic        scan_en,
   input  logic        gate_enable,
@@ -8,7 +10,7 @@ module rxdsp_engine_column (
   input  logic [15:0] deal_source_south,
   input  logic [15:0] deal_source_north,
   input  logic        ctl_start_source,
-  input  logic [3:0]  ctl_offset_source,
+  input  logic [OFFSET_BITS-1:0] ctl_offset_source,
   input  logic [79:0] coef_bcast,
   output logic        gclk_south,
   output logic        gclk_north,
@@ -16,7 +18,7 @@ module rxdsp_engine_column (
   output logic [15:0] deal_data_south,
   output logic [15:0] deal_data_north,
   output logic        ctl_start,
-  output logic [3:0]  ctl_offset,
+  output logic [OFFSET_BITS-1:0] ctl_offset,
   output logic [79:0] coef_data,
   input  logic [15:0] engine_out_south,
   input  logic [15:0] engine_out_north,

@@ -1,5 +1,7 @@
 // Input writer
-module rxdsp_input_writer (
+module rxdsp_input_writer
+  import rxdsp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        accept,
@@ -14,7 +16,7 @@ module rxdsp_input_writer (
   output logic [63:0] write_data
 );
 
-  logic [5:0] word_index;
+  logic [ROUND_BITS-1:0] word_index;
   logic [1:0] lead;
   logic       room;
   logic       write;
@@ -25,7 +27,7 @@ module rxdsp_input_writer (
   // fetched rounds, stays below three
   assign room = lead != 2'd3;
   assign write = word_valid && accept && room;
-  assign round_written = write && word_index == 6'd63;
+  assign round_written = write && word_index == ROUND_BITS'(ROUND_WORDS - 1);
 
   // Drop words while not accepting, and stall the FIFO while there is no room
   assign word_take = !accept || room;
@@ -37,7 +39,7 @@ module rxdsp_input_writer (
       lead <= '0;
     end else begin
       if (write) begin
-        word_index <= word_index + 6'd1;
+        word_index <= word_index + ROUND_BITS'(1);
       end
       if (round_written) begin
         write_round <= write_round + 3'd1;
@@ -50,10 +52,11 @@ module rxdsp_input_writer (
     end
   end
 
-  // Word w of chunk c of round r: pair (r >> 1) & 1, macro by chunk parity, address 32 (r & 1) + 8 (c >> 1) + w
-  assign write_enable = 4'(write) << {write_round[1], word_index[3]};
+  // Word w of chunk c of round r: pair (r >> 1) & 1, macro by chunk parity,
+  // address ROUND_WORDS / 2 (r & 1) + CHUNK_WORDS (c >> 1) + w
+  assign write_enable = 4'(write) << {write_round[1], word_index[CHUNK_WORD_BITS]};
 
-  assign write_address = {write_round[0], word_index[5:4], word_index[2:0]};
+  assign write_address = 6'({write_round[0], word_index[ROUND_BITS-1:CHUNK_WORD_BITS+1], word_index[CHUNK_WORD_BITS-1:0]});
   assign write_data = word_data;
 
 endmodule

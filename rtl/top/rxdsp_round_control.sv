@@ -1,12 +1,14 @@
 // Round start, restart and sleep control
-module rxdsp_round_control (
+module rxdsp_round_control
+  import rxdsp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        fifo_rst_n,
   input  logic        enable,
   input  logic        sleep_req,
   input  logic [2:0]  write_round,
-  output logic [5:0]  round_cycle,
+  output logic [ROUND_BITS-1:0] round_cycle,
   output logic        run,
   output logic        gate_enable,
   output logic [3:0]  round_index,
@@ -25,10 +27,10 @@ module rxdsp_round_control (
   output logic [31:0] idle_rounds
 );
 
-  localparam logic [5:0] DecideCycle = 6'd54;
-  localparam logic [5:0] FetchStartCycle = 6'd55;
-  localparam logic [5:0] LastCycle = 6'(rxdsp_pkg::ROUND_CYCLES - 1);
-  localparam logic [5:0] SleepCycle = 6'd1;
+  localparam logic [ROUND_BITS-1:0] DecideCycle = ROUND_BITS'(ROUND_CYCLES - 10);
+  localparam logic [ROUND_BITS-1:0] FetchStartCycle = ROUND_BITS'(ROUND_CYCLES - 9);
+  localparam logic [ROUND_BITS-1:0] LastCycle = ROUND_BITS'(ROUND_CYCLES - 1);
+  localparam logic [ROUND_BITS-1:0] SleepCycle = ROUND_BITS'(1);
   localparam logic [4:0] ResetHoldCycles = 5'd16;
 
   logic [2:0] next_round;
@@ -61,7 +63,7 @@ module rxdsp_round_control (
     if (!rst_n) begin
       round_cycle <= '0;
     end else begin
-      round_cycle <= round_cycle + 6'd1;
+      round_cycle <= round_cycle + ROUND_BITS'(1);
     end
   end
 
@@ -130,7 +132,7 @@ module rxdsp_round_control (
     end
   end
 
-  // Fetch window from cycle 56 to cycle 55 of the dealt round
+  // Fetch window from the cycle after FetchStartCycle to FetchStartCycle of the dealt round
   assign fetch_done = fetch_active && round_cycle == FetchStartCycle;
 
   always_ff @(posedge clk) begin

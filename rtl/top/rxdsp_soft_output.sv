@@ -1,5 +1,7 @@
 // Soft-bit output register
-module rxdsp_soft_output (
+module rxdsp_soft_output
+  import rxdsp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        run,
@@ -10,7 +12,7 @@ module rxdsp_soft_output (
   output logic        fec_valid
 );
 
-  localparam logic [3:0] FirstKeptRound = 4'd5;
+  localparam logic [3:0] FirstKeptRound = 4'(READOUT_ROUNDS);
 
   logic word_new;
   logic word_kept;

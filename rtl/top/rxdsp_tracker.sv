@@ -1,28 +1,30 @@
 // Frequency tracker and bin offset
-module rxdsp_tracker (
+module rxdsp_tracker
+  import rxdsp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        run,
   input  logic [19:0] round_nu,
   input  logic        round_nu_valid,
-  input  logic [3:0]  sym_tag,
+  input  logic [OFFSET_BITS-1:0] sym_tag,
   input  logic [19:0] track_threshold,
-  input  logic [3:0]  offset_value,
+  input  logic [OFFSET_BITS-1:0] offset_value,
   input  logic        offset_load_toggle,
   input  logic        limit_clear_toggle,
-  output logic [3:0]  offset_next,
-  output logic [3:0]  offset_current,
+  output logic [OFFSET_BITS-1:0] offset_next,
+  output logic [OFFSET_BITS-1:0] offset_current,
   output logic        step_lockout,
   output logic        offset_limit
 );
 
-  logic        [3:0]  round_tag;
+  logic        [OFFSET_BITS-1:0] round_tag;
   logic signed [20:0] nu_wide;
   logic signed [20:0] threshold_wide;
   logic               decide;
   logic               decide_up;
   logic               decide_down;
-  logic        [3:0]  decide_tag;
+  logic        [OFFSET_BITS-1:0] decide_tag;
   logic               load_seen;
   logic               clear_seen;
   logic               load_request;
@@ -33,7 +35,7 @@ module rxdsp_tracker (
   logic               step_up;
   logic               step_down;
   logic               limit_hit;
-  logic signed [3:0]  offset;
+  logic signed [OFFSET_BITS-1:0] offset;
 
   // Keep the tag of the last symbol, which round_nu_valid follows by one cycle
   always_ff @(posedge clk) begin
@@ -71,10 +73,10 @@ module rxdsp_tracker (
     clear_seen <= limit_clear_toggle;
   end
 
-  // Step unless a step is still on its way, and stop at +7 and -7
+  // Step unless a step is still on its way, and stop at the offset limit either way
   assign step_allowed = decide & (~step_lockout | (decide_tag == offset));
-  assign at_top = offset == 4'sd7;
-  assign at_bottom = offset == -4'sd7;
+  assign at_top = offset == OFFSET_BITS'(OFFSET_LIMIT);
+  assign at_bottom = offset == OFFSET_BITS'(-OFFSET_LIMIT);
   assign step_up = step_allowed & decide_up & ~at_top;
   assign step_down = step_allowed & decide_down & ~at_bottom;
   assign limit_hit = step_allowed & ((decide_up & at_top) | (decide_down & at_bottom));
@@ -88,10 +90,10 @@ module rxdsp_tracker (
       offset <= offset_value;
       step_lockout <= 1'b0;
     end else if (step_up) begin
-      offset <= offset + 4'sd1;
+      offset <= offset + OFFSET_BITS'(1);
       step_lockout <= 1'b1;
     end else if (step_down) begin
-      offset <= offset - 4'sd1;
+      offset <= offset - OFFSET_BITS'(1);
       step_lockout <= 1'b1;
     end else if (step_allowed) begin
       step_lockout <= 1'b0;
