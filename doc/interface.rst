@@ -132,8 +132,8 @@ is the schedule table of the specification.
      - first cycle of a block
    * - ``ctl_offset``
      - in
-     - 4
-     - bin offset of the block, -7 to +7, taken with ``ctl_start``
+     - 3
+     - bin offset of the block, -3 to +3, taken with ``ctl_start``
    * - ``ctl_slot``
      - in
      - 2
@@ -152,7 +152,7 @@ is the schedule table of the specification.
      - one output sample, Q in 15:8, I in 7:0
    * - ``out_offset``
      - out
-     - 4
+     - 3
      - bin offset the sample's block was split with
    * - ``out_valid``
      - out
@@ -177,7 +177,7 @@ Soft-bit stream
 Each word holds four signed 4-bit soft values ``{b2.im, b2.re, b1.im,
 b1.re}`` from bit 15 down, where ``b1`` and ``b2`` are the two symbols of one
 Alamouti pair. A positive value means that bit is more likely 0. Words come in
-time order, at most one per cycle and 32 per dealt round in steady state.
+time order, at most one per cycle and 16 per dealt round in steady state.
 ``fec_valid`` is high for exactly one cycle per word; there is no back
 pressure.
 
@@ -211,7 +211,7 @@ outside the map reads 0 and ignores writes. Every response is OKAY.
      - RO, W1C
      - 0
      - 0 ``asleep``; 1 ``offset_limit`` (sticky, write 1 to clear); 2
-       ``step_lockout``; 11:8 current bin offset (signed)
+       ``step_lockout``; 11:8 current bin offset (signed, -3 to +3)
    * - 0x00C
      - ``cma_radius``
      - RW
@@ -246,8 +246,9 @@ outside the map reads 0 and ignores writes. Every response is OKAY.
      - ``offset``
      - RW
      - 0
-     - 3:0 signed; a write sets the bin offset at the next round boundary and
-       is the value loaded by ``rst_core_n``; a read returns the value written
+     - 2:0 signed (-3 to +3); a write sets the bin offset at the next round
+       boundary and is the value loaded by ``rst_core_n``; a read returns the
+       value written
    * - 0x028
      - ``freq_init``
      - RW
@@ -256,8 +257,8 @@ outside the map reads 0 and ignores writes. Every response is OKAY.
    * - 0x02C
      - ``track_threshold``
      - RW
-     - 36864
-     - 19:0 frequency tracker threshold
+     - 73728
+     - 19:0 frequency tracker threshold (9/16 of a bin, ``2^17`` a bin)
    * - 0x030
      - ``dealt_rounds``
      - RO
@@ -268,12 +269,12 @@ outside the map reads 0 and ignores writes. Every response is OKAY.
      - RO
      - 0
      - 31:0 idle rounds since ``rst_core_n``
-   * - 0x400 to 0x5FC
+   * - 0x400 to 0x4FC
      - ``coef``
      - RW
      - none
-     - bin ``j`` at ``0x400 + 16 j``, then ``hxx, hxy, hyx, hyy`` at steps of
-       4; 10:0 re, 26:16 im (both signed), 31 hold
+     - bin ``j`` (0 to 15) at ``0x400 + 16 j``, then ``hxx, hxy, hyx, hyy`` at
+       steps of 4; 10:0 re, 26:16 im (both signed), 31 hold
 
 The loop shift reset values are those the reference model was tuned with.
 Registers reset with ``s_axi_aresetn``; ``dealt_rounds``, ``idle_rounds``, the

@@ -17,10 +17,10 @@ here. Where the model and this text disagree, this text is corrected.
 Data flow
 ---------
 
-A round is 64 ``clk_core`` cycles. In a round each of the eight engines takes
-one 128-sample overlap-save block, 64 samples of which are new, so a dealt
-round consumes 512 new samples, or 8 per cycle. The converter supplies 7.5 per
-cycle. The dealer starts a round only when all 64 words of that round are in
+A round is 32 ``clk_core`` cycles. In a round each of the eight engines takes
+one 64-sample overlap-save block, 32 samples of which are new, so a dealt
+round consumes 256 new samples, or 8 per cycle. The converter supplies 7.5 per
+cycle. The dealer starts a round only when all 32 words of that round are in
 the input memories, and otherwise holds the round idle with the regional
 clock gates closed. At the nominal rate one round in sixteen is idle.
 
@@ -39,33 +39,79 @@ clock gates closed. At the nominal rate one round in sixteen is idle.
    * - deal
      - top to engines
      - two samples per engine per cycle
-   * - real FFT (128 points)
+   * - real FFT (64 points)
      - engine
-     - one block per 64 cycles
+     - one block per 32 cycles
    * - split at the bin offset
      - engine
-     - 32 bins per tributary
+     - 16 bins per tributary
    * - 2x2 equalizer
      - engine
-     - one bin pair per cycle in a 32-cycle burst
-   * - inverse FFT (32 points per tributary)
+     - one bin pair per cycle in a 16-cycle burst
+   * - inverse FFT (16 points per tributary)
      - engine
-     - 16 of 32 samples kept per tributary
+     - 8 of 16 samples kept per tributary
    * - gradient signs
      - engine to top
-     - four coefficients of one bin per cycle in a 32-cycle burst
+     - four coefficients of one bin per cycle in a 16-cycle burst
    * - engine output
      - engine to top
-     - 32 samples per block, one every other cycle
+     - 16 samples per block, one every other cycle
    * - output collector and reorder
      - top
-     - 128 symbol centres per round, one word per cycle
+     - 64 symbol centres per round, one word per cycle
    * - carrier recovery, Alamouti combining, demapping
      - top
-     - 64 symbol times per round, 32 Alamouti pairs
+     - 32 symbol times per round, 16 Alamouti pairs
    * - soft-bit stream
      - top
-     - 32 words of four 4-bit soft bits per round
+     - 16 words of four 4-bit soft bits per round
+
+Block length
+~~~~~~~~~~~~
+
+The FFT block length ``FFT_LENGTH`` (N) sets every size above. It is 64,
+the length within 64 to 256 that brings the synthesized engine nearest its
+estimate of 26,000 instances (31,166 cells at 64 against 45,035 at 128, see
+the sizing record in ``runs/``). The RTL takes every size and schedule
+constant from N in ``rxdsp_pkg``, and the reference model does the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - At N = 64
+   * - round, cycles
+     - N / 2
+     - 32
+   * - new samples of a block (a chunk)
+     - N / 2
+     - 32
+   * - band bins per tributary, coefficient words
+     - N / 4
+     - 16
+   * - kept samples per tributary and block
+     - N / 8
+     - 8
+   * - symbol times per block
+     - N / 16
+     - 4
+   * - bin offset range
+     - +-(N / 16 - 1), in log2(N) - 3 bits
+     - -3 to +3, 3 bits
+   * - one bin of frequency per symbol, ``bin_step``
+     - 2^20 x 8 / N
+     - 2^17
+   * - input words (eight samples) per round
+     - N / 2
+     - 32
+
+The four input memories keep four rounds, as at any length, and so use half of
+their 64 words. The coefficient memories keep one word per band bin and use 16
+of their 32 words. The reorder memories hold 64 words each, which at N = 64 is
+two rounds apiece, so the collector keeps four rounds in them (see Output
+collector). No macro is dropped.
 
 Frozen datapath
 ~~~~~~~~~~~~~~~
@@ -105,7 +151,7 @@ Engine
 
 The engine, ``rxdsp_engine``, is hardened once and placed eight times. Engine
 ``e`` processes block ``b = 8 r + e`` of dealt round ``r``. The block holds
-samples ``x[0..127]``: chunk ``e-1`` (the overlap) followed by chunk ``e``,
+samples ``x[0..63]``: chunk ``e-1`` (the overlap) followed by chunk ``e``,
 where chunk ``-1`` is chunk 7 of the previous round.
 
 Schedule
@@ -113,7 +159,7 @@ Schedule
 
 Engine cycle 0 of block ``b`` is the cycle in which ``ctl_start`` and the
 first sample pair are on the engine's input ports. Cycle ``c`` of round
-``b + k`` means engine cycle ``64 k + c``. The engine is built so that these
+``b + k`` means engine cycle ``32 k + c``. The engine is built so that these
 port timings hold exactly.
 
 .. list-table::
@@ -123,20 +169,20 @@ port timings hold exactly.
      - Block b occupies
      - Content
    * - ``deal_data``
-     - cycles 0 to 63 of round b
+     - cycles 0 to 31 of round b
      - ``{x[2n+1], x[2n]}`` in cycle n
    * - ``ctl_start``, ``ctl_offset``
      - cycle 0 of round b
      - block start and the bin offset ``o_b`` for this block
    * - ``coef_data``
-     - cycles 0 to 31 of round b+3
-     - coefficients of band bin ``j = q ^ 16`` in cycle q
+     - cycles 0 to 15 of round b+3
+     - coefficients of band bin ``j = q ^ 8`` in cycle q
    * - ``out_data``, ``out_offset``
-     - round b+4, cycle ``2 s + 2 d`` for sample s = 0 to 31
+     - round b+4, cycle ``2 s + 2 d + 2`` for sample s = 0 to 15
      - output sample s, with ``d`` = ``ctl_slot``
    * - ``grad_data``
-     - cycles 24 to 55 of round b+5
-     - gradient signs of band bin ``j = q ^ 16`` in cycle ``24 + q``
+     - cycles 8 to 23 of round b+5
+     - gradient signs of band bin ``j = q ^ 8`` in cycle ``8 + q``
 
 Input values on ``coef_data`` are captured at the end of the stated cycle.
 Output values are on the port (the output of the engine's port register)
@@ -144,57 +190,66 @@ during the stated cycle, and ``out_valid`` and ``grad_valid`` are high in
 exactly those cycles once the engine has seen a ``ctl_start`` for block b.
 ``ctl_slot`` is a static strap that the top ties to ``e mod 4``; it spaces the
 engines' output so that the collector never receives more than two complete
-words at once. For a slot ``d`` of 1 or more the last samples of a block fall
-in cycles 0 to ``2d - 2`` of round b+5. Once started, ``ctl_start`` must come
-every 64 engine cycles; a start at another phase restarts the count and
-corrupts the blocks in flight. ``ctl_radius`` is unsigned.
+words at once. The last samples of a block fall in cycles 0 to ``2d`` of round
+b+5. Once started, ``ctl_start`` must come every 32 engine cycles; a start at
+another phase restarts the count and corrupts the blocks in flight.
+``ctl_radius`` is unsigned.
+
+The output starts two cycles later in the round than the slot spacing needs.
+The engine's output store keeps each kept sample for at most one round, and
+because the inverse FFT delivers the kept samples in bit-reversed order, this
+holds only when its first output falls in engine cycle ``4R - N/8`` or the
+cycle after it (R is the round length), with the output at ``2 s + 2 d``. At
+N = 64 that is cycle 120 or 121, but the inverse FFT's first output is in
+cycle 123. Moving the output two cycles later moves both cycles by two and
+keeps the output on even cycles.
 
 Real FFT
 ~~~~~~~~
 
-The 128 real samples are packed into 64 complex samples ``z[n] = x[2n] + j
-x[2n+1]`` and transformed by a 64-point radix-2 decimation-in-frequency FFT.
-Stage ``s`` (1 to 6) has span ``h = 64 >> s``. For each group it forms, from
+The 64 real samples are packed into 32 complex samples ``z[n] = x[2n] + j
+x[2n+1]`` and transformed by a 32-point radix-2 decimation-in-frequency FFT.
+Stage ``s`` (1 to 5) has span ``h = 32 >> s``. For each group it forms, from
 ``a = v[i]`` and ``c = v[i+h]`` with ``i`` the index within the group (0 to
 ``h-1``)::
 
     out[i]   = a + c
     out[i+h] = rot((a - c), m),  m = i << (s - 1)
 
-``rot(d, m)`` multiplies by ``W64^m = exp(-j 2 pi m / 64)`` with twiddles of
-scale 256 (``wr = round(256 cos(2 pi m/64))``, ``wi = round(-256 sin(2 pi
-m/64))``)::
+``rot(d, m)`` multiplies by ``W32^m = exp(-j 2 pi m / 32)`` with twiddles of
+scale 256 (``wr = round(256 cos(2 pi m/32))``, ``wi = round(-256 sin(2 pi
+m/32))``)::
 
     re = rnd(dr * wr - di * wi, 8)
     im = rnd(dr * wi + di * wr, 8)
 
-This is exact for ``m = 0`` and ``m = 16``, so an implementation may replace
+This is exact for ``m = 0`` and ``m = 8``, so an implementation may replace
 those rotations by wiring. No stage scales, and stage ``s`` output parts fit
 ``9 + s`` bits (the input parts are 8 bits, and a stage at most doubles the
-magnitude). ``Z[k]`` is the result in natural order, with 15-bit parts.
+magnitude). ``Z[k]`` is the result in natural order, with 14-bit parts.
 
-The real split forms, for ``k = 0`` to 64 (``Z[64] = Z[0]``)::
+The real split forms, for ``k = 0`` to 32 (``Z[32] = Z[0]``)::
 
-    A = Z[k] + conj(Z[(64 - k) mod 64])
-    B = Z[k] - conj(Z[(64 - k) mod 64])
-    C = rot128(B, k) * (-j)
+    A = Z[k] + conj(Z[(32 - k) mod 32])
+    B = Z[k] - conj(Z[(32 - k) mod 32])
+    C = rot64(B, k) * (-j)
     X[k] = rnd(A + C, 1)
 
-where ``rot128`` uses ``W128^k`` with scale 256 and the same rounding as
+where ``rot64`` uses ``W64^k`` with scale 256 and the same rounding as
 ``rot``, and multiplying by ``-j`` maps ``(re, im)`` to ``(im, -re)``. ``X[k]``
-then has 16-bit parts and equals the 128-point DFT of ``x`` at bin ``k`` to
+then has 15-bit parts and equals the 64-point DFT of ``x`` at bin ``k`` to
 within rounding.
 
 Splitter
 ~~~~~~~~
 
-The two tributaries sit in bands centred on bins 16 and 48. With bin offset
-``o`` (-7 to +7), band bin ``j`` (0 to 31) of tributary x is ``X[o + j]`` and
-of tributary y is ``X[32 + o + j]``. A bin index outside 0 to 64 reads as zero.
+The two tributaries sit in bands centred on bins 8 and 24. With bin offset
+``o`` (-3 to +3), band bin ``j`` (0 to 15) of tributary x is ``X[o + j]`` and
+of tributary y is ``X[16 + o + j]``. A bin index outside 0 to 32 reads as zero.
 Each selected bin is scaled to 12 bits::
 
-    Xx[j] = sat(rnd(X[o + j], 3), 12)
-    Xy[j] = sat(rnd(X[32 + o + j], 3), 12)
+    Xx[j] = sat(rnd(X[o + j], 2), 12)
+    Xy[j] = sat(rnd(X[16 + o + j], 2), 12)
 
 applied to each part. The offset is the ``ctl_offset`` value that came with
 the block's ``ctl_start``.
@@ -210,27 +265,27 @@ For each band bin ``j`` the equalizer applies the four broadcast coefficients
 
 with full complex products, rounding and saturation applied to each part of
 the sum. Bins are processed in the order of the inverse FFT input,
-``q = 0..31`` with ``j = q ^ 16``, one pair per cycle.
+``q = 0..15`` with ``j = q ^ 8``, one pair per cycle.
 
 Inverse FFT
 ~~~~~~~~~~~
 
-Each tributary's 32 equalized bins are put in inverse-FFT order (``U[q] =
-Y[q ^ 16]``, so baseband frequency ``j - 16`` sits at index ``q``) and
-transformed by a 32-point radix-2 decimation-in-frequency pipeline with the
-conjugate twiddles ``exp(+j 2 pi m / 32)`` at scale 256, rounded as in the
-forward FFT. Stage ``s`` (1 to 5) has span ``32 >> s`` and twiddle index ``m =
+Each tributary's 16 equalized bins are put in inverse-FFT order (``U[q] =
+Y[q ^ 8]``, so baseband frequency ``j - 8`` sits at index ``q``) and
+transformed by a 16-point radix-2 decimation-in-frequency pipeline with the
+conjugate twiddles ``exp(+j 2 pi m / 16)`` at scale 256, rounded as in the
+forward FFT. Stage ``s`` (1 to 4) has span ``16 >> s`` and twiddle index ``m =
 i << (s-1)``. No stage scales, so stage ``s`` output parts fit ``13 + s``
-bits. Of the 32 results ``u[n]``, overlap-save keeps ``n = 16..31``, and each
+bits. Of the 16 results ``u[n]``, overlap-save keeps ``n = 8..15``, and each
 kept sample is reduced to 8 bits::
 
-    y[i] = sat(rnd(u[16 + i], 2), 8),  i = 0..15
+    y[i] = sat(rnd(u[8 + i], 2), 8),  i = 0..7
 
 Output order
 ~~~~~~~~~~~~
 
-The kept samples of both tributaries leave the engine as 32 output samples
-``s = 4 m + p`` (``m = 0..7``), one every other cycle:
+The kept samples of both tributaries leave the engine as 16 output samples
+``s = 4 m + p`` (``m = 0..3``), one every other cycle:
 
 .. list-table::
    :header-rows: 1
@@ -254,22 +309,22 @@ Gradient
 ~~~~~~~~
 
 The constant-modulus error sign is taken at the symbol centres only, the even
-kept samples. For tributary ``a`` and ``m = 0..7``::
+kept samples. For tributary ``a`` and ``m = 0..3``::
 
     eps_a[m] = sgn3(R - |ya[2m]|^2) * csgn3(ya[2m])
 
 where ``R`` is ``cma_radius`` and ``|y|^2 = I^2 + Q^2``. The error is placed at
-positions ``16 + 2m`` of a 32-point vector whose other entries are zero. Its
-32-point DFT at index ``q`` is ``(-1)^q F[q mod 16]`` with::
+positions ``8 + 2m`` of a 16-point vector whose other entries are zero. Its
+16-point DFT at index ``q`` is ``(-1)^q F[q mod 8]`` with::
 
-    F[k] = sum over m of eps[m] * W16^(m k),  k = 0..15
+    F[k] = sum over m of eps[m] * W8^(m k),  k = 0..7
 
-computed exactly with twiddles of scale 64 (``W16^t = round(64 cos(2 pi
-t/16)) - j round(64 sin(2 pi t/16))``). The gradient sign of coefficient
+computed exactly with twiddles of scale 64 (``W8^t = round(64 cos(2 pi
+t/8)) - j round(64 sin(2 pi t/8))``). The gradient sign of coefficient
 ``h_ab`` (output tributary a, input tributary b) at band bin ``j`` (``q = j ^
-16``) is::
+8``) is::
 
-    E_a  = (-1)^q F_a[q mod 16]
+    E_a  = (-1)^q F_a[q mod 8]
     G_ab[j] = csgn3(csgn3(E_a) * conj(csgn3(Xb[j])))
 
 Each part of ``G`` is -1, 0 or +1, and zero is carried as zero. This is the
@@ -304,24 +359,26 @@ from the core domain beyond the reset.
 Input memories
 ~~~~~~~~~~~~~~
 
-A chunk is the 64 new samples of one engine, and a word holds eight
-samples, so a round is 64 words in eight chunks of eight words. The four
+A chunk is the 32 new samples of one engine, and a word holds eight
+samples, so a round is 32 words in eight chunks of four words. The four
 64x64 memories form two pairs. Round ``r`` (counted from the last restart)
 goes to pair ``(r >> 1) & 1``, even chunks into the first macro of the pair
-and odd chunks into the second, at address ``32 (r & 1) + 8 (c >> 1) + w`` for
+and odd chunks into the second, at address ``16 (r & 1) + 4 (c >> 1) + w`` for
 word ``w`` of chunk ``c``. A pair therefore holds two rounds and the four
-memories hold four.
+memories hold four. Four rounds are what the dealer needs (the round being
+dealt, the chunk still needed from the round before, and the lead of the fill
+rule), so addresses 32 to 63 of every input memory are not used.
 
 Dealer
 ~~~~~~
 
-Engine ``e`` needs chunk ``e-1`` in the first 32 cycles of its block and
-chunk ``e`` in the last 32. The dealer keeps two words of staging for each
+Engine ``e`` needs chunk ``e-1`` in the first 16 cycles of its block and
+chunk ``e`` in the last 16. The dealer keeps two words of staging for each
 engine and fetches in a fixed four-cycle rotation, engines ``2i`` and ``2i+1``
 in cycle ``4k + i``. Their chunks always differ in parity, so each macro sees at
 most one read and one write per cycle.
 
-A round starts only when all 64 of its words are written. Because the dealer
+A round starts only when all 32 of its words are written. Because the dealer
 tests this before the round boundary, the decision is taken a fixed number of
 cycles ahead of the first deal, and the round-start flop sits near the spine
 centre and drives all eight regional gates and the top's datapath gates in
@@ -337,14 +394,18 @@ Coefficient store
 ~~~~~~~~~~~~~~~~~
 
 Each band bin has four complex coefficients with 11-bit parts and a hold bit
-each. Two 32x46 memories hold them, word ``j`` holding bin ``j``: the first
-macro ``hxx`` and ``hxy``, the second ``hyx`` and ``hyy``, each coefficient as
-``{hold, im[10:0], re[10:0]}`` in 23 bits. The broadcast carries bits 10 to 1
+each. Two 32x46 memories hold them, word ``j`` holding bin ``j`` (0 to 15, so
+words 16 to 31 are not used): the first macro ``hxx`` and ``hxy``, the second
+``hyx`` and ``hyy``, each coefficient as ``{hold, im[10:0], re[10:0]}`` in 23
+bits. The broadcast carries bits 10 to 1
 of each part, 80 bits per bin, in the order re and im of ``hxx, hxy, hyx,
 hyy`` from bit 0 upwards.
 
-The read port serves the broadcast for 32 cycles of each dealt round and
-the update's read-modify-write for the other 32. In round ``r`` the update
+The read port serves the broadcast for 16 cycles of each dealt round and
+the update's read-modify-write for the other 16. Bin ``q ^ 8`` is read in
+cycle ``c`` with ``q = (c + 3) mod 16``: for the broadcast from cycle 29 to
+cycle 12, and for the update from cycle 13 to cycle 28, which writes it back
+a cycle later. In round ``r`` the update
 adds the gradient signs of the blocks dealt in round ``r - 5``, summed over
 the eight engines, so each part of the sum ``S`` lies in -8 to +8::
 
@@ -369,40 +430,53 @@ The collector keeps the two symbol centres of each symbol time, ``yx[2m]``
 and ``yy[2m]``, and drops the odd samples, which nothing downstream uses.
 Engines ``e`` and ``e+4`` complete a symbol time in the same cycle and the
 other pairs two, four and six cycles later, so the collector writes one word
-and holds at most one. The word for symbol time ``m`` of engine ``e`` goes to
-address ``8 e + m`` of the ping-pong half for that round, so the readout in
-address order is in time order. Each round also records the bin offset that
-its blocks carry.
+and holds at most one. A collector round runs two cycles behind the dealt
+round, as the engines' output does, and the last words of engine 3 complete
+in its cycle 1 of the next collector round.
 
-The readout of the blocks dealt in round ``r`` starts in round ``r + 4`` at
-cycle 52 and ends in round ``r + 5`` at cycle 51, one word per cycle. The
+A round of output is 32 words, and each 64x64 reorder memory holds two, so
+the collector keeps four rounds: the round of collector round ``k`` (counted
+from ``rst_core_n``) goes to slot ``s = k mod 4``, in memory ``s mod 2`` at
+word ``32 (s >> 1)``. The word for symbol time ``m`` of engine ``e`` goes to
+word ``4 e + m`` of the slot, so the readout in address order is in time
+order. Each round also records the bin offset that its blocks carry.
+
+The readout of the blocks dealt in round ``r`` starts in round ``r + 5`` at
+cycle 20 and ends in round ``r + 6`` at cycle 19, one word per cycle. The
 carrier recovery takes ten cycles from a symbol to its soft-bit word, so the
 last word of a round leaves before the round ends, and nothing of a round is
 left in the frozen datapath when the next round is idle, the block sleeps or
 a restart begins. The readout window follows that latency: if the carrier's
-pipeline changes, the window moves with it. The soft-bit output register
-drops words while fewer than five rounds have been dealt since a restart;
-those can only be leftovers of discarded rounds.
+pipeline changes, the window moves with it.
+
+The readout cannot start in round ``r + 4``, the round that collects the
+blocks: its words of engine 0 at cycle 20 onward would need symbol time 3 of
+engine 0 in cycle 23, and that word is written only in cycle 30. The readout
+therefore waits a round, and three slots of the reorder memories are in use
+at a time (the round being collected, the round being read, and the round
+read next). The soft-bit output register drops words while fewer than six
+rounds have been dealt since a restart; those can only be leftovers of
+discarded rounds.
 
 Carrier recovery and combining
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout delivers the symbol times of a round in order, ``t = 0..63``,
+The readout delivers the symbol times of a round in order, ``t = 0..31``,
 one per cycle, with the symbol centres ``u`` (tributary x) and ``v``
-(tributary y) and the block's engine index ``e = t >> 3`` and offset tag
+(tributary y) and the block's engine index ``e = t >> 2`` and offset tag
 ``o_b``. The odd samples are read with them and not used further. The stream
 index ``n`` counts symbols since the last restart. For each symbol, in this
 order:
 
 1. **Tag change.** If ``o_b`` differs from the previous symbol's tag by
-   ``D = o_b - o_prev``, then ``nu = sat(nu - D * 2^16, 20)`` and ``phi = phi
+   ``D = o_b - o_prev``, then ``nu = sat(nu - D * 2^17, 20)`` and ``phi = phi
    + (D mod 2) * 2^19``. A shift of the split by one bin lowers the baseband
-   frequency by one bin (``2^16`` per symbol), and since the first symbol of a
-   round starts 64 converter samples into a 128-sample period, the phase
+   frequency by one bin (``2^17`` per symbol), and since the first symbol of a
+   round starts 32 converter samples into a 64-sample period, the phase
    reference turns by half a turn. The first symbol after a restart takes its
    tag as ``o_prev``.
 2. **Block sign.** If ``o_b`` and ``e`` are both odd, ``u`` and ``v`` are
-   negated. Blocks start 64 samples apart, so a shift by ``o_b`` bins turns
+   negated. Blocks start 32 samples apart, so a shift by ``o_b`` bins turns
    block ``b`` by ``(-1)^(o_b b)``, and ``b`` has the parity of ``e``.
 3. **Derotation.** With ``k = phi[19:10]``, ``c = round(127 cos(2 pi k/1024))``
    and ``s = round(127 sin(2 pi k/1024))``::
@@ -466,14 +540,14 @@ Frequency tracker
 At the end of each round's readout (after step 8 of its last symbol) the
 tracker compares ``nu`` with ``track_threshold``. If ``nu`` exceeds it the bin
 offset steps up by one, and if ``nu`` is below its negative the offset steps
-down. At +7 or -7 the offset stays and the sticky status bit
+down. At +3 or -3 the offset stays and the sticky status bit
 ``offset_limit`` is set. The blocks dealt from the next round boundary carry
 the new offset, so the decision at the end of the readout of the blocks of
-round ``r`` is carried by the blocks of round ``r + 6``.
+round ``r`` is carried by the blocks of round ``r + 7``.
 
 The frequency loop is counted from the cycle ``c`` in which the readout
-presents the last address of a round, which is cycle 51 of dealt round
-``r + 5``. Every stage of the loop is a register. The table gives the first
+presents the last address of a round, which is cycle 19 of dealt round
+``r + 6``. Every stage of the loop is a register. The table gives the first
 cycle in which each one holds its part of the decision.
 
 .. list-table::
@@ -491,10 +565,10 @@ cycle in which each one holds its part of the decision.
      - ``c + 4``
    * - tracker offset register (``offset_next``)
      - ``c + 5``
-   * - dealer's control register, loaded in cycle 62 with the block start
+   * - dealer's control register, loaded in cycle 30 with the block start
      - ``c + 12``
    * - gate-site register, the engine's ``ctl_offset`` pin in cycle 0 of
-       round ``r + 6``
+       round ``r + 7``
      - ``c + 13``
    * - engine port register
      - ``c + 14``
@@ -503,15 +577,18 @@ cycle in which each one holds its part of the decision.
 
 The loop therefore takes 15 cycles from the read to the splitter register of
 every engine, three more than its 12-cycle budget. The round boundary sets
-this count, not the pipeline. The engine takes ``ctl_offset`` only with
+this count, not the pipeline or the round length, so the 32-cycle round of
+N = 64 leaves it at 15. The engine takes ``ctl_offset`` only with
 ``ctl_start`` in cycle 0 of a block, and the readout has to end at least 13
 cycles before that, because the carrier recovery needs ten cycles to bring out
 the last soft-bit word of a round before the round ends (see Output
-collector).
+collector). A 12-cycle loop would need the readout to end 10 cycles before
+the boundary, which leaves the soft-bit words of the last three symbol times
+of a round in the frozen datapath over an idle round, a sleep or a restart.
 The new offset waits in the tracker's register until the dealer takes it in
-cycle 62. The tracker must register its decision by the end of cycle
+cycle 30. The tracker must register its decision by the end of cycle
 ``c + 7``. Counted in dealt cycles the loop is the same when idle rounds
-follow round ``r + 5``, because the dealer takes the offset in cycle 62 of
+follow round ``r + 6``, because the dealer takes the offset in cycle 30 of
 the round just before each dealt round.
 
 After a step the tracker takes no further step until a complete round tagged
@@ -552,11 +629,11 @@ Latency in dealt rounds
    * - engine output, collection
      - r + 4
    * - readout, carrier recovery, soft bits
-     - end of r + 4 to r + 5
+     - end of r + 5 to r + 6
    * - gradient at the coefficient store, update
      - r + 5
    * - offset decided at the end of that readout, carried by blocks of
-     - r + 6
+     - r + 7
 
 The coefficients used for the blocks of dealt round ``r`` include every
 update from gradients of rounds up to ``r - 3``.

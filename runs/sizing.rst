@@ -3,12 +3,10 @@ Engine sizing and FFT_LENGTH
 
 The plan sets the FFT block length ``FFT_LENGTH`` after the first synthesis,
 within 64 to 256, to bring the engine nearest its estimate of 26,000 placed
-instances. The engine RTL was elaborated and synthesized at the three
-lengths with the flow's synthesis settings (ASAP7 LVT at SS, clock gates
-inferred, no scan). Only 128 is functional: at 64 and 256 the engine's port
-schedule constants (the gradient window, the kept-sample delay and the
-16-point error DFT) are specific to 128, so those two figures measure size
-only.
+instances. The engine RTL was first synthesized at the three lengths with the
+flow's synthesis settings (ASAP7 LVT at SS, clock gates inferred, no scan),
+when only 128 was functional, so the 64 and 256 figures of that first pass
+measured size only.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +24,62 @@ only.
      - 65,300
      - 39,300
 
-The 128 figure is the project flow's run (``make synth-engine``, 45,035
-cells, 11,472 flops, 110 clock gates); 64 and 256 are from an elaboration of
-the same RTL with the same Yosys settings in a scratch build.
+By the plan's rule the length is 64, and the design is now set to it. The RTL
+of both levels takes every size and schedule constant from ``FFT_LENGTH`` in
+``rxdsp_pkg``, the reference model follows the same schedule, and the bench
+cases were regenerated at 64. The change is the block length only: all eight
+engines, all eight memories and every top unit remain. Three choices follow
+from the shorter round and are derived in the specification:
 
-By the plan's rule the length nearest the estimate is 64. It is not set in
-this state of the project: the top's memory organization, dealer rotation,
-collector, coefficient schedule and carrier recovery, the bench cases and the
-engine's schedule are written for 128, and the design was first brought to a
-passing bench at 128. The reference model is already generic in the length
-and passes its demonstration at 64 and 256. The change to 64 stays open in
-``signoff/pending`` (key ``sizing``) with this figure.
+- The input memories keep four rounds as before, which at 32 words a round
+  leaves their upper halves unused. The coefficient memories keep one word per
+  band bin, 16 of their 32 words.
+- The engine's output starts two cycles later in its round, because the
+  16-point inverse FFT delivers its kept samples three cycles after the output
+  store's window.
+- The readout of a round starts one round later (readout lag 6 dealt rounds,
+  offset lag 7), because engine 0's last symbols reach the reorder memories
+  after a readout in the collecting round would need them. The reorder
+  memories, which hold two rounds each at 64, keep four rounds.
 
-The engine at 128 is 1.7 times the plan's estimate. Per unit (synthesized
-alone): FFT 9,300, real split 5,700, splitter 4,200, equalizer 8,600, both
-inverse FFTs 11,400, output store 1,300, gradient 4,000, ports and control
-900. The equalizer's sixteen 12x10 products and the inverse FFT's rotators
-need two to three pipeline stages each at 1 GHz, and the schedule needs
-about 8,000 bits of storage (FFT delay lines, the real split's mirror stack,
-the band store and the output store), so the estimate's 26,000 cannot hold
-the specified arithmetic at 128. The top's own logic synthesized to 23,231
-cells against its estimate of 17,000; the carrier recovery (about 14,000
-cells in the first unit synthesis) is most of the difference, because the
-Alamouti pair metric, the two derotations and the combining need about
-twenty multipliers per symbol.
+The frequency loop stays at 15 cycles: its count is set by the round boundary
+and the carrier's ten-cycle pipeline, not by the round length.
+
+Synthesis at 64
+---------------
+
+``make synth-engine synth-top`` with the build folder outside the checkout,
+at the commit that set the length (``synth_summary.py`` lines):
+
+.. code-block:: text
+
+   rxdsp_engine: standard_cells 31166  flops 6467  clock_gates 56  cell_area_um2 4773.9
+   rxdsp:        standard_cells 23227  flops 4669  clock_gates 51  cell_area_um2 3306.5
+                 macro fakeregfile_32x46 2  fakeregfile_64x64 6  rxdsp_engine 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at 128
+     - Cells at 64
+     - Estimate
+   * - engine
+     - 45,035 (11,472 flops, 110 clock gates)
+     - 31,166 (6,467 flops, 56 clock gates)
+     - 26,000
+   * - top, own logic
+     - 23,231
+     - 23,227
+     - 17,000
+
+The first 64 figure came from RTL whose schedule constants were still those
+of 128, so the two differ by about 900 cells. The engine is 1.2 times the
+estimate: the equalizer's sixteen 12x10 products and the rotators need two to
+three pipeline stages each at 1 GHz whatever the length, and only the delay
+lines, stores and stage count shrink with it. The top's own logic does not
+depend on the length; the carrier recovery (about 14,000 cells in the first
+unit synthesis) is most of its excess over the estimate, because the Alamouti
+pair metric, the two derotations and the combining need about twenty
+multipliers per symbol. Placement has not been rerun at 64, so the placed
+figures elsewhere in ``runs/`` are those of 128.
