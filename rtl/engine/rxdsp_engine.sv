@@ -27,9 +27,8 @@ module rxdsp_engine
   localparam int POSITION_WIDTH = ROUND_BITS;
   localparam int STAGES = log2(POINTS);
 
-  // Schedule, in engine cycles from ctl_start of a block (cycle 0)
-
-  // Band store read for bin q = 0: coef_data of round b+3 is registered in the next cycle
+  // Schedule, in engine cycles from ctl_start of a block (cycle 0). The band store reads
+  // bin q = 0 in cycle 0 of round b+3, and coef_data of that cycle is registered in the next.
   localparam int BAND_READ = 3 * ROUND;
 
   // The FFT sends the odd bins first; they are split first and held back by ODD_DELAY.
