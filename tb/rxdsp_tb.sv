@@ -28,11 +28,20 @@ module rxdsp_tb;
   localparam int STATUS_LIMIT = 1;
   localparam int STATUS_LOCKOUT = 2;
 
+  // Sizes from the design package
+  localparam int FFT_LENGTH = rxdsp_pkg::FFT_LENGTH;
+  localparam int ROUND_CYCLES = rxdsp_pkg::ROUND_CYCLES;
+  localparam int ENGINES = rxdsp_pkg::ENGINES;
+  localparam int BAND_BINS = rxdsp_pkg::BAND_BINS;
+  localparam int OFFSET_LIMIT = FFT_LENGTH / 16 - 1;
+  localparam int COEF_COUNT = 4 * BAND_BINS;
+  localparam logic [11:0] REG_COEF_END = REG_COEF + 12'(16 * BAND_BINS);
+
   // Rates of the specification
-  localparam int ROUND_CYCLES = 64;
-  localparam int WORDS_PER_ROUND = 32;
+  // A block gives KEPT_SAMPLES / 2 symbol times and a soft word covers an Alamouti pair of two.
+  localparam int WORDS_PER_ROUND = ENGINES * rxdsp_pkg::KEPT_SAMPLES / 4;
   localparam int SAMPLES_PER_WORD = 16;
-  localparam int SAMPLES_PER_ROUND = 512;
+  localparam int SAMPLES_PER_ROUND = ENGINES * FFT_LENGTH / 2;
   localparam int ADC_WORDS_PER_ROUND = SAMPLES_PER_ROUND / SAMPLES_PER_WORD;
   localparam real ADC_PERIOD_RATIO = 2.133333;
   localparam int RESET_MIN_CYCLES = 16;
@@ -40,10 +49,11 @@ module rxdsp_tb;
 
   // Bounds derived from the specification
   // A coefficient access waits at most one round for its bin's slot, plus the crossing to the store and back.
-  localparam int COEF_ACCESS_LIMIT = ROUND_CYCLES + 32;
+  localparam int CROSSING_CYCLES = 32;
+  localparam int COEF_ACCESS_LIMIT = ROUND_CYCLES + CROSSING_CYCLES;
   localparam int SLEEP_ENTRY_LIMIT = ROUND_CYCLES + 16;
   localparam int SLEEP_EXIT_LIMIT = 16;
-  localparam int OFFSET_WRITE_LIMIT = 2 * ROUND_CYCLES + 32;
+  localparam int OFFSET_WRITE_LIMIT = 2 * ROUND_CYCLES + CROSSING_CYCLES;
   localparam int RESET_GRACE = 3;
   // Symbols after a restart start with dealt round 1, read out at the end of dealt round 5.
   localparam int RESTART_QUIET_CYCLES = 4 * ROUND_CYCLES;
@@ -52,6 +62,8 @@ module rxdsp_tb;
   localparam int RESTART_EARLY_WORDS = 1;
   localparam int RESTART_LATE_WORDS = 16;
   localparam int AXI_HANG_LIMIT = 4000;
+  localparam int DRIFT_ROUNDS = 55;
+  localparam int SWEEP_WRITES = 14;
   localparam int WATCHDOG_CYCLES = 60000;
 
   // Capacity of the case files
@@ -59,7 +71,6 @@ module rxdsp_tb;
   localparam int FEC_WORDS_MAX = 32768;
   localparam int BITS_MAX = 32768;
   localparam int REG_LINES_MAX = 256;
-  localparam int COEF_COUNT = 128;
   localparam int RECEIVED_MAX = 65536;
 
   // Clocks, resets and ports
@@ -278,11 +289,31 @@ module rxdsp_tb;
     if (!steps_found || !limit_found) fail($sformatf("%s does not list the tracker steps and offset_limit", path));
   endfunction
 
+  // The case must be written for the package's FFT_LENGTH
+  function automatic void check_case_size(string path);
+    string label = "dealt rounds of ";
+    int file;
+    int position;
+    int words = -1;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("case file %s is missing", path));
+    while ($fgets(text, file) > 0) begin
+      position = find_text(text, label);
+      if (position >= 0 && $sscanf(text.substr(position + label.len(), text.len() - 1), "%d", words) != 1) words = -1;
+    end
+    $fclose(file);
+    if (words != ADC_WORDS_PER_ROUND)
+      fail($sformatf("%s gives %0d converter words a round, FFT_LENGTH %0d takes %0d", path, words, FFT_LENGTH,
+                     ADC_WORDS_PER_ROUND));
+  endfunction
+
   task automatic load_case(string name);
     string folder;
     int coef_lines;
     case_name = name;
     folder = {"tests/cases/", name, "/"};
+    check_case_size({folder, "info.txt"});
     adc_count = count_lines({folder, "adc.hex"}, ADC_WORDS_MAX);
     fec_count = count_lines({folder, "fec.hex"}, FEC_WORDS_MAX);
     bits_count = count_lines({folder, "bits.hex"}, BITS_MAX);
@@ -323,10 +354,11 @@ module rxdsp_tb;
     return {rotate_symbol(sent[3:2], -turns), rotate_symbol(sent[1:0], turns)};
   endfunction
 
-  // Expected stream against the transmitted bits
-  localparam int MODEL_WINDOW = 64;
-  localparam int LOCK_LENGTH_MIN = 96;
-  localparam int SLIP_RANGE = 64;
+  // Expected stream against the transmitted bits, with windows in rounds of soft words
+  localparam int MODEL_WINDOW = 2 * WORDS_PER_ROUND;
+  localparam int LOCK_LENGTH_MIN = 3 * WORDS_PER_ROUND;
+  localparam int SLIP_RANGE = 2 * WORDS_PER_ROUND;
+  localparam int LOCK_SEARCH_ROUNDS = 32;
   int model_offset = 0;
   int model_turns = 0;
   int model_converged = 0;
@@ -382,7 +414,7 @@ module rxdsp_tb;
         end
       end
     end
-    lock_length = maximum(LOCK_LENGTH_MIN, longest + 32);
+    lock_length = maximum(LOCK_LENGTH_MIN, longest + WORDS_PER_ROUND);
     if (model_converged + lock_length > fec_count) fail("the expected stream converges too late to check");
     note($sformatf("expected stream decodes from word %0d at pair offset %0d, %0d quarter turns; lock needs %0d words",
                    model_converged, model_offset, model_turns, lock_length));
@@ -640,12 +672,12 @@ module rxdsp_tb;
       REG_TRACK_THRESHOLD: return 32'h000F_FFFF;
       REG_DEALT_ROUNDS:    return 32'hFFFF_FFFF;
       REG_IDLE_ROUNDS:     return 32'hFFFF_FFFF;
-      default:             return (address >= REG_COEF && address < 12'h600) ? COEF_FIELDS : 32'h0;
+      default:             return is_coefficient(address) ? COEF_FIELDS : 32'h0;
     endcase
   endfunction
 
   function automatic bit is_coefficient(logic [11:0] address);
-    return address >= REG_COEF && address < 12'h600;
+    return address >= REG_COEF && address < REG_COEF_END;
   endfunction
 
   // Read with the checks every read gets
@@ -727,12 +759,13 @@ module rxdsp_tb;
     decode_budget = model_converged + lock_length + 16 * WORDS_PER_ROUND;
   endfunction
 
+  // An Alamouti pair spans 16 converter samples, one converter word, so pair and word indices advance together.
   function automatic void try_lock(int index, int position);
     int low;
     int high;
     int estimate;
-    low = maximum(lock_length - 1, adc_index - 1024);
-    high = minimum(bits_count - 1, adc_index + 32);
+    low = maximum(lock_length - 1, adc_index - LOCK_SEARCH_ROUNDS * ADC_WORDS_PER_ROUND);
+    high = minimum(bits_count - 1, adc_index + ADC_WORDS_PER_ROUND);
     for (int bits_index = low; bits_index <= high; bits_index++) begin
       for (int turns = 0; turns < 4; turns++) begin
         bit all = 1;
@@ -907,7 +940,7 @@ module rxdsp_tb;
   function automatic void record_status(logic [31:0] status);
     int offset;
     offset = status_offset(status);
-    if (offset < -7 || offset > 7) fail($sformatf("bin offset %0d outside -7 to +7", offset));
+    if (magnitude(offset) > OFFSET_LIMIT) fail($sformatf("bin offset %0d outside -%0d to +%0d", offset, OFFSET_LIMIT, OFFSET_LIMIT));
 
     // Offset steps
     if (status_reads > 0 && offset != offset_previous) begin
@@ -934,7 +967,7 @@ module rxdsp_tb;
 
     // Sticky limit bit
     if (status[STATUS_LIMIT] && !limit_seen) begin
-      if (magnitude(offset) != 7) fail($sformatf("offset_limit set at bin offset %0d", offset));
+      if (magnitude(offset) != OFFSET_LIMIT) fail($sformatf("offset_limit set at bin offset %0d", offset));
       note($sformatf("offset_limit set at bin offset %0d", offset));
     end
     if (limit_sticky && !status[STATUS_LIMIT]) fail("offset_limit cleared without a write");
@@ -1045,8 +1078,8 @@ module rxdsp_tb;
     expect_register(REG_DEALT_ROUNDS, 32'd0);
     axi_write(12'h038, 32'hFFFF_FFFF);
     expect_register(12'h038, 32'd0);
-    axi_write(12'h600, 32'hFFFF_FFFF);
-    expect_register(12'h600, 32'd0);
+    axi_write(REG_COEF_END, 32'hFFFF_FFFF);
+    expect_register(REG_COEF_END, 32'd0);
     expect_register(12'h3FC, 32'd0);
     expect_register(12'hFFC, 32'd0);
 
@@ -1296,7 +1329,7 @@ module rxdsp_tb;
     if (real_magnitude(real'(dealt_last - dealt_first) - expected_rounds) > 2.0)
       fail($sformatf("%0d rounds dealt where the converter supplied %.1f", dealt_last - dealt_first, expected_rounds));
     if (magnitude((words_last - words_first) - WORDS_PER_ROUND * int'(dealt_last - dealt_first)) > 2 * WORDS_PER_ROUND)
-      fail("soft words do not follow 32 per dealt round");
+      fail($sformatf("soft words do not follow %0d per dealt round", WORDS_PER_ROUND));
 
     finish_stream();
     report_throughput();
@@ -1621,10 +1654,10 @@ module rxdsp_tb;
     // Fast and slow converter; a fixed round rhythm would cross its slack here
     note("converter 4% fast");
     adc_speed = 1.04;
-    wait_cycles(3500);
+    wait_cycles(DRIFT_ROUNDS * ROUND_CYCLES);
     note("converter 4% slow");
     adc_speed = 0.96;
-    wait_cycles(3500);
+    wait_cycles(DRIFT_ROUNDS * ROUND_CYCLES);
 
     // Stopped converter: no round is dealt from data that never came
     note("converter stopped");
@@ -1679,7 +1712,7 @@ module rxdsp_tb;
     if (!lockout_after_step) fail("step_lockout not set after the step");
     if (!lockout_cleared_after_step) fail("step_lockout does not clear after the step");
     if (!limit_seen) fail("offset_limit not set at the negative limit");
-    if (offset_previous != -7) fail($sformatf("bin offset ends at %0d, not at -7", offset_previous));
+    if (offset_previous != -OFFSET_LIMIT) fail($sformatf("bin offset ends at %0d, not at -%0d", offset_previous, OFFSET_LIMIT));
     check_stream_end();
   endtask
 
@@ -1706,7 +1739,7 @@ module rxdsp_tb;
     for (int attempt = 0; attempt < 6 && !cleared; attempt++) begin
       axi_write(REG_STATUS, 32'h2);
       read_register(REG_STATUS, status);
-      if (magnitude(status_offset(status)) != 7) fail("status write moved the bin offset");
+      if (magnitude(status_offset(status)) != OFFSET_LIMIT) fail("status write moved the bin offset");
       if (!status[STATUS_LIMIT]) cleared = 1;
       else wait_cycles(17 + 11 * attempt);
     end
@@ -1717,7 +1750,7 @@ module rxdsp_tb;
     poll_enabled = 1;
     finish_stream();
     stop_polling();
-    if (magnitude(offset_previous) != 7) fail($sformatf("bin offset ends at %0d, not at the limit", offset_previous));
+    if (magnitude(offset_previous) != OFFSET_LIMIT) fail($sformatf("bin offset ends at %0d, not at the limit", offset_previous));
     if (offset_steps != info_steps.size()) fail($sformatf("%0d tracker steps, the model makes %0d", offset_steps, info_steps.size()));
     check_stream_end();
   endtask
@@ -1766,10 +1799,10 @@ module rxdsp_tb;
     write_coefficient(coefficient, value & ~COEF_HOLD);
 
     // Writes swept across the update of the same bin, one round after the read that the update answered
-    for (int n = 0; n < 14; n++) begin
+    for (int n = 0; n < SWEEP_WRITES; n++) begin
       coefficient = adapting[(n * 5 + 3) % adapting.size()];
       read_coefficient(coefficient, value);
-      wait_cycles(36 + 2 * n);
+      wait_cycles(ROUND_CYCLES / 2 + 4 + (n * (ROUND_CYCLES / 2 - 4)) / SWEEP_WRITES);
       frozen = value | COEF_HOLD;
       write_coefficient(coefficient, frozen);
       wait_cycles(2 * ROUND_CYCLES);
@@ -1791,7 +1824,7 @@ module rxdsp_tb;
     for (int n = 0; n < released_index.size(); n++) begin
       read_coefficient(released_index[n], data);
       rounds = (cycle - released_cycle[n]) / ROUND_CYCLES + 2;
-      bound = (8 << config_mu_shift) * rounds;
+      bound = (ENGINES << config_mu_shift) * rounds;
       if (magnitude(coefficient_re(data) - coefficient_re(released_value[n])) > bound ||
           magnitude(coefficient_im(data) - coefficient_im(released_value[n])) > bound)
         fail($sformatf("coefficient %0d moved from 0x%08h to 0x%08h, more than %0d in %0d rounds",
@@ -1947,6 +1980,8 @@ module rxdsp_tb;
     core_period_ps = period_ns * 1000.0;
     adc_period_ps = period_ns * 1000.0 * ADC_PERIOD_RATIO;
     note($sformatf("clk_core %.3f ns, clk_adc %.5f ns", core_period_ps / 1000.0, adc_period_ps / 1000.0));
+    note($sformatf("FFT_LENGTH %0d: rounds of %0d cycles, %0d converter words and %0d soft words; %0d coefficient words",
+                   FFT_LENGTH, ROUND_CYCLES, ADC_WORDS_PER_ROUND, WORDS_PER_ROUND, COEF_COUNT));
 
     // Clocks and watchdog
     fork
