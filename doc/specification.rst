@@ -431,13 +431,13 @@ and ``yy[2m]``, and drops the odd samples, which nothing downstream uses.
 Engines ``e`` and ``e+4`` complete a symbol time in the same cycle and the
 other pairs two, four and six cycles later, so the collector writes one word
 and holds at most one. A collector round runs two cycles behind the dealt
-round, as the engines' output does, and the last words of engine 3 complete
-in its cycle 1 of the next collector round.
+round, as the engines' output does, and the last words of engines 3 and 7
+complete in cycle 1 of the next collector round.
 
 A round of output is 32 words, and each 64x64 reorder memory holds two, so
-the collector keeps four rounds: the round of collector round ``k`` (counted
-from ``rst_core_n``) goes to slot ``s = k mod 4``, in memory ``s mod 2`` at
-word ``32 (s >> 1)``. The word for symbol time ``m`` of engine ``e`` goes to
+the collector keeps four rounds. Consecutive collector rounds take slots 0 to
+3 in turn, and slot ``s`` starts at word ``32 (s >> 1)`` of memory ``s mod
+2``. The word for symbol time ``m`` of engine ``e`` goes to
 word ``4 e + m`` of the slot, so the readout in address order is in time
 order. Each round also records the bin offset that its blocks carry.
 
