@@ -2,22 +2,22 @@
 module rxdsp_engine
   import rxdsp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [15:0] deal_data,
-  input  logic        ctl_start,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [15:0]            deal_data,
+  input  logic                   ctl_start,
   input  logic [OFFSET_BITS-1:0] ctl_offset,
-  input  logic [1:0]  ctl_slot,
-  input  logic [15:0] ctl_radius,
-  input  logic [79:0] coef_data,
-  output logic [15:0] out_data,
+  input  logic [1:0]             ctl_slot,
+  input  logic [15:0]            ctl_radius,
+  input  logic [79:0]            coef_data,
+  output logic [15:0]            out_data,
   output logic [OFFSET_BITS-1:0] out_offset,
-  output logic        out_valid,
-  output logic [15:0] grad_data,
-  output logic        grad_valid,
-  input  logic        scan_en,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  output logic                   out_valid,
+  output logic [15:0]            grad_data,
+  output logic                   grad_valid,
+  input  logic                   scan_en,
+  input  logic [3:0]             scan_in,
+  output logic [3:0]             scan_out
 );
 
   localparam int ROUND = ROUND_CYCLES;

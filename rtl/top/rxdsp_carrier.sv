@@ -2,26 +2,26 @@
 module rxdsp_carrier
   import rxdsp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        run,
-  input  logic        sym_valid,
-  input  logic [15:0] sym_u,
-  input  logic [15:0] sym_v,
-  input  logic [2:0]  sym_engine,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   run,
+  input  logic                   sym_valid,
+  input  logic [15:0]            sym_u,
+  input  logic [15:0]            sym_v,
+  input  logic [2:0]             sym_engine,
   input  logic [OFFSET_BITS-1:0] sym_tag,
-  input  logic        sym_first,
-  input  logic        sym_last,
-  input  logic        sym_restart,
-  input  logic [4:0]  kp_shift,
-  input  logic [4:0]  ki_shift,
-  input  logic [4:0]  kd_shift,
-  input  logic [2:0]  sb_shift,
-  input  logic [19:0] freq_init,
-  output logic [15:0] fec_word,
-  output logic        fec_word_valid,
-  output logic [19:0] round_nu,
-  output logic        round_nu_valid
+  input  logic                   sym_first,
+  input  logic                   sym_last,
+  input  logic                   sym_restart,
+  input  logic [4:0]             kp_shift,
+  input  logic [4:0]             ki_shift,
+  input  logic [4:0]             kd_shift,
+  input  logic [2:0]             sb_shift,
+  input  logic [19:0]            freq_init,
+  output logic [15:0]            fec_word,
+  output logic                   fec_word_valid,
+  output logic [19:0]            round_nu,
+  output logic                   round_nu_valid
 );
 
   localparam logic signed [19:0] NuMax = 20'sh7FFFF;

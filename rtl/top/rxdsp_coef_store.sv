@@ -2,20 +2,20 @@
 module rxdsp_coef_store
   import rxdsp_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             run,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  run,
   input  logic [ROUND_BITS-1:0] round_cycle,
-  input  logic [3:0]       round_index,
-  input  logic [2:0]       mu_shift,
-  input  logic [7:0][15:0] grad_data,
-  output logic [79:0]      coef_bcast,
-  input  logic             coef_req,
-  input  logic             coef_write,
-  input  logic [BIN_BITS+1:0] coef_addr,
-  input  logic [22:0]      coef_wdata,
-  output logic             coef_ack,
-  output logic [22:0]      coef_rdata
+  input  logic [3:0]            round_index,
+  input  logic [2:0]            mu_shift,
+  input  logic [7:0][15:0]      grad_data,
+  output logic [79:0]           coef_bcast,
+  input  logic                  coef_req,
+  input  logic                  coef_write,
+  input  logic [BIN_BITS+1:0]   coef_addr,
+  input  logic [22:0]           coef_wdata,
+  output logic                  coef_ack,
+  output logic [22:0]           coef_rdata
 );
 
   // Cycles of the round schedule: reads for the update from BAND_BINS - 3 to ROUND_CYCLES - 4, its

@@ -2,22 +2,22 @@
 module rxdsp_dealer
   import rxdsp_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             run,
-  input  logic [ROUND_BITS-1:0] round_cycle,
-  input  logic             deal_next,
-  input  logic             fetch_active,
-  input  logic [1:0]       fetch_round,
-  input  logic             fetch_first,
-  input  logic             never_dealt,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   run,
+  input  logic [ROUND_BITS-1:0]  round_cycle,
+  input  logic                   deal_next,
+  input  logic                   fetch_active,
+  input  logic [1:0]             fetch_round,
+  input  logic                   fetch_first,
+  input  logic                   never_dealt,
   input  logic [OFFSET_BITS-1:0] offset_next,
-  output logic [3:0]       read_enable,
-  output logic [5:0]       even_address,
-  output logic [5:0]       odd_address,
-  input  logic [255:0]     read_data,
-  output logic [127:0]     deal_source,
-  output logic             ctl_start_source,
+  output logic [3:0]             read_enable,
+  output logic [5:0]             even_address,
+  output logic [5:0]             odd_address,
+  input  logic [255:0]           read_data,
+  output logic [127:0]           deal_source,
+  output logic                   ctl_start_source,
   output logic [OFFSET_BITS-1:0] ctl_offset_source
 );
 

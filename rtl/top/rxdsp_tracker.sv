@@ -2,20 +2,20 @@
 module rxdsp_tracker
   import rxdsp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        run,
-  input  logic [19:0] round_nu,
-  input  logic        round_nu_valid,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   run,
+  input  logic [19:0]            round_nu,
+  input  logic                   round_nu_valid,
   input  logic [OFFSET_BITS-1:0] sym_tag,
-  input  logic [19:0] track_threshold,
+  input  logic [19:0]            track_threshold,
   input  logic [OFFSET_BITS-1:0] offset_value,
-  input  logic        offset_load_toggle,
-  input  logic        limit_clear_toggle,
+  input  logic                   offset_load_toggle,
+  input  logic                   limit_clear_toggle,
   output logic [OFFSET_BITS-1:0] offset_next,
   output logic [OFFSET_BITS-1:0] offset_current,
-  output logic        step_lockout,
-  output logic        offset_limit
+  output logic                   step_lockout,
+  output logic                   offset_limit
 );
 
   logic        [OFFSET_BITS-1:0] round_tag;
