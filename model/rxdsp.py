@@ -315,7 +315,7 @@ class RxDsp:
             self.gradients[r] = result["grad_signs"].sum(axis=0)
             self.outputs[r] = (result["y_x"], result["y_y"])
 
-        # Read out the blocks of round r - 5
+        # Read out the blocks of round r - readout_lag
         finished = r - self.sizes.readout_lag
         if finished in self.outputs:
             self.history[finished].update(self.read_out(finished))
