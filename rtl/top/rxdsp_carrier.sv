@@ -1,25 +1,27 @@
 // Carrier recovery, Alamouti combining and soft bits
-module rxdsp_carrier (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        run,
-  input  logic        sym_valid,
-  input  logic [15:0] sym_u,
-  input  logic [15:0] sym_v,
-  input  logic [2:0]  sym_engine,
-  input  logic [3:0]  sym_tag,
-  input  logic        sym_first,
-  input  logic        sym_last,
-  input  logic        sym_restart,
-  input  logic [4:0]  kp_shift,
-  input  logic [4:0]  ki_shift,
-  input  logic [4:0]  kd_shift,
-  input  logic [2:0]  sb_shift,
-  input  logic [19:0] freq_init,
-  output logic [15:0] fec_word,
-  output logic        fec_word_valid,
-  output logic [19:0] round_nu,
-  output logic        round_nu_valid
+module rxdsp_carrier
+  import rxdsp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   run,
+  input  logic                   sym_valid,
+  input  logic [15:0]            sym_u,
+  input  logic [15:0]            sym_v,
+  input  logic [2:0]             sym_engine,
+  input  logic [OFFSET_BITS-1:0] sym_tag,
+  input  logic                   sym_first,
+  input  logic                   sym_last,
+  input  logic                   sym_restart,
+  input  logic [4:0]             kp_shift,
+  input  logic [4:0]             ki_shift,
+  input  logic [4:0]             kd_shift,
+  input  logic [2:0]             sb_shift,
+  input  logic [19:0]            freq_init,
+  output logic [15:0]            fec_word,
+  output logic                   fec_word_valid,
+  output logic [19:0]            round_nu,
+  output logic                   round_nu_valid
 );
 
   localparam logic signed [19:0] NuMax = 20'sh7FFFF;
@@ -119,7 +121,7 @@ module rxdsp_carrier (
   endfunction
 
   // Input stage and loop state
-  logic        [3:0]  previous_tag;
+  logic        [OFFSET_BITS-1:0] previous_tag;
   logic               tag_known;
   logic signed [4:0]  tag_difference;
   logic               tag_changed;
@@ -300,7 +302,7 @@ module rxdsp_carrier (
   // Apply the correction due after the previous symbol, or this symbol's tag change
   assign error_ahead = error_pending | error_due;
   assign nu_stepped = step_saturate(nu, error_pending, ki_below, ki_beyond);
-  assign nu_retagged = saturate20(22'(nu_ahead) - (22'(tag_difference) <<< 16));
+  assign nu_retagged = saturate20(22'(nu_ahead) - (22'(tag_difference) <<< BIN_STEP_BITS));
   assign nu_next = tag_changed ? nu_retagged : nu_stepped;
 
   // Precompute nu after this symbol's own correction, for a tag change in the next symbol. Tags change
