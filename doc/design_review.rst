@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it
-and worked concrete cases through it. A second review of the plan added
-cases S1 to S6. Each row gives the failing case, its severity, the fix that
+Rows R1 to R17 are the faults found in the plan before design work, S1 to
+S6 further cases found in it later, and C1 a case that the block length of
+64 brought. Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run (``+test=NAME``) or flow
 run that covers it. The state of each test is in the README's results table.
 
@@ -152,7 +152,8 @@ run that covers it. The state of each test is in the README's results table.
    * - S4
      - A converter that stops mid-round lets the engines read stale words.
      - serious
-     - A round starts only when all 64 of its words are written.
+     - A round starts only when all of its words (32 at a block length of
+       64) are written.
      - ``converter_rate`` (converter stopped mid-traffic)
    * - S5
      - The tracker's lockout ended one round early and allowed a second
@@ -167,3 +168,15 @@ run that covers it. The state of each test is in the README's results table.
      - The coefficient store's AXI side runs on the free clock, and a
        pending access opens its clock gate until it is answered.
      - ``sleep``
+   * - C1
+     - At a block length of 64, engine 0's last symbols of a round reach the
+       reorder memories after a readout that starts in the collecting round
+       would need them.
+     - serious
+     - The readout of the blocks of round r starts in round r + 5, one round
+       later than at 128, and the reorder memories keep four rounds; a
+       tracker decision is carried by the blocks of round r + 7
+       (specification, Latency in dealt rounds).
+     - ``workload`` bit-exact against the model; ``offset_step`` and
+       ``offset_down`` assert the round in which the decision and the end of
+       the lockout appear
