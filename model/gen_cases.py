@@ -30,6 +30,7 @@ class Case:
     steps: int = 0
     limit: bool = False
     clean_by: int = 40
+    edge: bool = False
 
 
 def cases(sizes):
@@ -74,6 +75,16 @@ def cases(sizes):
              Channel(seed=104, leakage_degrees=20, phase_degrees=90, linewidth_symbol=3e-4,
                      offset_bins=-0.03, pair_alignment=1, snr_db=20, level=22),
              rounds=86, registers=Registers(sizes)),
+        Case("offset_edge",
+             "A carrier drifting down makes the tracker step once, from offset -2 to the odd offset "
+             "-3, at a threshold that nu crosses with the loop correction of the last symbol of a "
+             "round",
+             Channel(seed=112, leakage_degrees=20, offset_bins=-2.5, drift_bins=-0.03,
+                     phase_degrees=40, linewidth_symbol=2e-4, snr_db=20, level=22,
+                     pair_alignment=1),
+             rounds=106,
+             registers=Registers(sizes, offset=-2, freq_init=round(-0.5 * sizes.bin_step)),
+             steps=1, edge=True),
     ]
 
 
@@ -93,7 +104,7 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def build(case, sizes):
+def build(case, sizes, nu_trace=None, registers=None):
     round_samples = sizes.round_samples
     signal = generate(case.channel, case.rounds * round_samples, sizes)
     start = (identity_coefficients(sizes) if case.perturbation == 0
@@ -102,10 +113,48 @@ def build(case, sizes):
     hold = np.zeros((start.shape[0], 4), dtype=bool)
     hold[list(case.held_bins), :] = True
     initial_store = CoefficientStore(start, hold)
-    dsp = RxDsp(sizes, case.registers, start, hold)
+    dsp = RxDsp(sizes, registers or case.registers, start, hold)
+
+    # Record nu after every symbol
+    if nu_trace is not None:
+        carrier = dsp.carrier
+        symbol = carrier.symbol
+
+        def traced(*arguments):
+            record = symbol(*arguments)
+            nu_trace.append(carrier.nu)
+            return record
+
+        carrier.symbol = traced
     for r in range(case.rounds):
         dsp.run_round(signal["samples"][r * round_samples:(r + 1) * round_samples])
     return signal, dsp, initial_store
+
+
+def round_ends(nu_trace, sizes):
+    # Return nu before and after the last symbol of each readout round, from round 1
+    count = len(nu_trace) // sizes.symbol_times
+    return {r + 1: (nu_trace[(r + 1) * sizes.symbol_times - 2], nu_trace[(r + 1) * sizes.symbol_times - 1])
+            for r in range(count)}
+
+
+def set_edge_threshold(case, sizes):
+    # Run with the tracker held off, then take the first round after acquisition whose last
+    # symbol carries nu below every earlier round end, and set the threshold between
+    print(f"case {case.name}: searching the threshold that the last symbol of a round decides")
+    held_off = {item.name: getattr(case.registers, item.name) for item in fields(case.registers)}
+    held_off["track_threshold"] = (1 << 19) - 1
+    nu_trace = []
+    build(case, sizes, nu_trace, Registers(sizes, **held_off))
+    lowest = None
+    for r, (before, last) in round_ends(nu_trace, sizes).items():
+        if lowest is not None and r >= 10 and last < min(before, lowest):
+            threshold = -min(before, lowest)
+            if 0.55 * sizes.bin_step <= threshold <= 0.6 * sizes.bin_step:
+                case.registers.track_threshold = threshold
+                return r
+        lowest = last if lowest is None else min(lowest, last)
+    raise AssertionError("no round end decides the threshold")
 
 
 def expected_stream(case, signal, dsp):
@@ -128,8 +177,10 @@ def expected_stream(case, signal, dsp):
 
 
 def write_case(case, sizes, cases_directory, command):
+    edge_round = set_edge_threshold(case, sizes) if case.edge else None
     print(f"case {case.name}: {case.rounds} dealt rounds")
-    signal, dsp, initial_store = build(case, sizes)
+    nu_trace = []
+    signal, dsp, initial_store = build(case, sizes, nu_trace)
     records, words, bits = expected_stream(case, signal, dsp)
 
     # Check that the case does what it is for
@@ -148,6 +199,19 @@ def write_case(case, sizes, cases_directory, command):
     assert clean is not None and clean <= case.clean_by, "soft bits do not become correct"
     assert len(steps) == case.steps and tracker.offset_limit == case.limit, "tracker misbehaves"
     assert signal["clipped"] == 0
+
+    # The edge case steps where nu after the last symbol is below -threshold and nu before it is not
+    edge_text = []
+    if case.edge:
+        before, last = round_ends(nu_trace, sizes)[edge_round]
+        threshold = case.registers.track_threshold
+        print(f"  threshold {threshold}: round {edge_round} ends with nu {before} before its last "
+              f"symbol and {last} after it")
+        assert steps and steps[0][0] == edge_round and last < -threshold <= before, \
+            "the step is not decided by the last symbol"
+        edge_text = [f"The step at the end of the readout of round {edge_round} rests on the loop "
+                     f"correction of its last symbol: nu is {before} before that symbol and {last} "
+                     f"after it, against a threshold of {threshold}."]
 
     directory = os.path.join(cases_directory, case.name)
     os.makedirs(directory, exist_ok=True)
@@ -198,6 +262,8 @@ def write_case(case, sizes, cases_directory, command):
         f"round: {first_tag}; offset_limit set at the end of the readout of round: "
         f"{tracker.limit_round}.",
         f"Pair-phase switches after the readout of rounds: {drops}.",
+        f"Soft words by readout round, from round 1: {[len(record['words']) for record in records]}.",
+        *edge_text,
         f"Transmitted bits (bits.hex): one hex digit per expected word, bit 0 b1.re, bit 1 "
         f"b1.im, bit 2 b2.re, bit 3 b2.im, 1 for a negative part; x where the word is not an "
         f"Alamouti pair.",

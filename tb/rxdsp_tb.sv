@@ -63,6 +63,7 @@ module rxdsp_tb;
   localparam int RESTART_LATE_WORDS = 16;
   localparam int AXI_HANG_LIMIT = 4000;
   localparam int DRIFT_ROUNDS = 55;
+  localparam int STATUS_READ_MARGIN = 8;
   localparam int SWEEP_WRITES = 14;
   localparam int WATCHDOG_CYCLES = 60000;
 
@@ -241,6 +242,7 @@ module rxdsp_tb;
   int info_steps [$];
   int info_step_offsets [$];
   int info_limit_round = -1;
+  int info_round_ends [$];
 
   function automatic int find_text(string text, string pattern);
     for (int i = 0; i + pattern.len() <= text.len(); i++)
@@ -251,17 +253,22 @@ module rxdsp_tb;
   function automatic void read_tracker_events(string path);
     string steps_label = "Tracker steps (readout round, new offset): [";
     string limit_label = "offset_limit set at the end of the readout of round: ";
+    string rounds_label = "Soft words by readout round, from round 1: [";
     int file;
     int position;
     int round;
     int offset;
+    int count;
+    int total;
     bit steps_found = 0;
     bit limit_found = 0;
+    bit rounds_found = 0;
     string text;
     string rest;
     info_steps.delete();
     info_step_offsets.delete();
     info_limit_round = -1;
+    info_round_ends.delete();
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("case file %s is missing", path));
     while ($fgets(text, file) > 0) begin
@@ -284,9 +291,25 @@ module rxdsp_tb;
         rest = text.substr(position + limit_label.len(), text.len() - 1);
         if ($sscanf(rest, "%d", round) == 1) info_limit_round = round;
       end
+
+      // Words of each readout round, kept as the running total at its end
+      position = find_text(text, rounds_label);
+      if (position >= 0) begin
+        rounds_found = 1;
+        total = 0;
+        rest = text.substr(position + rounds_label.len(), text.len() - 1);
+        while (rest.len() > 0 && rest[0] != "]") begin
+          if ($sscanf(rest, "%d", count) != 1) fail($sformatf("%s: unreadable soft word count", path));
+          total += count;
+          info_round_ends.push_back(total);
+          while (rest.len() > 0 && rest[0] != "," && rest[0] != "]") rest = rest.substr(1, rest.len() - 1);
+          if (rest.len() > 0 && rest[0] == ",") rest = rest.substr(1, rest.len() - 1);
+        end
+      end
     end
     $fclose(file);
-    if (!steps_found || !limit_found) fail($sformatf("%s does not list the tracker steps and offset_limit", path));
+    if (!steps_found || !limit_found || !rounds_found)
+      fail($sformatf("%s does not list the tracker steps, offset_limit and the soft words of each round", path));
   endfunction
 
   // The case must be written for the package's FFT_LENGTH
@@ -496,6 +519,7 @@ module rxdsp_tb;
   logic [11:0] request_write_address;
   logic [31:0] request_write_data;
   logic [3:0] request_strobe;
+  int request_lead = 0;
   int write_latency;
   bit read_request = 0;
   bit read_done = 0;
@@ -509,27 +533,39 @@ module rxdsp_tb;
     bit address_pending;
     bit data_pending;
     bit response_pending;
+    bit address_shown;
+    bit data_shown;
     bit address_fire;
     bit data_fire;
+    int lead;
     int start;
     wait (write_request);
     address_pending = 1;
     data_pending = 1;
     response_pending = 1;
+    address_shown = 0;
+    data_shown = 0;
+    lead = request_lead;
 
-    // Present address and data together
+    // Present address and data together, or the data ahead of the address (lead above 0) or behind it
     cfg_step(view);
-    s_axi_awaddr <= request_write_address;
-    s_axi_awvalid <= 1'b1;
-    s_axi_wdata <= request_write_data;
-    s_axi_wstrb <= request_strobe;
-    s_axi_wvalid <= 1'b1;
+    if (lead <= 0) begin
+      s_axi_awaddr <= request_write_address;
+      s_axi_awvalid <= 1'b1;
+      address_shown = 1;
+    end
+    if (lead >= 0) begin
+      s_axi_wdata <= request_write_data;
+      s_axi_wstrb <= request_strobe;
+      s_axi_wvalid <= 1'b1;
+      data_shown = 1;
+    end
     s_axi_bready <= 1'b1;
     write_outstanding = 1;
     write_adc_index = adc_index;
     start = cycle;
-    address_fire = view.awready;
-    data_fire = view.wready;
+    address_fire = address_shown && view.awready;
+    data_fire = data_shown && view.wready;
 
     while (response_pending) begin
       cfg_step(view);
@@ -546,8 +582,27 @@ module rxdsp_tb;
         if (view.bresp !== 2'b00) fail($sformatf("write response to 0x%03h is %b, not OKAY", request_write_address, view.bresp));
         response_pending = 0;
       end
-      address_fire = address_pending && view.awready;
-      data_fire = data_pending && view.wready;
+
+      // Present the later channel once its lead has passed
+      if (lead > 0) begin
+        lead--;
+        if (lead == 0) begin
+          s_axi_awaddr <= request_write_address;
+          s_axi_awvalid <= 1'b1;
+          address_shown = 1;
+        end
+      end
+      if (lead < 0) begin
+        lead++;
+        if (lead == 0) begin
+          s_axi_wdata <= request_write_data;
+          s_axi_wstrb <= request_strobe;
+          s_axi_wvalid <= 1'b1;
+          data_shown = 1;
+        end
+      end
+      address_fire = address_shown && address_pending && view.awready;
+      data_fire = data_shown && data_pending && view.wready;
       if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("AXI write to 0x%03h does not complete", request_write_address));
     end
     write_latency = cycle - start;
@@ -656,6 +711,15 @@ module rxdsp_tb;
     axi_write_strobe(address, data, 4'hF, latency);
   endtask
 
+  // Write with the data channel lead clk_cfg cycles ahead of the address channel, or behind it when negative
+  task automatic axi_write_lead(input logic [11:0] address, input logic [31:0] data, input int lead);
+    int latency;
+    while (write_busy) @(posedge clk_core);
+    request_lead = lead;
+    axi_write_strobe(address, data, 4'hF, latency);
+    request_lead = 0;
+  endtask
+
   function automatic logic [31:0] register_fields(logic [11:0] address);
     case (address)
       REG_ID:              return 32'hFFFF_FFFF;
@@ -710,6 +774,10 @@ module rxdsp_tb;
   task automatic read_coefficient(input int index, output logic [31:0] value);
     read_register(REG_COEF + 12'(4 * index), value);
   endtask
+
+  // Readout rounds of the case whose last soft word has arrived
+  int round_ended = 0;
+  int round_end_cycle = 0;
 
   // Received soft words
   logic [15:0] received [RECEIVED_MAX];
@@ -877,6 +945,12 @@ module rxdsp_tb;
 
     decode_word(index);
     check_rounds(index);
+
+    // End of a readout round of the case
+    if (round_ended < info_round_ends.size() && index + 1 == info_round_ends[round_ended]) begin
+      round_ended++;
+      round_end_cycle = cycle;
+    end
   endfunction
 
   // Monitors
@@ -995,20 +1069,54 @@ module rxdsp_tb;
                    what, dealt_before, dealt_after, readout_round));
   endfunction
 
-  task automatic run_status_poller(int interval);
+  // The model's tracker after its decision at the end of the readout of a round. A step is carried from
+  // STEP_CARRY_ROUNDS rounds later, and the lockout lasts until the decision at the end of that round's readout.
+  localparam int STEP_CARRY_ROUNDS = 6;
+
+  function automatic void check_round_status(int round, logic [31:0] status);
+    int expected_offset;
+    bit expected_lockout = 0;
+    bit expected_limit;
+    expected_offset = config_offset;
+    foreach (info_steps[i]) begin
+      if (info_steps[i] <= round) begin
+        expected_offset = info_step_offsets[i];
+        expected_lockout = round < info_steps[i] + STEP_CARRY_ROUNDS;
+      end
+    end
+    expected_limit = info_limit_round >= 0 && round >= info_limit_round;
+    if (status_offset(status) != expected_offset || status[STATUS_LOCKOUT] != expected_lockout ||
+        status[STATUS_LIMIT] != expected_limit)
+      fail($sformatf("status after the readout of round %0d: offset %0d, step_lockout %0d, offset_limit %0d; the model has %0d, %0d, %0d",
+                     round, status_offset(status), status[STATUS_LOCKOUT], status[STATUS_LIMIT], expected_offset,
+                     expected_lockout, expected_limit));
+  endfunction
+
+  // Poll the status after the last soft word of each readout round, which leaves after the tracker's decision
+  // at the end of that readout and about a round before the next one
+  task automatic run_status_poller();
     logic [31:0] status;
     logic [31:0] dealt;
     int dealt_previous = 0;
     int steps_before;
     bit limit_before;
     bit cleared_before;
+    int polled_round = 0;
+    bit in_time;
     forever begin
-      wait_cycles(interval);
+      wait (round_ended > polled_round);
+      in_time = round_ended == polled_round + 1;
+      polled_round = round_ended;
       if (poll_enabled) begin
         steps_before = offset_steps;
         limit_before = limit_seen;
         cleared_before = lockout_cleared_after_step;
         read_status(status);
+        in_time = in_time && cycle - round_end_cycle < ROUND_CYCLES - STATUS_READ_MARGIN;
+        if (event_timing) begin
+          if (!in_time) fail($sformatf("status poll after the readout of round %0d came too late to judge", polled_round));
+          check_round_status(polled_round, status);
+        end
         read_register(REG_DEALT_ROUNDS, dealt);
         if (event_timing) begin
           if (offset_steps > steps_before) begin
@@ -1027,6 +1135,16 @@ module rxdsp_tb;
         dealt_previous = int'(dealt);
       end
     end
+  endtask
+
+  // Read the status once before the first tracker decision, then poll at the end of every readout round
+  task automatic start_event_polling();
+    logic [31:0] status;
+    read_status(status);
+    if (status_offset(status) != config_offset || status[STATUS_LOCKOUT] || status[STATUS_LIMIT])
+      fail($sformatf("status 0x%08h before the first tracker decision, with offset %0d written", status, config_offset));
+    event_timing = 1;
+    poll_enabled = 1;
   endtask
 
   task automatic stop_polling();
@@ -1096,6 +1214,20 @@ module rxdsp_tb;
     for (int i = 0; i < SETTING_COUNT; i++) axi_write(SETTING_ADDRESS[i], SETTING_PATTERN[i]);
     for (int i = 0; i < SETTING_COUNT; i++)
       expect_register(SETTING_ADDRESS[i], SETTING_PATTERN[i] & register_fields(SETTING_ADDRESS[i]));
+    for (int i = 0; i < SETTING_COUNT; i++) axi_write(SETTING_ADDRESS[i], setting_reset[i]);
+    for (int i = 0; i < SETTING_COUNT; i++) expect_register(SETTING_ADDRESS[i], setting_reset[i]);
+
+    // Data ahead of its address, then the address ahead of its data: only the addressed register changes
+    note("write channels apart");
+    for (int i = 0; i < SETTING_COUNT; i++) begin
+      axi_write(SETTING_ADDRESS[i], SETTING_PATTERN[i]);
+      axi_write_lead(SETTING_ADDRESS[(i + 1) % SETTING_COUNT], ~SETTING_PATTERN[i], 2 + i % 3);
+      expect_register(SETTING_ADDRESS[i], SETTING_PATTERN[i] & register_fields(SETTING_ADDRESS[i]));
+      expect_register(SETTING_ADDRESS[(i + 1) % SETTING_COUNT], ~SETTING_PATTERN[i] & register_fields(SETTING_ADDRESS[(i + 1) % SETTING_COUNT]));
+      axi_write_lead(SETTING_ADDRESS[i], setting_reset[i], -(2 + i % 3));
+      expect_register(SETTING_ADDRESS[i], setting_reset[i]);
+      expect_register(SETTING_ADDRESS[(i + 1) % SETTING_COUNT], ~SETTING_PATTERN[i] & register_fields(SETTING_ADDRESS[(i + 1) % SETTING_COUNT]));
+    end
     for (int i = 0; i < SETTING_COUNT; i++) axi_write(SETTING_ADDRESS[i], setting_reset[i]);
     for (int i = 0; i < SETTING_COUNT; i++) expect_register(SETTING_ADDRESS[i], setting_reset[i]);
   endtask
@@ -1681,8 +1813,7 @@ module rxdsp_tb;
   task automatic run_offset_step();
     bring_up("offset_step", 0, 0);
     if (info_steps.size() != 1) fail("the offset_step case does not make exactly one tracker step");
-    event_timing = 1;
-    poll_enabled = 1;
+    start_event_polling();
     finish_stream();
     stop_polling();
     if (offset_steps != 1) fail($sformatf("%0d tracker steps, expected exactly one", offset_steps));
@@ -1699,8 +1830,7 @@ module rxdsp_tb;
     if (info_steps.size() != 1 || info_step_offsets[0] >= config_offset)
       fail("the offset_down case does not make exactly one downward tracker step");
     if (info_limit_round < 0) fail("the offset_down case does not reach the limit");
-    event_timing = 1;
-    poll_enabled = 1;
+    start_event_polling();
     finish_stream();
     stop_polling();
     if (offset_steps != 1) fail($sformatf("%0d tracker steps, expected exactly one", offset_steps));
@@ -1723,8 +1853,7 @@ module rxdsp_tb;
     steps_one_direction = 1;
     bring_up("offset_limit", 0, 0);
     if (info_limit_round < 0) fail("the offset_limit case does not reach the limit");
-    event_timing = 1;
-    poll_enabled = 1;
+    start_event_polling();
     start = cycle;
     while (!limit_seen) begin
       @(posedge clk_core);
@@ -1849,9 +1978,9 @@ module rxdsp_tb;
     int written;
     int start;
     bit applied = 0;
-    bring_up("offset_step", 0, 0);
-    event_timing = 1;
-    poll_enabled = 1;
+    bring_up("offset_edge", 0, 0);
+    if (info_steps.size() != 1) fail("the offset_edge case does not make exactly one tracker step");
+    start_event_polling();
     while (offset_steps == 0) begin
       @(posedge clk_core);
       if (adc_exhausted) fail("no tracker step to write against");
@@ -1990,7 +2119,7 @@ module rxdsp_tb;
         #(core_period_ps / 2.0) clk_core = 1'b0;
       end
       run_adc_clock();
-      run_status_poller(48);
+      run_status_poller();
       begin
         wait_cycles(WATCHDOG_CYCLES);
         fail("watchdog");
