@@ -37,3 +37,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after placement; the RTL declares the ports only"
+
+# coef_ack falls one clk_core cycle after coef_req, before the next clk_cfg edge, so the AXI slave's
+# release state never sees it still high
+[[coverage.exclude]]
+module = "rxdsp_config"
+text = ["if (!coef_ack) begin"]
+reason = "coef_ack falls in the clk_core cycle after coef_req falls, which is before the next clk_cfg edge, so the release state always finds it low"

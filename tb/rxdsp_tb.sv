@@ -63,6 +63,9 @@ module rxdsp_tb;
   localparam int RESTART_LATE_WORDS = 16;
   localparam int AXI_HANG_LIMIT = 4000;
   localparam int DRIFT_ROUNDS = 55;
+  localparam int OVERRUN_PERCENT = 25;
+  localparam int OVERRUN_ROUNDS = 30;
+  localparam int FIFO_WORDS = 8;
   localparam int STATUS_READ_MARGIN = 8;
   localparam int SWEEP_WRITES = 14;
   localparam int WATCHDOG_CYCLES = 60000;
@@ -803,6 +806,7 @@ module rxdsp_tb;
   int restart_cycle = 0;
   int restart_reference = 0;
   int restart_tail = 0;
+  bit jump_pending = 0;
 
   // Round structure of the output
   int round_check_from = RECEIVED_MAX;
@@ -817,6 +821,7 @@ module rxdsp_tb;
     restart_tail = tail_allowed ? RESTART_TAIL_CYCLES : 0;
     restart_ends_exact = ends_exact;
     round_check_from = RECEIVED_MAX;
+    jump_pending = 0;
   endfunction
 
   function automatic void apply_restart(int index);
@@ -825,6 +830,16 @@ module rxdsp_tb;
     decode_state = DECODE_ACQUIRE;
     decode_base = index;
     decode_budget = model_converged + lock_length + 16 * WORDS_PER_ROUND;
+  endfunction
+
+  // Expect a gap in the stream, with no restart: the output decodes again at a new alignment
+  function automatic void expect_jump();
+    exact_limit = minimum(exact_limit, word_count);
+    decode_state = DECODE_ACQUIRE;
+    decode_base = word_count;
+    decode_budget = model_converged + lock_length + 16 * WORDS_PER_ROUND;
+    round_check_from = RECEIVED_MAX;
+    jump_pending = 1;
   endfunction
 
   // An Alamouti pair spans 16 converter samples, one converter word, so pair and word indices advance together.
@@ -846,6 +861,13 @@ module rxdsp_tb;
           lock_index = index;
           lock_count++;
           round_check_from = index;
+
+          if (jump_pending) begin
+            jump_pending = 0;
+            note($sformatf("decoding locked again at word %0d after the gap: pair offset %0d, %0d quarter turns",
+                           index, decode_offset, turns));
+            return;
+          end
 
           // Locate the first converter word the block took after the restart
           estimate = bits_index - position - model_offset;
@@ -1584,6 +1606,12 @@ module rxdsp_tb;
     logic [31:0] dealt_before;
     logic [31:0] dealt_during;
     logic [31:0] dealt_after;
+    int start;
+    int elapsed;
+    int delivered;
+    int excess;
+    int offset_before;
+    int skipped;
     bring_up("workload", 0, 0);
     wait_lock();
     wait_rounds_of_words(6);
@@ -1609,6 +1637,37 @@ module rxdsp_tb;
     if (dealt_after < dealt_during) fail("rst_adc_n cleared dealt_rounds");
 
     wait_lock();
+    wait_rounds_of_words(4);
+
+    // A converter faster than the engines' 8 samples a cycle fills the FIFO, whose read side takes no more, and
+    // its words are then dropped. Every round is dealt meanwhile. The output decodes again after the gap, later
+    // in the stream by the words dropped: at most the converter's excess, and at least the excess less what the
+    // FIFO and the four rounds of input memory can hold and a round in flight.
+    note($sformatf("converter %0d%% fast, beyond the engines' rate", OVERRUN_PERCENT));
+    offset_before = decode_offset;
+    decode_state = DECODE_IDLE;
+    exact_limit = minimum(exact_limit, word_count);
+    round_check_from = RECEIVED_MAX;
+    read_register(REG_DEALT_ROUNDS, dealt_before);
+    start = cycle;
+    delivered = adc_index;
+    adc_speed = 1.0 + real'(OVERRUN_PERCENT) / 100.0;
+    wait_cycles(OVERRUN_ROUNDS * ROUND_CYCLES);
+    adc_speed = 1.0;
+    read_register(REG_DEALT_ROUNDS, dealt_after);
+    delivered = adc_index - delivered;
+    elapsed = (cycle - start) / ROUND_CYCLES;
+    excess = delivered - int'(dealt_after - dealt_before) * ADC_WORDS_PER_ROUND;
+    note($sformatf("converter back at its rate: %0d rounds dealt in %0d, %0d converter words beyond them",
+                   dealt_after - dealt_before, elapsed, excess));
+    if (int'(dealt_after - dealt_before) < elapsed - 2)
+      fail($sformatf("%0d rounds dealt in %0d rounds while the converter runs ahead", dealt_after - dealt_before, elapsed));
+    expect_jump();
+    wait_lock();
+    skipped = decode_offset - offset_before;
+    note($sformatf("the output skips %0d converter words", skipped));
+    if (skipped > excess + ADC_WORDS_PER_ROUND || skipped < excess - 5 * ADC_WORDS_PER_ROUND - FIFO_WORDS)
+      fail($sformatf("the output skips %0d converter words, where the converter ran %0d words ahead", skipped, excess));
     wait_rounds_of_words(4);
   endtask
 
@@ -1896,6 +1955,8 @@ module rxdsp_tb;
     int bound;
     int rounds;
     int moved = 0;
+    int first;
+    int judged = 0;
     find_adapting();
     bring_up("workload", 0, 1);
 
@@ -1964,6 +2025,28 @@ module rxdsp_tb;
     note($sformatf("%0d of %0d released coefficients adapted", moved, released_index.size()));
     if (moved == 0) fail("no released coefficient adapts");
     wait_rounds_of_words(2);
+
+    // With sb_shift 0 a soft value is sat(v, 4). A part that the model gives as 2 or more at sb_shift 4 is beyond
+    // 8, with margin for the small change that the coefficient writes made, so it saturates; the hard decisions
+    // still decode.
+    note("sb_shift 0");
+    read_register(REG_SB_SHIFT, data);
+    axi_write(REG_SB_SHIFT, 32'd0);
+    wait_rounds_of_words(1);
+    first = word_count;
+    wait_rounds_of_words(2);
+    for (int i = first; i < word_count && i < fec_count; i++) begin
+      for (int part = 0; part < 4; part++) begin
+        if (magnitude(int'($signed(fec_expected[i][4 * part +: 4]))) < 2) continue;
+        judged++;
+        if (received[i][4 * part +: 4] != 4'h7 && received[i][4 * part +: 4] != 4'h8)
+          fail($sformatf("soft word %0d is 0x%04h with sb_shift 0, where the model gives 0x%04h at sb_shift 4; part %0d should saturate",
+                         i, received[i], fec_expected[i], part));
+      end
+    end
+    note($sformatf("%0d soft values saturated with sb_shift 0", judged));
+    if (judged < 4 * WORDS_PER_ROUND) fail("too few soft values to judge sb_shift 0");
+    axi_write(REG_SB_SHIFT, data);
   endtask
 
   task automatic run_phase();
