@@ -31,30 +31,125 @@ window was moved earlier (round ``r + 4`` cycle 52 to ``r + 5`` cycle 51) so
 that the carrier's ten-cycle pipeline empties within the round, and the
 soft-bit output drops leftovers of discarded rounds. The bench then passed.
 
+The bench takes every size from the design package ``rxdsp_pkg``: the round
+length, soft and converter words per round, the coefficient count and
+address range, the offset limit and the windows of its stream checks. It
+fails a case whose ``info.txt`` was written for another ``FFT_LENGTH``. At 64
+only the bench's own arithmetic was run, against a port-level replay of
+cases generated at 64 in a scratch folder (the ``workload`` and ``phase``
+runs pass there with ``FIGURE block_cycles 32``); the RTL at 64 was not run.
+
+Later phases added to existing runs, with no new run:
+
+* ``reset_adc`` ends with the converter 25% fast for 30 rounds, beyond the
+  engines' 8 samples a cycle. A round is dealt in every round, and the
+  output decodes again after the gap. The FIFO's read side pops at most 8
+  samples a cycle, the engines' rate, so the FIFO fills and drops converter
+  words while the input memories keep their usual fill: in the run the
+  output skips 161 converter words where the converter ran 168 words ahead
+  of the rounds dealt.
+* ``axi_coef`` ends with ``sb_shift`` 0, where every soft value saturates.
+* The tracker runs read the status after every readout round (see below).
+
+With the bench at 65db3bd, ``signoff run --only design,bench`` passes every
+run at both levels (``build/bench/top_bench`` and ``build/bench/engine_bench``,
+``bench_cycles`` 14,098). The twelve runs take 6.8 s of simulation together
+(``rtl_simulation_s``), against the limit of 40 s.
+
 Mutants
 -------
 
 The engine's draw (30 over all modules and 20 in control logic) passes. The
-top's draw caught 25 of 30 (83.3%, the bar is 85%) and 18 of 20 in control
-logic::
+top's draw, with the bench at 65db3bd::
 
-    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    signoff run signoff/rxdsp.toml --only mutants -j 4 --out build/bench/top_mutants2
 
-The five survivors of the first draw lie in the rotator, twiddle table and
-difference path of the inverse FFT's first shared stage, and in an output
-store entry of an odd sample. In a decimation-in-frequency transform the
-first stage's difference branch feeds only odd outputs, so they reach only
-the odd kept samples, which the collector drops
-because nothing downstream uses them, so no output of the top can show them;
-this is a reading of the RTL, not a proof, and the tool's proof did not
-finish on a design of this size. The two control survivors are the
-tracker's downward step decision and a write decode of ``kp_shift``. A
-twelfth run (``offset_down``, a step down to -7 with the sticky bit) and a
-read-back of every configuration register were added for them; both pass
-and were seen to fail on a wrong expectation, but neither mutant was caught,
-most likely because the mutated decision lands one cycle later inside the
-same slot, and because the bench's master keeps the address and data on the
-bus after the handshake; neither explanation has been checked. The top's mutant check stays open in ``signoff/pending``.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - all modules
+     - 25 of 30 (83.3%)
+     - 25 of 30 (83.3%)
+     - 26 of 30 (85%)
+   * - control logic
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
+     - 14 of 20 (70%)
+
+The two control survivors of the first draw are now caught:
+
+* ``rxdsp_config.sv:247``, the write decode of ``kp_shift`` inverted. The
+  mutated register takes the write data whenever the address latch holds its
+  address and no register write starts, so a correct write lands one cycle
+  late and looks right. It shows when a later write's data arrives ahead of
+  its address, while the latch still holds ``kp_shift``'s address. The
+  register map check of the ``workload`` run now writes every setting with
+  the data channel two to four ``clk_cfg`` cycles ahead of the address and
+  then behind it, and reads back both registers involved. The mutant fails
+  it (``register 0x014 reads 0x0000000c, expected 0x00000013``).
+* ``rxdsp_tracker.sv:58``, the downward decision taken in every cycle except
+  the one that ends the round. It then compares ``nu`` before the last
+  symbol of the round, which differs only when that symbol's loop correction
+  carries ``nu`` across the threshold. The new case ``offset_edge`` sets
+  ``track_threshold`` so that exactly this happens at the end of the readout
+  of round 28 (``nu`` is -36,304 before the last symbol and -36,320 after it,
+  against 36,304), and the ``offset_write`` run now uses it. The status poll
+  now follows the soft-word stream: after the last word of each readout round
+  it compares ``offset``, ``step_lockout`` and ``offset_limit`` with the
+  model's tracker after that round's decision, in every tracker run. The
+  mutant fails ``offset_write`` (``status after the readout of round 28:
+  offset -2, step_lockout 0, offset_limit 0; the model has -3, 1, 0``).
+
+The five survivors of the all-modules draw lie in the engines' inverse FFT
+(the first stage's difference branch, its rotator, Booth rows and twiddle
+table) and in the output store's entry for an odd sample. Those paths feed
+only the odd kept samples. The collector drops odd samples, and the gradient
+uses only the symbol centres, so no value of these paths reaches an output of
+the top, and no test at the top can catch them. This is a reading of the RTL,
+not a proof: the command's proof did not finish on a design of this size. The
+top's all-modules bar therefore stays unmet at 25 of 30, and the top's mutant
+check stays open in ``signoff/pending``.
+
+Checks added
+------------
+
+Every check below was seen to fail once, on the mutant named or on a wrong
+expected value in a scratch copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Seen to fail on
+   * - case written for the package's ``FFT_LENGTH``
+     - every run
+     - the bench at 64 against the cases at 128
+   * - status after every readout round against the model
+     - ``offset_step``, ``offset_limit``, ``offset_down``, ``offset_write``
+     - mutant ``rxdsp_tracker.sv:58``; a wrong ``step_lockout``
+   * - status before the first tracker decision
+     - the same four
+     - a wrong offset
+   * - status poll early enough to judge
+     - the same four
+     - a margin of more than a round
+   * - registers written with the channels apart
+     - ``workload``
+     - mutant ``rxdsp_config.sv:247``
+   * - a round dealt every round while the converter runs ahead
+     - ``reset_adc``
+     - a bound three rounds higher
+   * - words skipped after an overrun within the converter's excess
+     - ``reset_adc``
+     - a bound 50 words lower
+   * - every soft value saturates with ``sb_shift`` 0
+     - ``axi_coef``
+     - a wrong saturated value
 
 Reset values
 ------------
