@@ -1,5 +1,5 @@
 # Top level: implementation settings for sign-off
-include = "signoff/rxdsp.limits.toml"
+include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp.sources.toml"]
 design = "design.json"
 
 [files]
@@ -36,4 +36,11 @@ models = ["sim/ICGx2_ASAP7_75t_L.sv", "sim/AO22x2_ASAP7_75t_L.v", "sim/INVx1_ASA
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in after placement; the RTL declares the ports only"
+reason = "flops become scan flops after the floorplan and are stitched by location after the first global placement; the RTL declares the scan ports and ties their outputs low"
+
+# coef_ack falls one clk_core cycle after coef_req, before the next clk_cfg edge, so the AXI slave's
+# release state never sees it still high
+[[coverage.exclude]]
+module = "rxdsp_config"
+text = ["if (!coef_ack) begin"]
+reason = "coef_ack falls in the clk_core cycle after coef_req falls, which is before the next clk_cfg edge, so the release state always finds it low"
