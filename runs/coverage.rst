@@ -2,10 +2,10 @@ Coverage
 ========
 
 Line and branch coverage come from the twelve bench runs together, at both
-levels, with the bench at 65db3bd::
+levels, at a block length of 64 with the RTL and bench of a93811a::
 
-    signoff run signoff/rxdsp.toml --only coverage -j 4 --out build/bench/top_cov
-    signoff run signoff/rxdsp_engine.toml --only coverage -j 4 --out build/bench/engine_cov
+    signoff run signoff/rxdsp.toml --only coverage -j 4 --out build/lead/so-cov64
+    signoff run signoff/rxdsp_engine.toml --only coverage -j 4 --out build/lead/so-cov64e
 
 .. list-table::
    :header-rows: 1
@@ -15,23 +15,19 @@ levels, with the bench at 65db3bd::
      - Branches
      - Excluded
    * - ``rxdsp``
-     - 100% (1,716 of 1,716)
-     - 99.9% (1,079 of 1,080)
+     - 99.8% (1,722 of 1,725)
+     - 99.8% (1,081 of 1,083)
      - 2 points in ``rxdsp_config``
    * - ``rxdsp_engine``
-     - 100% (366 of 366)
+     - 100% (370 of 370)
      - 100% (158 of 158)
      - none
 
 The bar is 90% of lines and of branches at each level. The top counts the
-engine's RTL once, through its eight instances. Before the additions below
-the top stood at 100% of lines and 99.7% of branches (1,079 of 1,082), and
-the engine at 100% of both.
-
-Both runs fail only on the pending rows ``rxdsp:coverage`` and
-``rxdsp_engine:coverage`` in ``signoff/pending``, under which nothing fails
-any more (``nothing fails under the pending row rxdsp:coverage: remove the
-row``). Those rows must be removed.
+engine's RTL once, through its eight instances. At a block length of 128,
+with the bench of 65db3bd, the top stood at 100% of lines and 99.9% of
+branches and the engine at 100% of both. Coverage is part of the test
+command from RTL freeze on.
 
 Exclusion
 ---------
@@ -57,7 +53,9 @@ Added stimulus
 Uncovered
 ---------
 
-One arm stays uncovered: the converter FIFO's read side holding a word
+Two places stay uncovered at 64. The collector's arm at
+``rxdsp_collector.sv:227`` to ``229`` is not reached by any run at this block
+length; it is listed here as a miss and not excluded. The other is the converter FIFO's read side holding a word
 (``rxdsp_converter_fifo.sv:98``, ``load`` low). The input writer stalls the
 FIFO only when the input memories hold three rounds that have not been
 fetched. The FIFO's read side pops at most 8 samples a cycle, the engines'

@@ -34,10 +34,7 @@ soft-bit output drops leftovers of discarded rounds. The bench then passed.
 The bench takes every size from the design package ``rxdsp_pkg``: the round
 length, soft and converter words per round, the coefficient count and
 address range, the offset limit and the windows of its stream checks. It
-fails a case whose ``info.txt`` was written for another ``FFT_LENGTH``. At 64
-only the bench's own arithmetic was run, against a port-level replay of
-cases generated at 64 in a scratch folder (the ``workload`` and ``phase``
-runs pass there with ``FIGURE block_cycles 32``); the RTL at 64 was not run.
+fails a case whose ``info.txt`` was written for another ``FFT_LENGTH``.
 
 Later phases added to existing runs, with no new run:
 
@@ -58,6 +55,30 @@ run at both levels (``build/bench/top_bench`` and ``build/bench/engine_bench``,
 
 Mutants
 -------
+
+At a block length of 64
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the design at 64 and the bench of a93811a (register reset values, the
+offset field's width and the readout lag taken from the block length),
+``signoff run --only design,bench`` passes all twelve runs at both levels
+(``build/lead/so-bench64b``) and the workload prints ``FIGURE input_msps
+7500`` and ``FIGURE block_cycles 32``. The engine's mutants pass
+(``build/lead/so-mut64e``). The top's draw (``build/lead/so-mut64b``)::
+
+    signoff run signoff/rxdsp.toml --only mutants -j 4 --out build/lead/so-mut64b
+
+catches 24 of 30 over all modules (80%, bar 85%) and 19 of 20 in control
+logic (95%, bar 70%). Five survivors are the odd-sample paths described
+below. The sixth, ``eng_gradient.sv:170``, sticks bit 11 of ``margin`` at 0
+in ``margin != 0``; it changes the result only when the margin is exactly
+2048, which no run reaches. The control survivor, ``rxdsp_tracker.sv:96``,
+sticks bit 0 of the offset at 0 in the downward step, which shows only on a
+downward step from an odd offset; the cases at 64 step down from even
+offsets only. Both want better tests and are listed as open.
+
+At a block length of 128
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's draw (30 over all modules and 20 in control logic) passes. The
 top's draw, with the bench at 65db3bd::
