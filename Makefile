@@ -98,7 +98,7 @@ $(2)/synth.v: $(2)/synth.sha
 	python3 scripts/synth_summary.py $(2)/synth_stat.txt
 
 $(2)/floorplan.sha: FORCE | $(2)/synth.v $(6)
-	@$(STAMP) $$@ $(2)/synth.v flow/floorplan_$(1).tcl flow/pins_$(1).tcl scripts/check_constraints.tcl \
+	@$(STAMP) $$@ $(2)/synth.v flow/floorplan_$(1).tcl flow/pins_$(1).tcl flow/scan.tcl scripts/check_constraints.tcl \
 		$(FLOW_COMMON) $(4) $(5) $(6)
 
 $(2)/2_floorplan.odb: $(2)/floorplan.sha
@@ -112,7 +112,7 @@ $(2)/3_pdn.odb: $(2)/pdn.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/pdn_$(1).tcl $(2)/logs/pdn.log
 
 $(2)/global.sha: FORCE | $(2)/3_pdn.odb
-	@$(STAMP) $$@ $(2)/3_pdn.odb flow/global_place.tcl flow/pins_$(1).tcl $(FLOW_COMMON) $(4) $(5) $(REPORTS)
+	@$(STAMP) $$@ $(2)/3_pdn.odb flow/global_place.tcl flow/pins_$(1).tcl flow/scan.tcl $(FLOW_COMMON) $(4) $(5) $(REPORTS)
 
 $(2)/4_1_global.odb: $(2)/global.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/global_place.tcl $(2)/logs/global_place.log
@@ -135,18 +135,25 @@ endef
 $(eval $(call level_stages,$(ENGINE),$(ENGINE_DIR),$(ENGINE_RTL),$(ENGINE_CFG),$(ENGINE_SDC),,))
 $(eval $(call level_stages,$(TOP),$(TOP_DIR),$(TOP_RTL),$(TOP_CFG),$(TOP_SDC),$(ENGINE_VIEWS),$(MACRO_LEFS)))
 
-# Engine views at SS and FF, each corner in a session of its own
-$(ENGINE_DIR)/abstract.sha: FORCE | $(ENGINE_DIR)/4_place.odb
-	@$(STAMP) $@ $(ENGINE_DIR)/4_place.odb flow/abstract.tcl $(FLOW_COMMON) $(ENGINE_CFG) $(ENGINE_SDC)
+# Engine views at SS, TT and FF, each corner in a session of its own, from the routed engine
+# The test command builds them from the placed engine instead, so that it does not route.
+ENGINE_VIEW_SOURCE ?= $(if $(filter ci early early-top,$(MAKECMDGOALS)),4_place,6_final)
+ENGINE_VIEW_ODB := $(ENGINE_DIR)/$(ENGINE_VIEW_SOURCE).odb
+
+$(ENGINE_DIR)/abstract.sha: FORCE | $(ENGINE_VIEW_ODB)
+	@$(STAMP) $@ $(ENGINE_VIEW_ODB) flow/abstract.tcl $(FLOW_COMMON) $(ENGINE_CFG) $(ENGINE_SDC)
 
 $(ENGINE_DIR)/$(ENGINE)_SS.lib $(ENGINE_DIR)/$(ENGINE).lef &: $(ENGINE_DIR)/abstract.sha
-	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=SS $(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_SS.log
+	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=SS STAGE=$(ENGINE_VIEW_SOURCE) \
+		$(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_SS.log
 
 $(ENGINE_DIR)/$(ENGINE)_FF.lib: $(ENGINE_DIR)/abstract.sha
-	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=FF $(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_FF.log
+	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=FF STAGE=$(ENGINE_VIEW_SOURCE) \
+		$(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_FF.log
 
 $(ENGINE_DIR)/$(ENGINE)_TT.lib: $(ENGINE_DIR)/abstract.sha
-	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=TT $(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_TT.log
+	LEVEL=$(ENGINE) OUT_DIR=$(ENGINE_DIR) CORNER=TT STAGE=$(ENGINE_VIEW_SOURCE) \
+		$(OPENROAD) flow/abstract.tcl $(ENGINE_DIR)/logs/abstract_TT.log
 
 images: $(ENGINE_DIR)/layout.png $(TOP_DIR)/layout.png
 

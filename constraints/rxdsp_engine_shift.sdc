@@ -6,8 +6,14 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
-# Hold scan_en at 1 so that every chain shifts
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan_en at 1 on the scan flops, so that every chain shifts
+# The clock gates' test enables are left free: held at 1, they leave the kit's clock gate model only
+# its falling CLK to GCLK arc, so no register behind a gate would be clocked. The gates are open in
+# shift either way. Before scan insertion the netlist has no scan flop to hold.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

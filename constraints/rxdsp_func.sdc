@@ -64,11 +64,27 @@ set_input_delay {*}$cfg -min 0 $axi_inputs
 set_output_delay {*}$cfg -max 800 $axi_outputs
 set_output_delay {*}$cfg -min 0 $axi_outputs
 
-# Scan data ports carry no function here but keep half a cycle on clk_core
-set_input_delay {*}$core -max 500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan data ports carry no function here but keep half a cycle of the clock of their chain's
+# flops: chains 0 to 33 on clk_core (through the engines and the top), 34 on clk_cfg, 35 on clk_adc
+set adc [at_mean_arrival clk_adc]
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 34} {incr chain} {
+  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 500 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 500 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$cfg -max 1000 [get_ports {scan_in[34]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$cfg -max 1000 [get_ports {scan_out[34]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[34]}]
+set_input_delay {*}$adc -max 1066 [get_ports {scan_in[35]}]
+set_input_delay {*}$adc -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$adc -max 1066 [get_ports {scan_out[35]}]
+set_output_delay {*}$adc -min 0 [get_ports {scan_out[35]}]
 
 # clk_scan reaches only the deselected inputs of the root muxes here
 set_input_delay {*}$core -max 500 [get_ports clk_scan]

@@ -6,8 +6,17 @@ create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 30 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
-# Hold scan_mode and scan_en at 1: the root muxes select clk_scan and every clock gate is open
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# Hold scan_mode at 1, so that the root muxes select clk_scan
+set_case_analysis 1 [get_ports scan_mode]
+
+# Hold scan_en at 1 on the scan flops, so that every chain shifts
+# The clock gates' test enables are left free: held at 1, they leave the kit's clock gate model only
+# its falling CLK to GCLK arc, so no register behind a gate would be clocked. The gates are open in
+# shift either way. Before scan insertion the netlist has no scan flop to hold.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

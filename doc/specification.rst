@@ -800,6 +800,123 @@ in one cycle. The gates see the clock about 300 ps before the flop does, so
 after clock-to-output, the gate's enable setup, uncertainty and derate about
 520 ps remain for about 150 um of buffered wire.
 
+Trunk build
+~~~~~~~~~~~
+
+The trunk is built by ``flow/cts_rxdsp.tcl`` before the clock tree builder
+runs, from the procedures in ``flow/trunk_rxdsp.tcl``. Every site follows
+from the placed engines and the rows, so the trunk moves with the floorplan.
+Its cells are placed at the free row site nearest each point and fixed there
+(status FIRM).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Cell
+     - Site
+   * - scan mux ``u_clocking.u_core_mux``
+     - AO22x2, SLVT
+     - nearest the ``clk_core`` pin
+   * - root buffer ``clk_trunk_root``
+     - BUFx12f, SLVT
+     - middle of the west margin, in the bottom row
+   * - repeaters ``clk_trunk_spine_N``
+     - BUFx12f, SLVT
+     - evenly along the route from the root to the tree centre, at most
+       ``trunk_repeater_pitch`` (140 um) apart; the last stands at the centre
+   * - tree centre
+     - (the last spine repeater)
+     - the mean of the four clock pin columns, at the spine's middle height
+   * - branch buffers ``clk_trunk_west_1``, ``clk_trunk_east_1``
+     - BUFx12f, SLVT
+     - midway between columns 0 and 1, and between columns 2 and 3
+   * - column buffers ``clk_trunk_columnC_1``
+     - BUFx12f, SLVT
+     - at each column's clock pin, at the spine's middle height
+   * - regional gates ``engine_column[C].u_column.u_gate_south``, ``u_gate_north``
+     - ICGx4, SLVT
+     - at the engine's clock pin, in the first row inside the spine
+   * - top tap ``clk_top_tap``
+     - BUFx12f, SLVT
+     - at the tree centre, on the net that the branch buffers share
+   * - divider buffer ``clk_trunk_divider``
+     - BUFx12f, SLVT
+     - at the tree centre, on the same net
+
+A site that falls on a memory, a tap cell or another trunk cell moves along
+the rows to the nearest free one. A run is cut into equal segments when it
+is longer than the pitch. At ``FFT_LENGTH`` 64 the route from the mux to the
+tree centre is 318 um long and takes three repeaters, and the tree's runs
+(90 um to each branch point, 49 um to each column) need none.
+
+The global router keeps the clock layer range (``min_clock_layer`` M6 to M7)
+for every clock net that drives only buffers and gates, which holds the
+trunk and the upper levels of the top's tree on M6 and M7. Leaf nets, which
+drive registers, use every layer. The trunk's nets get a non-default rule of
+twice the width and spacing. Before routing, the trunk's stage and the
+arrival check estimate clock wires on M6 and M7. In a trial global route of
+the ``5_cts.odb`` below, every trunk net from the root buffer to the column
+buffers lay on M6 and M7 only, and the gates' arrivals spread by 4.8 ps.
+
+Top tree, clk_cfg and clk_adc
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other ``clk_core`` sink hangs on the top tap, and the tree builder runs
+below it only. The memories' clock pins are held back while the tree is
+built, so that the builder does not put them on a separate macro tree. Each
+memory then gets a buffer of its own beside its clock pins, fed one level
+above the nearest ungated leaf buffer, so that it is clocked a little ahead
+of that leaf's registers. The ``clk_cfg`` divider, its inverter and the
+``clk_cfg`` mux stand at the tree centre, and the divider is clocked by its
+own trunk buffer, ahead of the top's tree. The divider is a clock source, not
+a sink, and is left out of the skew. Synthesis merges the divider with the
+``cfg_phase`` register, so the ``cfg_phase`` port gets a buffer of its own,
+and the divider's net stays untouched by repair. ``clk_adc`` has its own tree
+from its mux at the converter FIFO's write side.
+
+After the tree is built, delay buffers balance the two groups at SS. A buffer
+after the top tap delays the top's registers and memories; a buffer ahead of
+the two branch buffers delays all eight gates alike. Each is kept only if it
+narrows the spread over all ``clk_core`` sinks and keeps every one within
+600 ps. The ``clk_cfg`` tree is then delayed until the middle of its
+registers meets that of the ``clk_core`` registers, within 715 ps.
+
+Arrival check
+~~~~~~~~~~~~~
+
+``make clock-arrival-top`` runs ``scripts/check_clock_arrival.tcl`` on the
+top's database at SS and at FF, each corner in a session of its own. It
+measures the late arrival of the rising edge, with the constraints' derates,
+at each gate's clock pin, at each engine's flops (the gate's output plus the
+engine's clock tree latency, earliest and latest, from its Liberty view at
+that corner), at every register and memory clock pin of the top, and at every
+``clk_cfg`` register. It fails when a target below is missed, when it does
+not find eight regional gates, or when a figure cannot be read.
+``make clock-arrival-selftest`` moves one gate to the die's corner, and then
+disconnects one engine from its gate; the check must fail on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Sinks
+   * - gate spread
+     - 30 ps
+     - the eight regional gates' clock pins
+   * - ``clk_core`` insertion
+     - 600 ps
+     - every ``clk_core`` sink, the engines' flops included
+   * - ``clk_core`` skew
+     - 100 ps
+     - the same sinks
+   * - ``clk_cfg`` insertion
+     - 715 ps
+     - every ``clk_cfg`` register
+
+The figures measured on each database are in ``runs/clock_trunk.rst``.
+
 Power
 -----
 

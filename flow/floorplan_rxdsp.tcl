@@ -139,6 +139,10 @@ source flow/pins_$level.tcl
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Swap the flops for scan flops
+source flow/scan.tcl
+scan_swap
+
 # Report and save
 file mkdir $out_dir/reports
 set report [open $out_dir/reports/floorplan.txt w]

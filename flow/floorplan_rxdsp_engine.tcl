@@ -54,6 +54,10 @@ source flow/pins_$level.tcl
 # Insert well taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# Swap the flops for scan flops
+source flow/scan.tcl
+scan_swap
+
 # Report and save
 file mkdir $out_dir/reports
 set report [open $out_dir/reports/floorplan.txt w]

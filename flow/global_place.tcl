@@ -5,6 +5,11 @@ load_stage $out_dir/3_pdn.odb
 # Place the cells without pins, then set the pins where their cells are
 puts "global_place: initial placement without pins"
 global_placement -skip_io -density $place_density
+
+# Stitch the scan chains by location
+source flow/scan.tcl
+scan_stitch
+
 source flow/pins_$level.tcl
 place_pins {*}$pin_args
 

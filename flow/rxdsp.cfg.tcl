@@ -75,3 +75,60 @@ set keep_placer_buffers 0
 # The placer's bins are coarser than a channel, so it leaves registers of the north pins in the
 # middle channel; the first legalization may move them up to 800 rows, back into the spine.
 set legalize_displacement {1000 800}
+
+# Clock trunk and top clock tree
+# Repeaters stand no further apart than the pitch along the trunk's route; 140 um of M6 or M7
+# per SLVT BUFx12f gave the least delay from the pin to the gates. The regional gates and the
+# clk_core mux take the SLVT cells of their kind, ICGx4 for the gate, which drives the engine's
+# clock pin.
+set trunk_core_mux u_clocking.u_core_mux.u_cell
+set trunk_cfg_mux u_clocking.u_cfg_mux.u_cell
+set trunk_adc_mux u_clocking.u_adc_mux.u_cell
+set trunk_mux_cell AO22x2_ASAP7_75t_SL
+set trunk_buffer_cell BUFx12f_ASAP7_75t_SL
+set trunk_repeater_pitch 140.0
+set regional_gate_cell ICGx4_ASAP7_75t_SL
+set trunk_delay_cell BUFx4_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set divider_inverter_cell INVx4_ASAP7_75t_SL
+
+# Leaves of the top's tree that arrive this far inside the skew target from the latest sink are
+# left alone; earlier ones get a delay buffer.
+set leaf_trim_margin 30.0
+
+# Route the clock nets above the leaves on M6 and M7
+# The global router keeps this layer range for clock nets that drive only buffers and gates, so
+# the trunk and the upper levels of the tree stay on M6 and M7 and the leaves use every layer.
+set min_clock_layer M6
+
+# Clock wire estimates before routing
+# Later stages estimate every clock wire on M5. The trunk's own stage and the arrival check use
+# M6 and M7, where the trunk runs; the leaves are short enough that their delay follows
+# capacitance, which differs by under 15% between these layers and M5.
+set clock_wire_layer M5
+set trunk_wire_layers {M6 M7}
+
+# Timing repair after the tree, in ps
+set tree_setup_margin 5
+set tree_hold_margin 10
+
+# Clock targets at each corner, in ps
+set gate_spread_max 30.0
+set core_insertion_max 600.0
+set cfg_insertion_max 715.0
+set core_skew_max 100.0
+
+# Timing repair after global routing, in ps
+set setup_margin 5
+set hold_margin 5
+
+# Global routing: share of each layer's tracks held back for detailed routing
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Timing ECO on the routed database, in ps
+# Repair runs when hold at FF is below the target or setup at SS is negative, with these margins.
+set eco_hold_target 2.0
+set eco_hold_margin 5.0
+set eco_setup_margin 2.0

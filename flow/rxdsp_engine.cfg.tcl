@@ -49,3 +49,27 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54}
 set place_density 0.68
 set keep_placer_buffers 1
 set legalize_displacement {500 100}
+
+# Clock tree: BUFx12-class buffers, with the clock wire estimated on M5
+# The kit's default clock wire (51 ohm/um) is far above M5's 19 ohm/um, and inflates the tree.
+# SLVT buffers keep the slowest flop within the 265 ps that the trunk plan leaves the engine
+# (LVT ones reached 274 ps at SS); they are about one percent of the cells.
+set clock_wire_layer M5
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+
+# Timing repair after the tree, at SS and FF, in ps
+# The hold margin covers the 4 to 6 ps that hold inside a block loses in flat timing at the top.
+set setup_margin 5
+set hold_margin 5
+
+# Global routing: share of each layer's tracks held back for detailed routing
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# Timing ECO on the routed database, in ps
+# Repair runs when hold at FF is below the target or setup at SS is negative, with these margins.
+set eco_hold_target 2.0
+set eco_hold_margin 5.0
+set eco_setup_margin 2.0

@@ -8,17 +8,17 @@ TOP_CONFIG := signoff/$(TOP).toml
 
 # Test command of the README and of continuous integration
 # The function checks and the flow are independent; make -j2 ci runs them side by side.
-ci: test-function fourstate early ci-flow
+ci: test-function fourstate early ci-flow scan-flush-selftest
 
-# Lock, design description, every bench run and the mutants, at both levels
+# Lock, design description, every bench run, the mutants and coverage, at both levels
 SIGNOFF_CORES ?= 8
 test-function:
 	@echo "test: signoff lock"
 	signoff lock
 	@echo "test: function of $(ENGINE)"
-	signoff run $(ENGINE_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(ENGINE).function
+	signoff run $(ENGINE_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(ENGINE).function
 	@echo "test: function of $(TOP)"
-	signoff run $(TOP_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP).function
+	signoff run $(TOP_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP).function
 
 # Mutants at both levels
 test-mutants:

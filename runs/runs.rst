@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off command that decided
-something. Slack is at SS with 5% OCV derates and the 30 ps setup
-uncertainty, with ideal clocks (no tree has been built yet). Overflow and DRC
-need global and detailed routing, which have not been run.
+something. Setup slack is at SS with 5% OCV derates and the 30 ps setup
+uncertainty. Up to placement the clocks are ideal and hold is at SS. From the
+clock tree on the clocks are propagated, and hold is the worse of SS and FF
+with the 8 ps hold uncertainty. Overflow is that of global routing, and DRC
+counts the detailed router's remaining violations.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +71,36 @@ need global and detailed routing, which have not been run.
      - not run
      - 3,592 (own logic)
      - first_placement.rst
+   * - E3
+     - engine
+     - clock tree
+     - +8.4
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - 7,773
+     - 
+   * - E3
+     - engine
+     - global route
+     - +6.1
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 7,787
+     - 
+   * - E3
+     - engine
+     - detailed route, fill, extraction
+     - +37.1
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 7,787
+     - 
    * - S1
      - both
      - bench, mutants
@@ -83,3 +115,9 @@ need global and detailed routing, which have not been run.
 Runs E1 and T2 used the RTL and scripts of the commit that adds this table,
 except the three reset values of the register file, which the placement does
 not depend on. S1 is the test command's run at the same commit.
+
+Run E3 started from the engine placed with the four-chain scan ports and
+took it through the clock tree, global and detailed routing, fill and
+extraction (``make finish-engine`` stages, logs in the build folder's
+``logs/``). Its last row is timed on OpenRCX parasitics of the routed engine,
+read once for each corner. Cell area leaves out taps and fill.

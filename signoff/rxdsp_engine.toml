@@ -2,10 +2,14 @@
 include = "signoff/rxdsp_engine.limits.toml"
 design = "designs/rxdsp_engine.json"
 
+# Build folder; a run on another tree passes -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rxdsp_engine/synth.v"
-odb = "build/rxdsp_engine/final.odb"
-gds = "build/rxdsp_engine/final.gds"
+synth = "$build/rxdsp_engine/synth.v"
+odb = "$build/rxdsp_engine/6_final.odb"
+gds = "$build/rxdsp_engine/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,7 +42,7 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in after placement; the RTL declares the ports only"
+reason = "flops become scan flops after the floorplan and are stitched by location after the first global placement; the RTL declares the scan ports and ties their outputs low"
 
 # The engine is tested where it stands, in the top's bench, which needs the
 # top's memories and kit cells

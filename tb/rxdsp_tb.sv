@@ -39,6 +39,9 @@ module rxdsp_tb;
   localparam logic [31:0] OFFSET_MASK = 32'((1 << OFFSET_BITS) - 1);
   localparam int THRESHOLD_RESET = 9 * ((1 << 23) / FFT_LENGTH) / 16;
   localparam int READOUT_LAG = (FFT_LENGTH >= 128) ? 5 : 6;
+
+  // Length of the quiet sleep over which idle power is measured
+  localparam int IDLE_WINDOW_CYCLES = 1024;
   localparam int OFFSET_LIMIT = FFT_LENGTH / 16 - 1;
   localparam int COEF_COUNT = 4 * BAND_BINS;
   localparam logic [11:0] REG_COEF_END = REG_COEF + 12'(16 * BAND_BINS);
@@ -1475,11 +1478,13 @@ module rxdsp_tb;
     read_register(REG_IDLE_ROUNDS, idle_first);
     cycle_first = cycle;
     words_first = word_count;
+    $display("FIGURE load_from_ns %0d", $time / 1000);
     while (!adc_exhausted && adc_index < adc_count - 3 * ADC_WORDS_PER_ROUND) @(posedge clk_core);
     read_register(REG_DEALT_ROUNDS, dealt_last);
     read_register(REG_IDLE_ROUNDS, idle_last);
     cycle_last = cycle;
     words_last = word_count;
+    $display("FIGURE load_to_ns %0d", $time / 1000);
     span = cycle_last - cycle_first;
     expected_rounds = real'(span) * core_period_ps * real'(SAMPLES_PER_WORD) / (adc_period_ps * real'(SAMPLES_PER_ROUND));
     note($sformatf("over %0d cycles: %0d rounds dealt, %0d idle, %0d soft words", span, dealt_last - dealt_first,
@@ -1773,6 +1778,12 @@ module rxdsp_tb;
     read_register(REG_STATUS, data);
     if (!data[STATUS_ASLEEP]) fail("status does not show asleep");
     read_register(REG_DEALT_ROUNDS, dealt_first);
+
+    // Quiet sleep for the idle-power window: converter running, no access, no reset
+    wait_cycles(ROUND_CYCLES);
+    $display("FIGURE sleep_from_ns %0d", $time / 1000);
+    wait_cycles(IDLE_WINDOW_CYCLES);
+    $display("FIGURE sleep_to_ns %0d", $time / 1000);
 
     // Coefficient accesses are answered in sleep
     coefficient = adapting[adapting.size() / 2];

@@ -447,7 +447,8 @@ module rxdsp
   // A tracker step must be on every engine's ctl_offset with the next block start, 13 dealt cycles
   // after the readout's last read, so that the splitter registers hold it 15 cycles after that read.
   // A step changes offset_next and sets step_lockout. An offset written over AXI clears the lockout
-  // and wins, so it also ends the check of a step that is still on its way.
+  // and wins, so it also ends the check of a step that is still on its way. The check waits for the
+  // core reset to end, since registers start in any state.
   logic                   loop_last_read;
   logic [3:0]             loop_cycles;
   logic [OFFSET_BITS-1:0] loop_offset;
@@ -475,7 +476,7 @@ module rxdsp
   end
 
   always_ff @(posedge clk) begin
-    if (loop_step_pending && |ctl_start) begin
+    if (core_rst_n && loop_step_pending && |ctl_start) begin
       assert (&ctl_start && run && loop_cycles == 4'd13 && ctl_offset == {4{loop_step_offset}});
     end
   end

@@ -1,0 +1,135 @@
+# Top clock trunk and clock tree
+source flow/load.tcl
+source flow/trunk_rxdsp.tcl
+
+# Placed design at both corners, no constraints yet
+read_corner_libs {SS FF}
+read_db $out_dir/4_place.odb
+set_flow_options
+set_wire_rc -clock -layers $trunk_wire_layers
+set block [ord::get_db_block]
+
+# Build the trunk and place its cells, the regional gates and the clk_core mux
+set top_root [build_trunk]
+
+# Clock the clk_cfg divider from the trunk at the tree centre, ahead of the top's tree
+# The divider is a clock source, not a sink, so it is left out of the clk_core skew, and the
+# clk_cfg tree is delayed after the tree is built to meet the top's registers. An inverter
+# between the divider and its mux is sized up, since it lies on the clk_cfg source path.
+# The divider has a trunk buffer of its own, so that the centre net drives buffers only and is
+# routed on M6 and M7 with the rest of the trunk.
+set divider_cells [clk_cfg_divider]
+set divider [lindex $divider_cells 0]
+lassign [box_centre [[find_inst clk_top_tap] getBBox]] centre_x centre_y
+set divider_clock [trunk_buffer clk_trunk_divider $centre_x $centre_y [[[find_inst clk_top_tap] findITerm A] getNet]]
+[$divider findITerm CLK] disconnect
+[$divider findITerm CLK] connect $divider_clock
+foreach inst $divider_cells {
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    $inst swapMaster [find_master $divider_inverter_cell]
+  }
+  $inst setLocation [to_dbu $centre_x] [to_dbu $centre_y]
+  $inst setPlacementStatus PLACED
+  puts "cts: [$inst getName] ([[$inst getMaster] getName]) moved to the tree centre"
+}
+
+# Give each port on the divider's net a buffer of its own
+# Synthesis merges the divider with the cfg_phase register, so the divider's net also drives that
+# port. The net stays untouched as the clk_cfg source, and the buffer's output net takes the hold
+# delay that the early divider clock needs at the port.
+set divider_net [[[find_inst $trunk_cfg_mux] findITerm A1] getNet]
+$divider_net setDoNotTouch 0
+foreach bterm [$divider_net getBTerms] {
+  set name [$bterm getName]_driver
+  set buffer [odb::dbInst_create $block [find_master $port_driver] $name]
+  set port_net [odb::dbNet_create $block [$bterm getName]_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $divider_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [to_dbu $centre_x] [to_dbu $centre_y]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$bterm getName] driven by $name, off the divider's net"
+}
+$divider_net setDoNotTouch 1
+
+# Legalize the other cells around the fixed trunk
+detailed_placement
+check_placement
+
+# Take the memories' clock pins off the nets the builder sees
+set memory_pins [memory_clock_pins]
+foreach iterm $memory_pins {
+  if {[$iterm getNet] ne $top_root} {
+    error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on [$top_root getName]"
+  }
+  $iterm disconnect
+}
+puts "cts: [llength $memory_pins] memory clock pins held back from the tree"
+
+# Clocks for the builder only: one root at the top's tap, one at each other root mux
+# The trunk above these points is never seen by the builder, so it stays as placed.
+create_clock -name tree_core -period 1000 [get_pins clk_top_tap/Y]
+create_clock -name tree_cfg -period 2000 [get_pins $trunk_cfg_mux/Y]
+create_clock -name tree_adc -period 2133.33 [get_pins $trunk_adc_mux/Y]
+set_propagated_clock [all_clocks]
+
+# Build the trees
+puts "cts: clock_tree_synthesis"
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_clustering_enable \
+  -repair_clock_nets
+hang_memories $memory_pins $top_root
+delete_clock [all_clocks]
+
+# Functional constraints with the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+foreach pin [get_pins $clock_root_pins] {
+  set_dont_touch [get_nets -of_objects $pin]
+}
+
+# Keep the divider's path to the clk_cfg mux as built
+# It is the source path of clk_cfg; buffers put in there by repair move every clk_cfg register.
+foreach inst [lrange $divider_cells 0 end-1] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+
+# Wide, spaced wires on the trunk nets
+# They are set ahead of the balance, since the wire estimate follows their width.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+  if {[string match clk_trunk_* [$net getName]] || [string match clk_top_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# Balance the top's tree to the engines' flops, trim its early leaves, and balance the clk_cfg
+# tree to the top, at SS
+balance_top_tree $top_root SS
+trim_early_leaves SS
+balance_cfg_tree [[[find_inst $trunk_cfg_mux] findITerm Y] getNet] SS
+detailed_placement
+
+# Repair with propagated clocks: setup at SS, hold at SS and FF
+puts "cts: repair_timing"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $tree_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+source scripts/check_supply.tcl
+
+# Report and save
+estimate_parasitics -placement
+source scripts/report_timing.tcl
+write_timing_reports cts
+report_clock_skew -digits 1 > $out_dir/reports/cts_clock_skew.txt
+write_db $out_dir/5_cts.odb
+puts "cts: wrote $out_dir/5_cts.odb"
