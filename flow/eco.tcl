@@ -22,21 +22,15 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 set_flow_options
 
-# Time the routed wires, each corner with its own reading of the extracted parasitics
-proc extract_and_time {label} {
-  global platform_dir out_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/eco.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $out_dir/eco.spef
-  }
-  set setup [worst_slack -max -scene SS]
-  set hold [worst_slack -min -scene FF]
-  puts [format "eco: %s, setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $label $setup $hold]
-  return [list $setup $hold]
+# Time the routed wires, each corner with its own reading of the parasitics that
+# flow/extract.tcl wrote in a session of its own: extraction drops the router's patches, which
+# the ECO's routing needs intact
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/5_2_route.spef
 }
-lassign [extract_and_time "routed"] setup hold
+set setup [worst_slack -max -scene SS]
+set hold [worst_slack -min -scene FF]
+puts [format "eco: routed, setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $setup $hold]
 
 # Nothing to mend: save the routed database as it is
 if {$setup >= 0.0 && $hold >= $eco_hold_target} {
@@ -104,7 +98,6 @@ if {$violations} {
   error "the ECO's routing left $violations violations, listed in $out_dir/reports/eco_drc.rpt"
 }
 
-# Save before extraction, which drops the router's patches, then time the result
+# Save; the finishing stage extracts and times the result
 write_db $out_dir/5_3_eco.odb
 puts "eco: wrote $out_dir/5_3_eco.odb"
-extract_and_time "after the ECO"

@@ -27,9 +27,27 @@ foreach name $black_boxes {
   blackbox $name
 }
 
+# Map memories to flops, one word per array element
+# Run synth's memory steps here without opt_mem_widen, because it merges the words of an array
+# whose ports are all wide (a delay line or a staging buffer), and the flops would lose the
+# element index of their RTL names.
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share
+opt_clean
+memory_collect
+memory_map
+
 # Coarse synthesis, flattened below the top
 synth -top $design -flatten -booth -noabc
-opt_clean -purge
+
+# Clean without -purge, which would name a flop after any alias of its output (a port of a
+# lower module, say) instead of the register that the RTL declares
+opt_clean
 
 # Name registers after the signals they hold
 splitnets

@@ -38,9 +38,10 @@ $(2)/5_2_route.odb: $(2)/route.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/detail_route.tcl $(2)/logs/detail_route.log
 
 $(2)/eco.sha: FORCE | $(2)/5_2_route.odb
-	@$(STAMP) $$@ $(2)/5_2_route.odb flow/eco.tcl $(FLOW_COMMON) $(3) $(4) $(5)
+	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(3) $(4) $(5)
 
 $(2)/5_3_eco.odb: $(2)/eco.sha
+	LEVEL=$(1) OUT_DIR=$(2) STAGE=5_2_route $(OPENROAD) flow/extract.tcl $(2)/logs/extract_route.log
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/eco.tcl $(2)/logs/eco.log
 
 $(2)/finish.sha: FORCE | $(2)/5_3_eco.odb
