@@ -748,27 +748,38 @@ row MX, so every engine's pin edge faces the spine.
    * - Quantity
      - Rule
      - First estimate
+     - Frozen with the RTL
    * - engine core
      - cell area / 0.60, width to height 1:1.4
      - 65 x 91 um
+     - 79.06 x 110.70 um (engine outline 80.784 x 112.860 um)
    * - channels between engines
      - at most 12 um
      - 12 um
+     - 11.664 um
    * - west and east margins
      - trunk, converter bus, soft-bit pins
      - 9 um
+     - 9.072 um
    * - spine
      - SRAM height 28 um plus halos
      - 32 um
+     - 32.4 um
    * - north and south margins
      - pins and rings
      - 5 um
+     - 5.4 um
    * - die
      - width 4w + 3c + 2m, about 1.4 times the height
      - 314 x 224 um
+     - 376.272 x 268.920 um (101,187 um2, 1.40:1)
 
-The outline is recomputed from the trial synthesis by this table; the
-figures actually used are in ``runs/``.
+The outline is computed by the floorplan scripts from the synthesized
+engine's cell area by this table, each figure rounded onto the grid that
+keeps the engines' pins on track. At the RTL freeze, with ``FFT_LENGTH`` 64,
+the engine's cell area is 5,251 um2 with its scan flops; the die outline in
+the last column enters the sign-off configurations as goals, so that a later
+change that grows it fails sign-off.
 
 Clock trunk
 -----------

@@ -16,7 +16,10 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $::env(ENGINE_LIB_$corner)
   }
 }
-read_db $out_dir/5_2_route.odb
+# A round reads the routed database or the previous round's, with its extracted parasitics
+set input $::env(ECO_INPUT)
+set round $::env(ECO_ROUND)
+read_db $out_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -26,11 +29,11 @@ set_flow_options
 # flow/extract.tcl wrote in a session of its own: extraction drops the router's patches, which
 # the ECO's routing needs intact
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/5_2_route.spef
+  read_spef -corner $corner $out_dir/$input.spef
 }
 set setup [worst_slack -max -scene SS]
 set hold [worst_slack -min -scene FF]
-puts [format "eco: routed, setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $setup $hold]
+puts [format "eco: round %d on %s, setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $round $input $setup $hold]
 
 # Nothing to mend: save the routed database as it is
 if {$setup >= 0.0 && $hold >= $eco_hold_target} {

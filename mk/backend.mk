@@ -1,4 +1,5 @@
 # Back end of both levels: clock tree, routing, fill, GDS
+# The ECO stage runs two rounds: the second times the first's new wires on their extracted parasitics.
 
 CELL_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -42,7 +43,11 @@ $(2)/eco.sha: FORCE | $(2)/5_2_route.odb
 
 $(2)/5_3_eco.odb: $(2)/eco.sha
 	LEVEL=$(1) OUT_DIR=$(2) STAGE=5_2_route $(OPENROAD) flow/extract.tcl $(2)/logs/extract_route.log
-	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/eco.tcl $(2)/logs/eco.log
+	LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=5_2_route ECO_ROUND=1 $(OPENROAD) flow/eco.tcl $(2)/logs/eco_1.log
+	LEVEL=$(1) OUT_DIR=$(2) STAGE=5_3_eco $(OPENROAD) flow/extract.tcl $(2)/logs/extract_eco.log
+	mv $(2)/5_3_eco.odb $(2)/5_3_eco_1.odb
+	mv $(2)/5_3_eco.spef $(2)/5_3_eco_1.spef
+	LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=5_3_eco_1 ECO_ROUND=2 $(OPENROAD) flow/eco.tcl $(2)/logs/eco_2.log
 
 $(2)/finish.sha: FORCE | $(2)/5_3_eco.odb
 	@$(STAMP) $$@ $(2)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)

@@ -4,14 +4,16 @@ SIGNOFF_JOBS ?= 8
 SOURCES := signoff/$(TOP).sources.toml
 OWN_CHECKS := fourstate scan-flush-engine scan-flush-top clock-arrival-top flat-timing idle-power \
 	vt-share check-layout
+SELF_TESTS := scan-flush-selftest clock-arrival-selftest own-checks-selftest
 
 .PHONY: signoff signoff-engine signoff-top own-checks sources
 
-# Every level to GDS, the command on each, then every own check
+# Every level to GDS, the command on each, then every own check and the self-tests that show
+# each own check failing on a bad input
 # Each step runs even when an earlier one fails; the target fails if any did.
 signoff:
 	@failed=""; \
-	for step in signoff-engine signoff-top $(OWN_CHECKS); do \
+	for step in signoff-engine signoff-top $(OWN_CHECKS) $(SELF_TESTS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

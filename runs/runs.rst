@@ -71,7 +71,7 @@ counts the detailed router's remaining violations.
      - not run
      - 3,592 (own logic)
      - first_placement.rst
-   * - E3
+   * - E2
      - engine
      - clock tree
      - +8.4
@@ -81,7 +81,7 @@ counts the detailed router's remaining violations.
      - not run
      - 7,773
      - 
-   * - E3
+   * - E2
      - engine
      - global route
      - +6.1
@@ -91,7 +91,7 @@ counts the detailed router's remaining violations.
      - not run
      - 7,787
      - 
-   * - E3
+   * - E2
      - engine
      - detailed route, fill, extraction
      - +37.1
@@ -100,6 +100,36 @@ counts the detailed router's remaining violations.
      - 0
      - 0
      - 7,787
+     - 
+   * - E3
+     - engine
+     - clock tree
+     - +41.9
+     - 0
+     - +4.9
+     - not run
+     - not run
+     - 5,087
+     - 
+   * - E3
+     - engine
+     - global route
+     - +19.6
+     - 0
+     - +4.9
+     - 0
+     - not run
+     - 5,095
+     - 
+   * - E3
+     - engine
+     - detailed route, fill, extraction
+     - +41.9
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,095
      - 
    * - S1
      - both
@@ -115,9 +145,77 @@ counts the detailed router's remaining violations.
 Runs E1 and T2 used the RTL and scripts of the commit that adds this table,
 except the three reset values of the register file, which the placement does
 not depend on. S1 is the test command's run at the same commit.
+   * - E4
+     - engine
+     - placement
+     - +38.0
+     - 0
+     - +11.7
+     - not run
+     - not run
+     - 5,342
+     - this page
+   * - E4
+     - engine
+     - clock tree
+     - +25.9
+     - 0
+     - +4.6
+     - not run
+     - not run
+     - 5,600
+     - this page
+   * - E4
+     - engine
+     - global route
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 5,611
+     - this page
+   * - E4
+     - engine
+     - detailed route, ECO, fill, extraction
+     - +24.4
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 5,617
+     - this page
 
-Run E3 started from the engine placed with the four-chain scan ports and
-took it through the clock tree, global and detailed routing, fill and
-extraction (``make finish-engine`` stages, logs in the build folder's
-``logs/``). Its last row is timed on OpenRCX parasitics of the routed engine,
-read once for each corner. Cell area leaves out taps and fill.
+Runs E2 and E3 took the engine from its placement through the clock tree,
+global and detailed routing, fill and extraction (the ``make finish-engine``
+stages before the ECO stage existed, logs in the build folder's ``logs/``).
+E2 is at the block length of 128 and E3 at the length of 64 that the design
+now uses. Both were placed before scan insertion, with the four-chain scan
+ports declared in the RTL. The last row of each is timed on OpenRCX
+parasitics of the routed engine, read once for each corner. Cell area leaves
+out taps and fill.
+
+On E3's final database the sign-off command, run with ``--only`` placement,
+macros, grid, routing, antenna, drc, lvs, slack, corners, clocks and
+electrical, passed every check (macros and antenna have nothing to judge) and
+gave the same slack as the last row: setup +41.9 ps at SS and hold +1.1 ps at
+FF, in both modes. It measured a mean clock arrival of 170 ps at SS and
+114 ps at FF, 20 ps of skew, a clock slew of 24 ps, no router violation and
+no DRC marker outside the rules that stock blocks break. On E2 every item of
+the same checks passed, and each check failed only on its row in the pending
+list, which has since been removed.
+
+Run E4 is the engine of the clean build at 112f1e4 (``make gds-engine`` in
+``build/``, block length 64, scan inserted): 34,458 placed instances, clock
+tree 151 to 206 ps at SS and 96 to 137 ps at FF from the ``clk`` pin (flow's
+own measure), no overflow, no router violation. Its ECO stage, one round on
+the extracted routed database, found hold at -4.7 ps at FF on scan inputs and
+repaired 321 nets; the finished engine read +24.4 ps setup and +0.7 ps hold.
+The whole sign-off run on it (``signoff run signoff/rxdsp_engine.toml -j 8
+--record``, ``build/signoff/rxdsp_engine``) passed 26 checks and failed one:
+hold at FF, -0.28 ps on one port path (``coef_data[50]`` to
+``coef_q[50]_reg/D``), in both modes. Its figures: setup slack +24.4 ps,
+clock latency 171 ps and skew 23 ps (the command's measures), static drop
+0.10%, power 18.8 mW on the workload, no DRC marker outside the rules that
+stock blocks break, utilization 64.7%. The ECO stage now runs a second round
+on the first round's extracted wires.

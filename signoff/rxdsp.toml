@@ -44,3 +44,13 @@ reason = "flops become scan flops after the floorplan and are stitched by locati
 module = "rxdsp_config"
 text = ["if (!coef_ack) begin"]
 reason = "coef_ack falls in the clk_core cycle after coef_req falls, which is before the next clk_cfg edge, so the release state always finds it low"
+
+# Die outline frozen with the RTL: four engines, three channels and two margins wide, two engines,
+# the spine and two edge margins high (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+max = 376.272
+
+[[goal]]
+figure = "die_height_um"
+max = 268.920

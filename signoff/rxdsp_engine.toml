@@ -56,3 +56,13 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [sim]
 models = ["sim/ICGx2_ASAP7_75t_L.sv", "sim/AO22x2_ASAP7_75t_L.v", "sim/INVx1_ASAP7_75t_L.v"]
+
+# Outline frozen with the RTL: cell area at 60% utilization, width to height 1:1.4
+# (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+max = 80.784
+
+[[goal]]
+figure = "die_height_um"
+max = 112.860

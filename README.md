@@ -7,14 +7,21 @@ tributaries in the frequency domain with a per-bin 2x2 equalizer adapted by a
 multiplier-free sign-sign update, recovers the carrier, combines Alamouti
 pairs and streams 4-bit soft bits to the FEC decoder. Eight identical engines
 (`rxdsp_engine`, hardened once and placed eight times) run in lockstep around
-a central spine that holds the top's logic and eight SRAMs.
+a central spine that holds the top's logic and eight SRAMs. The FFT block
+length `FFT_LENGTH` is 64.
 
 ![Top level after placement: eight engines in two rows around the spine of SRAMs](runs/rxdsp_placed.png)
 
-The design is **not signed off**. This state of the repository carries the
-full-size RTL with its bit-accurate model and a passing bench, and both
-levels placed at 1.0 GHz; clock trees, routing, GDS and sign-off are the next
+The design is **not signed off**. The engine is routed to GDS and its whole
+sign-off run fails one hold path by 0.28 ps; the top is placed with its
+clock trunk built, and its routing, GDS and whole sign-off run are the open
 work (see Status).
+
+**RTL freeze** is declared at commit 17eddce: the RTL of both levels has not
+changed since. The die outline that the engines at 60% utilization give
+under the floorplan rules is **376.272 x 268.920 um (101,187 um2)**, with
+engines of 80.784 x 112.860 um; both outlines are goals of the sign-off
+configurations.
 
 ## Targets and results
 
@@ -22,45 +29,70 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, test command at e8869a8 |
-| cycles between block starts | at most 64 | 64 | same run |
-| bench runs (both levels) | all pass | 12 of 12 | `signoff run --only lock,design,bench`, test command at e8869a8 |
-| mutants, engine | 85% of 30, 70% of 20 in control | passes | `signoff run --only mutants`, test command at e8869a8 |
-| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control 18 of 20 | `signoff run --only mutants` (runs/function.rst) |
+| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, test command at 17eddce |
+| cycles between block starts | at most 64 | 32 | same run |
+| bench runs (both levels) | all pass | 12 of 12 | `signoff run --only design,bench`, test command at 17eddce |
+| line and branch coverage | 90% | top 99.8% and 99.8%, engine 100% and 100% | `signoff run --only coverage` at a93811a (runs/coverage.rst) |
+| mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off run E4 at 112f1e4 |
+| mutants, top | 85% of 30, 70% of 20 in control | 24 of 30 (80%), 19 of 20 | `signoff run --only mutants` at a93811a (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
-| engine size (plan) | about 26,000 instances | 46,042 placed (45,035 synthesized) | flow run E1, reproduced by the test command at e8869a8 |
-| top's own logic (plan) | about 17,000 instances | 25,316 placed | flow run T2 (top RTL of e8869a8 but three register reset values) |
-| engine setup slack after placement, SS with OCV | no worse than -50 ps | +45.3 ps | flow run E1, reproduced by the test command at e8869a8 |
-| top setup slack after placement, SS with OCV | no worse than -50 ps | -6.0 ps | flow run T2 (top RTL of e8869a8 but three register reset values) |
-| engine utilization at the floorplan | 60% | 60.1% with scan cells | flow run E1, reproduced by the test command at e8869a8 |
-| die outline | about 1.4:1 | 450.6 x 321.8 um (1.40:1) | flow run T2 (top RTL of e8869a8 but three register reset values) |
-| channels between engines | at most 12 um | 11.66 um | flow run T2 (top RTL of e8869a8 but three register reset values) |
-| SLVT share | at most 25% | 1.1% (top), 0% (engine), before the clock tree | flow runs E1, T2 (see runs/runs.rst) |
-| four-state reset check | no control output unknown | passes | `scripts/fourstate.sh` |
-| insertion, skew, trunk arrival, idle power, IR drop, DRC, LVS | see the specification | not measured yet | no clock tree or routing yet |
+| engine size (plan) | about 26,000 instances | 34,458 placed (31,367 synthesized) | run E4 at 112f1e4 |
+| top's own logic (plan) | about 17,000 instances | 25,105 placed before its clock tree | placement at 24ee93c (`build/lead64`) |
+| engine setup slack, routed, SS with OCV | 0 | +24.4 ps | run E4, whole sign-off |
+| engine hold slack, routed, FF | 0 | -0.28 ps on one port path | run E4, whole sign-off (open) |
+| engine static drop | 0.5% | 0.10% | run E4, whole sign-off |
+| engine clock tree, pin to flops at SS | 265 ps (trunk plan) | 151 to 206 ps | run E4, clock-tree stage |
+| engine utilization at the floorplan | 60% | 60.0% with scan cells | run E4 |
+| die outline | about 1.4:1 | 376.3 x 268.9 um (1.40:1) | placement at 24ee93c (`build/lead64`) |
+| channels between engines | at most 12 um | 11.66 um | same placement |
+| top setup slack after placement, SS with OCV | no worse than -50 ps | -1.2 ps | same placement |
+| regional gates' arrival spread | 30 ps | 1.2 ps (SS), 0.8 ps (FF) | trunk run C1, placement estimates (runs/clock_trunk.rst) |
+| `clk_core` insertion, all sinks | 600 ps | 491 ps (SS) | trunk run C1 |
+| `clk_core` skew, all sinks | 100 ps | 76 ps at C1; 129 ps on a trial global route | trunk run C1 (open) |
+| `clk_cfg` insertion | 715 ps | 449 ps (SS) | trunk run C1 |
+| SLVT share, all instances | at most 25% | 1.8% in the engine (run E4); both levels not counted on final databases | `make vt-share` not run on a final top |
+| scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` (runs/scan.rst) |
+| four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, test command at 17eddce |
+| top routing, GDS, IR drop, DRC, LVS, idle power, flat timing | see the specification | not run on a final top | open |
 
 ## Status
 
-Closed in this state: the specification with its derivations and the
-review table, the reference model and its demonstration, the complete RTL of
-both levels, the self-checking bench with twelve runs, the four-state reset
-check, constraints of both levels in both modes, and the flow through
-placement at both levels.
+Closed in this state: the specification with its derivations and the review
+table; the reference model; the complete RTL of both levels at a block
+length of 64; the self-checking bench (twelve runs) with coverage above 90%
+at both levels; the four-state reset check; constraints of both levels in
+both modes; scan insertion with a flush check of every chain; the engine's
+clock tree, routing, ECO, fill, GDS and views; the top's clock trunk and
+tree to the plan with an arrival check; the own checks of the targets that
+the sign-off command does not measure, each with a self-test on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- `FFT_LENGTH` stays at 128, although 64 brings the engine nearest its
-  estimate (`runs/sizing.rst`).
-- Both levels are well over the plan's instance estimates, within the
-  locked limits.
-- The top's mutants: 25 of 30 caught against 26 needed; the survivors sit on
-  the engines' odd-sample path, which no top output uses
-  (`runs/function.rst`).
+- The engine's hold slack at FF, -0.28 ps on one port path in the whole
+  sign-off run E4. The ECO stage now runs a second round on the first
+  round's extracted wires.
+- The top: global routing, detailed routing, GDS and its whole sign-off run
+  in both modes, and with them the top's IR drop, idle power, flat timing
+  and the SLVT share over both levels. A first global route of the top
+  needed twenty minutes of extra iterations against local overflow under the
+  M8 straps' via stacks, and showed hold misses that placement did not; both
+  are under work.
+- The `clk_core` skew over all sinks reached 129 ps on a trial global route
+  of the top (100 ps allowed), though 76 ps on placement estimates.
+- The top's mutants: 24 of 30 caught against 26 needed. Five survivors sit
+  on the engines' odd-sample path, which no top output uses; one changes the
+  gradient only at a margin of exactly 2048 (`runs/function.rst`).
 - The frequency loop takes 15 cycles from the last output-buffer read to the
   engines' splitter registers, against 12 in the plan.
-- Coverage joins at RTL freeze and has not been judged.
-- Scan insertion, clock trees and the trunk, routing, GDS and every sign-off
-  check after placement have not been run.
+- Both levels are well over the plan's instance estimates, within the
+  locked limits.
+
+The top's feed points for the drop analysis model the chip grid landing on
+the M9 straps as points spread over each landing site, not one point a
+site: sites every 50 um for each net (VSS offset by half a pitch), 16 um
+square, with a point every 4 um along each M9 strap of the net that crosses
+the site (`scripts/power_sources.tcl`, which writes
+`signoff/rxdsp.sources.toml`).
 
 ## Using the repository
 
@@ -75,23 +107,29 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-four-state reset check, the early constraint checks of both levels
-(`signoff run --early`, which needs the engine placed and its views
-written), and the engine's flow through global placement with the
-floorplan and settings check. It takes about 25 minutes; `make -j2 ci`
-runs the function checks and the flow side by side.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the four-state reset check, the early constraint checks of both
+levels (`signoff run --early`, on views of the placed engine), the engine's
+flow through global placement with the floorplan and settings check, and the
+scan flush's self-test on a deliberately broken chain. It takes about 20
+minutes; `make -j2 ci` runs the function checks and the flow side by side.
+
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off command
+on the engine and then the top, every own check, and the self-tests that show
+each own check failing on a bad input. It takes hours; a failing step does
+not stop the others, and the target fails if any step did.
 
 Other targets:
 
 | Target | What it does |
 | --- | --- |
-| `make engine` | engine synthesis, floorplan, power grid, placement, views |
-| `make top` | the same for the top, on the engine's views |
+| `make gds-engine`, `make gds-top` | a level from synthesis to GDS |
+| `make engine`, `make top` | a level through placement and its checks (the engine also writes its views, from the routed engine) |
+| `make scan-flush-engine`, `scan-flush-top` | shift a pattern through every scan chain of a level's netlist |
+| `make clock-arrival-top` | clock arrival at the regional gates, engines' flops, top registers, memories and `clk_cfg` sinks, per corner |
+| `make flat-timing`, `idle-power`, `vt-share`, `check-layout` | the own checks of `runs/own_checks.rst` |
 | `make test-mutants` | mutants at both levels |
-| `make model` | the reference model's demonstration |
-| `make cases` | regenerates the bench cases in `tests/cases/` |
-| `scripts/fourstate.sh` | the four-state reset check in Icarus |
+| `make model`, `make cases` | the reference model's demonstration; regenerate the bench cases |
 
 A stage reruns only when the content of its inputs changes.
 
@@ -104,9 +142,10 @@ A stage reruns only when the content of its inputs changes.
 | `sim/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `model/` | bit-accurate reference model, channel generator, case generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated bench cases, four-state check |
+| `tests/` | generated bench cases, four-state check, scan flush bench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `mk/` | make rules: back end, scan, trunk, own checks, sign-off, tests |
 | `scripts/` | report and check scripts |
-| `signoff/` | sign-off configurations, locked limits, pending list |
-| `runs/` | run table and records |
+| `signoff/` | sign-off configurations, locked limits, feed points, pending list |
+| `runs/` | run table, records and layout pictures |
