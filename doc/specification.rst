@@ -864,11 +864,26 @@ tree centre is 318 um long and takes three repeaters, and the tree's runs
 The global router keeps the clock layer range (``min_clock_layer`` M6 to M7)
 for every clock net that drives only buffers and gates, which holds the
 trunk and the upper levels of the top's tree on M6 and M7. Leaf nets, which
-drive registers, use every layer. The trunk's nets get a non-default rule of
-twice the width and spacing. Before routing, the trunk's stage and the
-arrival check estimate clock wires on M6 and M7. In a trial global route of
-the ``5_cts.odb`` below, every trunk net from the root buffer to the column
-buffers lay on M6 and M7 only, and the gates' arrivals spread by 4.8 ps.
+drive registers, use every layer. No clock net gets a non-default rule: over
+the memories M1 to M4 are blocked, M6 is the only horizontal layer, and the
+via stacks from the M5 straps to the M8 straps take M6 under every M8 strap,
+so the rules of twice the width and spacing overflowed the spine's M6 in
+global routing. Before routing, the trunk's stage and the arrival check
+estimate clock wires on M6 and M7.
+
+The spine's M6 is still crowded by the buses that run along it, and global
+routing detours the trunk and the top's upper tree around it: in the top's
+routed trial the net after the second spine repeater carried 60 fF against
+20 fF estimated at the tree (304 um of wire for a run of about 110 um), and
+hold at FF fell to about -200 ps on the top's registers. Running the trunk's
+horizontal legs over the engine rows, where M6 is nearly free, or keeping the
+memories' via stacks off M6, is the open fix (see the README's Status).
+
+A scan flop's input on the ``clk_cfg`` divider's net gets a buffer of its own
+and delay buffers until it meets hold at both corners, since the divider is
+clocked about 400 ps ahead of the top's tree and repair leaves its net
+untouched. The top's hold repair runs in the ECO on extracted parasitics, not
+at global route.
 
 Top tree, clk_cfg and clk_adc
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

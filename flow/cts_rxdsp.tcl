@@ -53,6 +53,37 @@ foreach bterm [$divider_net getBTerms] {
 }
 $divider_net setDoNotTouch 1
 
+# Give each scan input on the divider's nets a buffer of its own
+# The divider register is part of a scan chain. Its clock comes ahead of the top's tree, so the
+# next register's scan input needs hold delay that repair cannot put on the untouched divider nets.
+set divider_scan_pins {}
+foreach inst [lrange $divider_cells 0 end-1] {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] in $divider_cells
+          || [[$iterm getMTerm] getName] ne "SI"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set name clk_cfg_divider_scan_[regsub -all {[^A-Za-z0-9]+} [$load getName] _]
+      set buffer [odb::dbInst_create $block [find_master $port_driver] $name]
+      set scan_net [odb::dbNet_create $block ${name}_out]
+      $iterm disconnect
+      $iterm connect $scan_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $scan_net
+      $buffer setLocation {*}[$load getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend divider_scan_pins [$load getName]/SI
+      puts "cts: [$load getName]/SI driven by $name, off the divider's net"
+    }
+  }
+}
+
 # Legalize the other cells around the fixed trunk
 detailed_placement
 check_placement
@@ -75,9 +106,13 @@ create_clock -name tree_adc -period 2133.33 [get_pins $trunk_adc_mux/Y]
 set_propagated_clock [all_clocks]
 
 # Build the trees
+# Clock nets keep the default width and spacing, the trunk's included. Nets that drive buffers
+# only are routed on M6 and M7, and over the memories M6 is the spine's one horizontal layer,
+# which the M5 to M8 via stacks under each M8 strap close. Wider rules there left global routing
+# with overflow that took 20 minutes to remove.
 puts "cts: clock_tree_synthesis"
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets -apply_ndr none
 hang_memories $memory_pins $top_root
 delete_clock [all_clocks]
 
@@ -99,15 +134,6 @@ foreach inst [lrange $divider_cells 0 end-1] {
   }
 }
 
-# Wide, spaced wires on the trunk nets
-# They are set ahead of the balance, since the wire estimate follows their width.
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [$block getNets] {
-  if {[string match clk_trunk_* [$net getName]] || [string match clk_top_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-
 # Balance the top's tree to the engines' flops, trim its early leaves, and balance the clk_cfg
 # tree to the top, at SS
 balance_top_tree $top_root SS
@@ -121,6 +147,18 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $tree_hold_margin
+
+# Delay the scan inputs behind the divider until they meet hold at both corners
+# They need about 170 ps at SS, and repair stops short of it (RSZ-0064).
+foreach name $divider_scan_pins {
+  set pin [get_pins $name]
+  for {set count 1} {$count <= 24 && [get_property $pin slack_min] < $tree_hold_margin} {incr count} {
+    insert_buffer -load_pins $pin -buffer_cell $trunk_delay_cell -buffer_name clk_cfg_divider_scan_delay \
+      -net_name clk_cfg_divider_scan_delay
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s hold slack %.1f ps after %d delay buffers" $name [get_property $pin slack_min] [expr {$count - 1}]]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -50,10 +50,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_design.rpt
 
 # Repair setup, then hold at both corners with a margin
+# A level may leave hold to the ECO on extracted parasitics (global_route_hold_repair 0).
 puts "global_route: repair_timing"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_timing.rpt

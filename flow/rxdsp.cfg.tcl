@@ -13,7 +13,6 @@ set sdc_shift constraints/rxdsp_shift.sdc
 # Routing layers: signals up to M7, the clock trunk on M6 and M7, supply on M8 and M9
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
 set supply_pin_layer M9
 set strap_layers {M8 M9}
 
@@ -121,11 +120,16 @@ set cfg_insertion_max 715.0
 set core_skew_max 100.0
 
 # Timing repair after global routing, in ps
+# Hold is left to the ECO on extracted parasitics. At global route, with about 1400 endpoints
+# inside the margin (both corners in one session), the hold repair made no progress in 15 minutes.
 set setup_margin 5
 set hold_margin 5
+set global_route_hold_repair 0
 
 # Global routing: share of each layer's tracks held back for detailed routing
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 and M7 keep more. Over the memories M6 is the only horizontal layer that the spine's buses and
+# the clock nets above the leaves can take, and both layers are under 10% used.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
 
 # Timing ECO on the routed database, in ps
 # Repair runs when hold at FF is below the target or setup at SS is negative, with these margins.

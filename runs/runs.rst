@@ -185,6 +185,36 @@ not depend on. S1 is the test command's run at the same commit.
      - 0
      - 5,617
      - this page
+   * - T4
+     - top
+     - clock tree
+     - -9.5
+     - 
+     - -30.3
+     - not run
+     - not run
+     - 33,389 cells
+     - this page
+   * - T4
+     - top
+     - global route
+     - -16.1
+     - -74
+     - -192.7
+     - 0
+     - not run
+     - 33,770 cells
+     - this page
+   * - T4
+     - top
+     - detailed route, extraction
+     - +8.1
+     - 0
+     - -206.1
+     - 0
+     - 0
+     - 
+     - this page
 
 Runs E2 and E3 took the engine from its placement through the clock tree,
 global and detailed routing, fill and extraction (the ``make finish-engine``
@@ -219,3 +249,30 @@ clock latency 171 ps and skew 23 ps (the command's measures), static drop
 0.10%, power 18.8 mW on the workload, no DRC marker outside the rules that
 stock blocks break, utilization 64.7%. The ECO stage now runs a second round
 on the first round's extracted wires.
+
+Run E5 is E4's database taken again from detailed routing through the
+two-round ECO stage (``make gds-engine`` at 83a9ed5): the first round
+repaired 321 nets as in E4, the second, on the first round's extracted
+wires, 64 more. The finished engine reads +24.4 ps setup and +5.0 ps hold at
+FF. The whole sign-off run on it (``signoff run signoff/rxdsp_engine.toml -j
+10 --record``, ``build/signoff/rxdsp_engine``) gives SIGNOFF PASS: 27 checks
+pass and frozen, macros, antenna, rebuilt, levels, faults and record have
+nothing to judge. Setup slack +24.4 ps, hold +4.9 ps, 34,464 placed
+instances, static drop 0.10%, 18.8 mW on the workload, clock latency 171 ps
+and skew 23 ps, mutants 93.3% and 85% in control, line and branch coverage
+100%.
+
+Run T4 is the top at a block length of 64 with scan, in a scratch build
+(``/var/cache/tarqeq-build/toproute``) on the views of the routed engine of
+run E3, with the scripts of this state as they were then: no non-default
+rule on clock nets, M6 and M7 adjusted by 0.1, hold repair left to the ECO.
+Setup is timed at SS and hold at FF, each in a session of its own. Global
+routing ended with no overflow after 21 extra iterations (6.8 minutes;
+19.9 minutes before the non-default rules were dropped). Detailed routing
+ended with no violation. Hold at FF fell from -30 ps at the tree to -206 ps
+after routing, because the router detours the trunk and the upper tree
+around the spine's crowded M6: the net after the second spine repeater
+carries 60 fF against 20 fF at the tree. The ECO, fill and GDS were not run.
+At the tree, the arrival check (placement estimates) read a gate spread of
+1.4 ps, 589 ps of ``clk_core`` insertion, 89 ps of skew and 571 ps of
+``clk_cfg`` insertion at SS.

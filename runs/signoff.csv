@@ -6,15 +6,15 @@ rxdsp_engine,bench_load_from_ns,3300
 rxdsp_engine,bench_load_to_ns,7392
 rxdsp_engine,bench_sleep_from_ns,2412
 rxdsp_engine,bench_sleep_to_ns,3436
-rxdsp_engine,cell_area_um2,5617.32
+rxdsp_engine,cell_area_um2,5617.76
 rxdsp_engine,core_area_um2,8751.5
 rxdsp_engine,die_area_um2,9117.28
 rxdsp_engine,excepted_endpoints,0
 rxdsp_engine,exceptions,2
-rxdsp_engine,hold_slack_ns,-0.000278
+rxdsp_engine,hold_slack_ns,0.004874
 rxdsp_engine,period_ns,1
-rxdsp_engine,power_mw,18.779
-rxdsp_engine,setup_slack_ns,0.024393
+rxdsp_engine,power_mw,18.7788
+rxdsp_engine,setup_slack_ns,0.024395
 rxdsp_engine,synth_cells,31367
 rxdsp_engine,timed_endpoints,26110
-rxdsp_engine,wire_length_um,141007
+rxdsp_engine,wire_length_um,141049

@@ -2,10 +2,14 @@
 include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp.sources.toml"]
 design = "design.json"
 
+# Build folder; a run on another tree passes -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rxdsp/synth.v"
-odb = "build/rxdsp/final.odb"
-gds = "build/rxdsp/final.gds"
+synth = "$build/rxdsp/synth.v"
+odb = "$build/rxdsp/6_final.odb"
+gds = "$build/rxdsp/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +21,9 @@ sdc = ["constraints/rxdsp_shift.sdc"]
 
 [[macro]]
 name = "rxdsp_engine"
-lef = "build/rxdsp_engine/rxdsp_engine.lef"
-gds = "build/rxdsp_engine/final.gds"
-lib = { slow = "build/rxdsp_engine/rxdsp_engine_SS.lib", typical = "build/rxdsp_engine/rxdsp_engine_TT.lib", fast = "build/rxdsp_engine/rxdsp_engine_FF.lib" }
+lef = "$build/rxdsp_engine/rxdsp_engine.lef"
+gds = "$build/rxdsp_engine/6_final.gds"
+lib = { slow = "$build/rxdsp_engine/rxdsp_engine_SS.lib", typical = "$build/rxdsp_engine/rxdsp_engine_TT.lib", fast = "$build/rxdsp_engine/rxdsp_engine_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -13,9 +13,11 @@ length `FFT_LENGTH` is 64.
 ![Top level after placement: eight engines in two rows around the spine of SRAMs](runs/rxdsp_placed.png)
 
 The design is **not signed off**. The engine is routed to GDS and its whole
-sign-off run fails one hold path by 0.28 ps; the top is placed with its
-clock trunk built, and its routing, GDS and whole sign-off run are the open
-work (see Status).
+sign-off run (run E5) gives **SIGNOFF PASS**; the top is placed, its clock trunk is
+built to the plan and a scratch run routed it without overflow or DRC
+violations, but with hold at FF at -206 ps, because the router detours the
+clock trunk around the spine's crowded M6. The top's ECO, GDS and whole
+sign-off run are the open work (see Status).
 
 **RTL freeze** is declared at commit 17eddce: the RTL of both levels has not
 changed since. The die outline that the engines at 60% utilization give
@@ -33,24 +35,25 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | cycles between block starts | at most 64 | 32 | same run |
 | bench runs (both levels) | all pass | 12 of 12 | `signoff run --only design,bench`, test command at 17eddce |
 | line and branch coverage | 90% | top 99.8% and 99.8%, engine 100% and 100% | `signoff run --only coverage` at a93811a (runs/coverage.rst) |
-| mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off run E4 at 112f1e4 |
+| mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off run E5 |
 | mutants, top | 85% of 30, 70% of 20 in control | 24 of 30 (80%), 19 of 20 | `signoff run --only mutants` at a93811a (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
-| engine size (plan) | about 26,000 instances | 34,458 placed (31,367 synthesized) | run E4 at 112f1e4 |
+| engine size (plan) | about 26,000 instances | 34,464 placed (31,367 synthesized) | run E5 |
 | top's own logic (plan) | about 17,000 instances | 25,105 placed before its clock tree | placement at 24ee93c (`build/lead64`) |
-| engine setup slack, routed, SS with OCV | 0 | +24.4 ps | run E4, whole sign-off |
-| engine hold slack, routed, FF | 0 | -0.28 ps on one port path | run E4, whole sign-off (open) |
-| engine static drop | 0.5% | 0.10% | run E4, whole sign-off |
-| engine clock tree, pin to flops at SS | 265 ps (trunk plan) | 151 to 206 ps | run E4, clock-tree stage |
-| engine utilization at the floorplan | 60% | 60.0% with scan cells | run E4 |
+| engine setup slack, routed, SS with OCV | 0 | +24.4 ps | run E5, whole sign-off |
+| engine hold slack, routed, FF | 0 | +4.9 ps | run E5, whole sign-off |
+| engine static drop | 0.5% | 0.10% | run E5, whole sign-off |
+| engine clock tree, pin to flops at SS | 265 ps (trunk plan) | 151 to 206 ps (flow), mean 171 ps and skew 23 ps (sign-off) | runs E4 and E5 |
+| engine utilization at the floorplan | 60% | 60.0% with scan cells (64.7% routed) | run E5 |
 | die outline | about 1.4:1 | 376.3 x 268.9 um (1.40:1) | placement at 24ee93c (`build/lead64`) |
 | channels between engines | at most 12 um | 11.66 um | same placement |
 | top setup slack after placement, SS with OCV | no worse than -50 ps | -1.2 ps | same placement |
 | regional gates' arrival spread | 30 ps | 1.2 ps (SS), 0.8 ps (FF) | trunk run C1, placement estimates (runs/clock_trunk.rst) |
 | `clk_core` insertion, all sinks | 600 ps | 491 ps (SS) | trunk run C1 |
-| `clk_core` skew, all sinks | 100 ps | 76 ps at C1; 129 ps on a trial global route | trunk run C1 (open) |
+| `clk_core` skew, all sinks | 100 ps | 76 ps at C1, 89 ps at T4 (placement estimates); not measured after routing | trunk run C1, top run T4 (open) |
+| top after detailed routing | no violation, slack 0 | 0 DRC, setup +8.1 ps, hold -206 ps at FF | top run T4, scratch build (open) |
 | `clk_cfg` insertion | 715 ps | 449 ps (SS) | trunk run C1 |
-| SLVT share, all instances | at most 25% | 1.8% in the engine (run E4); both levels not counted on final databases | `make vt-share` not run on a final top |
+| SLVT share, all instances | at most 25% | 1.8% in the engine (run E5); both levels not counted on final databases | `make vt-share` not run on a final top |
 | scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, test command at 17eddce |
 | top routing, GDS, IR drop, DRC, LVS, idle power, flat timing | see the specification | not run on a final top | open |
@@ -68,17 +71,16 @@ the sign-off command does not measure, each with a self-test on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The engine's hold slack at FF, -0.28 ps on one port path in the whole
-  sign-off run E4. The ECO stage now runs a second round on the first
-  round's extracted wires.
-- The top: global routing, detailed routing, GDS and its whole sign-off run
-  in both modes, and with them the top's IR drop, idle power, flat timing
-  and the SLVT share over both levels. A first global route of the top
-  needed twenty minutes of extra iterations against local overflow under the
-  M8 straps' via stacks, and showed hold misses that placement did not; both
-  are under work.
+- The top: its ECO, fill, GDS and whole sign-off run in both modes, and with
+  them the top's IR drop, idle power, flat timing, the clock arrival after
+  routing and the SLVT share over both levels. In run T4 global routing
+  detours the trunk and the top's upper tree around the spine, where M6 is
+  the only horizontal layer over the memories and is shared with the buses
+  and the M5-to-M8 via stacks: hold at FF reaches -206 ps after detailed
+  routing. The fix is a trunk whose horizontal legs run over the engine
+  rows, where M6 is nearly free, or memories' via stacks kept off M6.
 - The `clk_core` skew over all sinks reached 129 ps on a trial global route
-  of the top (100 ps allowed), though 76 ps on placement estimates.
+  of the top (100 ps allowed), though 76 to 89 ps on placement estimates.
 - The top's mutants: 24 of 30 caught against 26 needed. Five survivors sit
   on the engines' odd-sample path, which no top output uses; one changes the
   gradient only at a margin of exactly 2048 (`runs/function.rst`).
