@@ -876,8 +876,11 @@ routing detours the trunk and the top's upper tree around it: in the top's
 routed trial the net after the second spine repeater carried 60 fF against
 20 fF estimated at the tree (304 um of wire for a run of about 110 um), and
 hold at FF fell to about -200 ps on the top's registers. Running the trunk's
-horizontal legs over the engine rows, where M6 is nearly free, or keeping the
-memories' via stacks off M6, is the open fix (see the README's Status).
+horizontal legs over the south engine row, where M6 is nearly free, removed
+the trunk's own detours in a trial but left the top's register tree, which
+stays in the spine, spread by more than 100 ps (``runs/runs.rst``, run T5).
+Keeping the memories' via stacks off M6, or giving the tree's nets tracks of
+their own in the spine, is the open work (see the README's Status).
 
 A scan flop's input on the ``clk_cfg`` divider's net gets a buffer of its own
 and delay buffers until it meets hold at both corners, since the divider is

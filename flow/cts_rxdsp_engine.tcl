@@ -2,16 +2,8 @@
 source flow/load.tcl
 
 # Liberty at SS and FF, so that repair sees setup and hold at both
-# The kit's FF RVT Liberty splits a few XOR and half-adder arcs that the SS one keeps whole;
-# OpenSTA warns for each (STA-1111), which the stage's log check would take for a missing object.
-suppress_message STA 1111
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
+source flow/corners.tcl
+read_corner_libs {SS FF}
 read_db $out_dir/4_place.odb
 read_sdc $sdc_func
 set_flow_options

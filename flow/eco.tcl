@@ -2,20 +2,8 @@
 source flow/load.tcl
 
 # Liberty at SS and FF, hardened blocks and memories included
-suppress_message STA 1111
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  if {$level eq "rxdsp"} {
-    foreach lib $macro_libs {
-      read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $::env(ENGINE_LIB_$corner)
-  }
-}
+source flow/corners.tcl
+read_corner_libs {SS FF}
 # A round reads the routed database or the previous round's, with its extracted parasitics
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)

@@ -2,22 +2,8 @@
 source flow/load.tcl
 
 # Liberty at SS and FF, hardened blocks and memories included
-# The kit's FF RVT Liberty splits a few XOR and half-adder arcs that the SS one keeps whole;
-# OpenSTA warns for each (STA-1111), which the stage's log check would take for a missing object.
-suppress_message STA 1111
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  if {$level eq "rxdsp"} {
-    foreach lib $macro_libs {
-      read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $::env(ENGINE_LIB_$corner)
-  }
-}
+source flow/corners.tcl
+read_corner_libs {SS FF}
 read_db $out_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -1,19 +1,7 @@
 # clk_core trunk and regional gates
 
-# Timing views of both corners in one session
-# The kit's FF RVT Liberty splits a few XOR and half-adder arcs that the SS one keeps whole;
-# OpenSTA warns for each (STA-1111), which the stage's log check would take for a missing object.
-proc read_corner_libs {corners} {
-  global platform_dir macro_libs
-  suppress_message STA 1111
-  source $platform_dir/liberty_suppressions.tcl
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach lib [concat [corner_libs $corner] $macro_libs [list $::env(ENGINE_LIB_$corner)]] {
-      read_liberty -corner $corner $lib
-    }
-  }
-}
+# Timing views of several corners in one session
+source flow/corners.tcl
 
 proc microns {dbu_value} {
   expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])}

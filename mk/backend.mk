@@ -20,14 +20,14 @@ gds-top: $(TOP_DIR)/6_final.gds
 # $(6) macro LEF, $(7) GDS of hardened blocks, $(8) cells without layout
 define backend_stages
 $(2)/cts.sha: FORCE | $(2)/4_place.odb $(5)
-	@$(STAMP) $$@ $(2)/4_place.odb flow/cts_$(1).tcl $(wildcard flow/trunk_$(1).tcl) $(FLOW_COMMON) $(3) $(4) $(5) \
+	@$(STAMP) $$@ $(2)/4_place.odb flow/cts_$(1).tcl $(wildcard flow/trunk_$(1).tcl) flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) \
 		$(REPORTS)
 
 $(2)/5_cts.odb: $(2)/cts.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/cts_$(1).tcl $(2)/logs/cts.log
 
 $(2)/grt.sha: FORCE | $(2)/5_cts.odb
-	@$(STAMP) $$@ $(2)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
+	@$(STAMP) $$@ $(2)/5_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
 
 $(2)/5_1_grt.odb: $(2)/grt.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/global_route.tcl $(2)/logs/global_route.log
@@ -39,7 +39,7 @@ $(2)/5_2_route.odb: $(2)/route.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/detail_route.tcl $(2)/logs/detail_route.log
 
 $(2)/eco.sha: FORCE | $(2)/5_2_route.odb
-	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(3) $(4) $(5)
+	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5)
 
 $(2)/5_3_eco.odb: $(2)/eco.sha
 	LEVEL=$(1) OUT_DIR=$(2) STAGE=5_2_route $(OPENROAD) flow/extract.tcl $(2)/logs/extract_route.log
@@ -50,7 +50,7 @@ $(2)/5_3_eco.odb: $(2)/eco.sha
 	LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=5_3_eco_1 ECO_ROUND=2 $(OPENROAD) flow/eco.tcl $(2)/logs/eco_2.log
 
 $(2)/finish.sha: FORCE | $(2)/5_3_eco.odb
-	@$(STAMP) $$@ $(2)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
+	@$(STAMP) $$@ $(2)/5_3_eco.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/finish.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/finish.tcl $(2)/logs/finish.log

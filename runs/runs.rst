@@ -276,3 +276,16 @@ carries 60 fF against 20 fF at the tree. The ECO, fill and GDS were not run.
 At the tree, the arrival check (placement estimates) read a gate spread of
 1.4 ps, 589 ps of ``clk_core`` insertion, 89 ps of skew and 571 ps of
 ``clk_cfg`` insertion at SS.
+
+Run T5 tried the first fix for T4's detours, in a scratch build
+(``/var/cache/tarqeq-build/trunk2``, from T4's placed top): the trunk's
+east-west runs and the upper tree's legs went over the middle of the south
+engine row, where M6 is free, with their repeaters in the channels, and
+dropped to the spine at the tree centre and at each column. The trunk's nets
+then carried 14 to 21 fF after global routing (T4: 60 fF on one leg), and the
+regional gates still arrived within 2.4 ps of each other. Hold at FF after
+global routing (FF-only session, global-route parasitics) stayed at
+-166.8 ps, now at the ``cfg_phase`` and ``fec_data`` ports and on scan and
+data inputs of the top's own registers: the top's register tree, which has
+to stay in the spine, spread by more than 100 ps. The trunk change alone does
+not close the top, and it is not kept: the trunk stays on the plan's route.

@@ -77,8 +77,10 @@ Open, each listed in `signoff/pending` with its figure:
   detours the trunk and the top's upper tree around the spine, where M6 is
   the only horizontal layer over the memories and is shared with the buses
   and the M5-to-M8 via stacks: hold at FF reaches -206 ps after detailed
-  routing. The fix is a trunk whose horizontal legs run over the engine
-  rows, where M6 is nearly free, or memories' via stacks kept off M6.
+  routing. A trunk over the south engine row removed the trunk's own
+  detours in run T5 but left the top's register tree in the spine spread by
+  more than 100 ps (hold -167 ps at global route); keeping the memories' via
+  stacks off M6, or reserving spine tracks for the tree, is the next attempt.
 - The `clk_core` skew over all sinks reached 129 ps on a trial global route
   of the top (100 ps allowed), though 76 to 89 ps on placement estimates.
 - The top's mutants: 24 of 30 caught against 26 needed. Five survivors sit
