@@ -289,3 +289,11 @@ global routing (FF-only session, global-route parasitics) stayed at
 data inputs of the top's own registers: the top's register tree, which has
 to stay in the spine, spread by more than 100 ps. The trunk change alone does
 not close the top, and it is not kept: the trunk stays on the plan's route.
+
+Run E6 rebuilt the engine from the clock tree on at 078a314, after the
+corners' Liberty moved into one procedure; every stage gave E5's figures
+(setup +24.4 ps, hold +5.0 ps at FF after the ECO's two rounds, which
+repaired 321 and 64 nets). The whole sign-off run on it (``signoff run
+signoff/rxdsp_engine.toml -j 10``, ``build/signoff/rxdsp_engine``) gives
+SIGNOFF PASS with 28 checks passed, the record among them: its figures lie
+within 2% of ``runs/signoff.csv``, which E5 wrote.

@@ -13,7 +13,7 @@ length `FFT_LENGTH` is 64.
 ![Top level after placement: eight engines in two rows around the spine of SRAMs](runs/rxdsp_placed.png)
 
 The design is **not signed off**. The engine is routed to GDS and its whole
-sign-off run (run E5) gives **SIGNOFF PASS**; the top is placed, its clock trunk is
+sign-off run gives **SIGNOFF PASS** (runs E5 and E6, the latter at 078a314); the top is placed, its clock trunk is
 built to the plan and a scratch run routed it without overflow or DRC
 violations, but with hold at FF at -206 ps, because the router detours the
 clock trunk around the spine's crowded M6. The top's ECO, GDS and whole
