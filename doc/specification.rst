@@ -717,11 +717,16 @@ Modes
 
 There are two modes, ``func`` and ``shift``. A scan clock mux at the root of
 ``clk_core``, ``clk_cfg`` (after the divider) and ``clk_adc`` selects
-``clk_scan`` when ``scan_mode`` is 1. In ``shift``, ``scan_mode`` and
-``scan_en`` are 1 by case analysis and only ``clk_scan`` is defined. The
-regional gates and every clock gate take ``scan_en`` on their test enable.
-Chains never cross a clock tree, and no chain ends on a synchronizer's first
-stage.
+``clk_scan`` when ``scan_mode`` is 1. In ``shift``, ``scan_mode`` is 1 by
+case analysis on its port, ``scan_en`` is 1 by case analysis on every scan
+flop's ``SE`` pin, and only ``clk_scan`` is defined. The regional gates and
+every clock gate take ``scan_en`` on their test enable; the constraints leave
+that pin free, because with it held at 1 the kit's clock gate model keeps only
+a falling clock arc and no register behind a gate would be timed. Chains
+never cross a clock tree, and no chain holds a synchronizer's flop. Each
+engine has four chains and the top four of its own (``clk_core`` twice,
+``clk_cfg``, ``clk_adc``), stitched by location after the first global
+placement (``runs/scan.rst``).
 
 Sleep
 ~~~~~
