@@ -28,6 +28,13 @@ configurations.
 ## Targets and results
 
 Each figure names the run that gave it; the runs are described in `runs/`.
+Runs and their commits: E4 at 112f1e4, E5 at 83a9ed5 and E6 at 078a314 (the
+clean build in `build/`, E6 with E5's figures); the placement in
+`build/lead64` at 24ee93c; C1, T4 and T5 are scratch builds of the top, C1
+from the working tree between 17eddce and 112f1e4, T4 with the scripts
+committed in 00f8849 and T5 with the trial trunk described in
+`runs/runs.rst`. The bench, coverage and mutant figures come from the test
+command, last run on ae5d433.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
