@@ -876,16 +876,22 @@ so the rules of twice the width and spacing overflowed the spine's M6 in
 global routing. Before routing, the trunk's stage and the arrival check
 estimate clock wires on M6 and M7.
 
-The spine's M6 is still crowded by the buses that run along it, and global
-routing detours the trunk and the top's upper tree around it: in the top's
-routed trial the net after the second spine repeater carried 60 fF against
-20 fF estimated at the tree (304 um of wire for a run of about 110 um), and
-hold at FF fell to about -200 ps on the top's registers. Running the trunk's
-horizontal legs over the south engine row, where M6 is nearly free, removed
-the trunk's own detours in a trial but left the top's register tree, which
-stays in the spine, spread by more than 100 ps (``runs/runs.rst``, run T5).
-Keeping the memories' via stacks off M6, or giving the tree's nets tracks of
-their own in the spine, is the open work (see the README's Status).
+The spine's M6 is crowded by the buses that run along it. Routed together
+with them, the trunk and the top's upper tree detoured around it: in run T4
+the net after the second spine repeater carried 60 fF against 20 fF estimated
+at the tree (349 um of wire for a run of about 105 um), and hold at FF fell
+to about -200 ps on the top's registers. Running the trunk's horizontal legs
+over the south engine row removed the trunk's own detours in a trial but left
+the top's register tree spread by more than 100 ps (run T5).
+
+The clock nets are therefore routed first. At the end of the clock tree stage
+``flow/clock_route_rxdsp.tcl`` holds every other signal net back, routes the
+clock nets alone, globally and in detail, and gives the other nets back
+unrouted. Global routing then counts the clock wires as taken and routes
+every other net around them, and detailed routing keeps them. In a trial on
+run T4's tree every trunk net came out within a few microns of its straight
+run (105 um for each spine segment), and the routed lengths of each run are
+written to ``reports/clock_route_trunk.txt``.
 
 A scan flop's input on the ``clk_cfg`` divider's net gets a buffer of its own
 and delay buffers until it meets hold at both corners, since the divider is

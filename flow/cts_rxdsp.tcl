@@ -142,9 +142,12 @@ balance_cfg_tree [[[find_inst $trunk_cfg_mux] findITerm Y] getNet] SS
 detailed_placement
 
 # Repair with propagated clocks: setup at SS, hold at SS and FF
+# Nets longer than 150 um get repeaters: a net from a west scan pin to an engine in the east
+# column runs about 500 um, and without a slew limit on the engine's pins repair_design left it
+# unbuffered (411 ps of wire at SS in run T6's global route).
 puts "cts: repair_timing"
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $tree_hold_margin
 

@@ -1,4 +1,5 @@
 # Back end of both levels: clock tree, routing, fill, GDS
+# A level with a flow/clock_route_<level>.tcl routes its clock nets at the end of the clock tree stage.
 # The ECO stage runs two rounds: the second times the first's new wires on their extracted parasitics.
 
 CELL_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -20,11 +21,12 @@ gds-top: $(TOP_DIR)/6_final.gds
 # $(6) macro LEF, $(7) GDS of hardened blocks, $(8) cells without layout
 define backend_stages
 $(2)/cts.sha: FORCE | $(2)/4_place.odb $(5)
-	@$(STAMP) $$@ $(2)/4_place.odb flow/cts_$(1).tcl $(wildcard flow/trunk_$(1).tcl) flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) \
-		$(REPORTS)
+	@$(STAMP) $$@ $(2)/4_place.odb flow/cts_$(1).tcl $(wildcard flow/trunk_$(1).tcl) $(wildcard flow/clock_route_$(1).tcl) \
+		flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
 
 $(2)/5_cts.odb: $(2)/cts.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/cts_$(1).tcl $(2)/logs/cts.log
+	$(if $(wildcard flow/clock_route_$(1).tcl),LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/clock_route_$(1).tcl $(2)/logs/clock_route.log)
 
 $(2)/grt.sha: FORCE | $(2)/5_cts.odb
 	@$(STAMP) $$@ $(2)/5_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)

@@ -297,3 +297,52 @@ repaired 321 and 64 nets). The whole sign-off run on it (``signoff run
 signoff/rxdsp_engine.toml -j 10``, ``build/signoff/rxdsp_engine``) gives
 SIGNOFF PASS with 28 checks passed, the record among them: its figures lie
 within 2% of ``runs/signoff.csv``, which E5 wrote.
+
+Run T6 is the top of the clean build at 5f61c7d (``make gds-top`` in
+``build/``, on the views of the routed engine of run E6), stopped after
+global routing once the cause of its misses was known. The engine's views
+now time its scan ports, which E3's did not, and the nets from the west scan
+pins to the engines of the east column ran about 500 um: repair_design left
+one such net unbuffered (411 ps of wire, 1,239 ps of slew at SS), since the
+engine's pins carry no slew limit. After repair at global route, setup at SS
+was -136.0 ps, all of it on scan ports in functional mode, and hold at FF
+-96.7 ps on global-route estimates, with the clock nets detoured as in T4.
+
+The clock-first trial, in a scratch build on T4's tree
+(``/var/cache/tarqeq-build/diag2``), routed the 1,031 clock nets alone,
+globally and in detail (3.6 minutes, no violation), then routed every other
+net around them: global routing ended with no overflow (6.8 minutes), and
+detailed routing with no violation (19 minutes). On OpenRCX parasitics of
+the result, each corner in a session of its own, without any repair after
+the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - regional gates
+     - engines' flops
+     - top registers and memories
+     - ``clk_cfg`` registers
+     - skew, all ``clk_core`` sinks
+     - hold WNS
+   * - SS
+     - 350.0 to 351.8 ps
+     - 514.2 to 550.7 ps
+     - 516.0 to 583.5 ps
+     - 556.2 to 579.2 ps
+     - 69 ps
+     - -18.4 ps
+   * - FF
+     - 226.1 to 227.2 ps
+     - 336.0 to 362.7 ps
+     - 327.8 to 378.3 ps
+     - 333.2 to 347.6 ps
+     - 51 ps
+     - -50.6 ps
+
+T4's routed database, timed the same way at FF, read gates at 379 to 451 ps
+and top registers at 450 to 643 ps. Every trunk net came out within a few
+microns of its straight run (105 um for each spine segment, against 349 um
+in T4). The clock tree stage now ends with this routing of the clock nets
+(``flow/clock_route_rxdsp.tcl``).
