@@ -31,6 +31,7 @@ class Case:
     limit: bool = False
     clean_by: int = 40
     edge: bool = False
+    exact_margin: int = 0
 
 
 def cases(sizes):
@@ -85,6 +86,16 @@ def cases(sizes):
              rounds=106,
              registers=Registers(sizes, offset=-2, freq_init=round(-0.5 * sizes.bin_step)),
              steps=1, edge=True),
+        Case("offset_down_odd",
+             "A carrier 1.7 bins below drives the tracker down from the odd offset -1 to -2, while "
+             "a cma_radius of 5193 puts symbol centres with I^2 + Q^2 = 3145 at an error margin of "
+             "exactly 2048",
+             Channel(seed=113, leakage_degrees=20, offset_bins=-1.7, phase_degrees=20,
+                     linewidth_symbol=2e-4, snr_db=20, level=22),
+             rounds=66,
+             registers=Registers(sizes, cma_radius=5193, offset=-1,
+                                 freq_init=round(-0.7 * sizes.bin_step)),
+             steps=1, exact_margin=2048),
     ]
 
 
@@ -213,6 +224,23 @@ def write_case(case, sizes, cases_directory, command):
                      f"correction of its last symbol: nu is {before} before that symbol and {last} "
                      f"after it, against a threshold of {threshold}."]
 
+    # Count the symbol centres, other than zero, whose margin R - I^2 - Q^2 is the case's
+    margin_text = []
+    if case.exact_margin:
+        radius = case.registers.cma_radius
+        reached = {}
+        for record in records:
+            real = np.rint(record["centres"].real).astype(np.int64)
+            imag = np.rint(record["centres"].imag).astype(np.int64)
+            count = int(np.sum((radius - real * real - imag * imag == case.exact_margin)
+                               & ((real != 0) | (imag != 0))))
+            if count:
+                reached[record["round"]] = count
+        print(f"  centres at a margin of {case.exact_margin}, by readout round: {reached}")
+        assert reached, "no symbol centre reaches the margin"
+        margin_text = [f"Symbol centres at a margin R - I^2 - Q^2 of exactly {case.exact_margin}, with "
+                       f"R = cma_radius {radius}, by readout round: {reached}."]
+
     directory = os.path.join(cases_directory, case.name)
     os.makedirs(directory, exist_ok=True)
 
@@ -264,6 +292,7 @@ def write_case(case, sizes, cases_directory, command):
         f"Pair-phase switches after the readout of rounds: {drops}.",
         f"Soft words by readout round, from round 1: {[len(record['words']) for record in records]}.",
         *edge_text,
+        *margin_text,
         f"Transmitted bits (bits.hex): one hex digit per expected word, bit 0 b1.re, bit 1 "
         f"b1.im, bit 2 b2.re, bit 3 b2.im, 1 for a negative part; x where the word is not an "
         f"Alamouti pair.",
