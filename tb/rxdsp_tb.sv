@@ -1125,14 +1125,15 @@ module rxdsp_tb;
 
   // Poll the status after the last soft word of each readout round, which leaves after the tracker's decision
   // at the end of that readout and about a round before the next one
+  int polled_round = 0;
+  int dealt_previous = 0;
+
   task automatic run_status_poller();
     logic [31:0] status;
     logic [31:0] dealt;
-    int dealt_previous = 0;
     int steps_before;
     bit limit_before;
     bit cleared_before;
-    int polled_round = 0;
     bit in_time;
     forever begin
       wait (round_ended > polled_round);
@@ -1455,6 +1456,52 @@ module rxdsp_tb;
     for (int i = 0; i < COEF_COUNT; i++) if (coef_values[i][31]) return i;
     return -1;
   endfunction
+
+  // Return the bench to its state at the start of a run, so that the run can bring up a second case. The
+  // converter clock runs again, as at the start, so that its side sees the reset.
+  task automatic clear_case_state();
+    adc_stream = 1'b0;
+    adc_hold = 1'b0;
+    adc_exhausted = 1'b0;
+    adc_speed = 1.0;
+    adc_index = 0;
+    adc_data = '0;
+
+    // Output stream and decoding
+    word_count = 0;
+    words_allowed = 0;
+    exact_limit = 0;
+    quiet_from = 0;
+    quiet_until = 0;
+    round_ended = 0;
+    round_end_cycle = 0;
+    decode_state = DECODE_IDLE;
+    restart_pending = 0;
+    jump_pending = 0;
+    round_check_from = RECEIVED_MAX;
+    final_dealt = 0;
+
+    // Status polling and tracker events
+    polled_round = 0;
+    dealt_previous = 0;
+    status_reads = 0;
+    offset_previous = 0;
+    offset_steps = 0;
+    offset_before_step = 0;
+    offset_after_step = 0;
+    offset_written = 0;
+    lockout_before_step = 0;
+    lockout_after_step = 0;
+    lockout_cleared_after_step = 0;
+    limit_seen = 0;
+    limit_sticky = 0;
+    step_direction = 0;
+    config_cma_radius = 32'd2048;
+
+    // Assert the next resets away from a clock edge
+    @(posedge clk_core);
+    #(core_period_ps * 0.31);
+  endtask
 
   // Runs
 
@@ -1899,7 +1946,20 @@ module rxdsp_tb;
     check_stream_end();
   endtask
 
-  // One step down to an odd offset at the negative limit, where offset_limit sets
+  // Check the one downward step of a case and its lockout
+  function automatic void check_down_step();
+    if (offset_steps != 1) fail($sformatf("%0d tracker steps, expected exactly one", offset_steps));
+    if (offset_before_step != config_offset || offset_after_step != info_step_offsets[0])
+      fail($sformatf("bin offset stepped from %0d to %0d, the model steps from %0d to %0d",
+                     offset_before_step, offset_after_step, config_offset, info_step_offsets[0]));
+    if (step_direction != -1) fail($sformatf("tracker step direction %0d, expected -1", step_direction));
+    if (lockout_before_step) fail("step_lockout set before any step");
+    if (!lockout_after_step) fail("step_lockout not set after the step");
+    if (!lockout_cleared_after_step) fail("step_lockout does not clear after the step");
+  endfunction
+
+  // One step down to an odd offset at the negative limit, where offset_limit sets, then a second case that
+  // steps down from an odd offset
   task automatic run_offset_down();
     steps_one_direction = 1;
     bring_up("offset_down", 0, 0);
@@ -1909,16 +1969,22 @@ module rxdsp_tb;
     start_event_polling();
     finish_stream();
     stop_polling();
-    if (offset_steps != 1) fail($sformatf("%0d tracker steps, expected exactly one", offset_steps));
-    if (offset_before_step != config_offset || offset_after_step != info_step_offsets[0])
-      fail($sformatf("bin offset stepped from %0d to %0d, the model steps from %0d to %0d",
-                     offset_before_step, offset_after_step, config_offset, info_step_offsets[0]));
-    if (step_direction != -1) fail($sformatf("tracker step direction %0d, expected -1", step_direction));
-    if (lockout_before_step) fail("step_lockout set before any step");
-    if (!lockout_after_step) fail("step_lockout not set after the step");
-    if (!lockout_cleared_after_step) fail("step_lockout does not clear after the step");
+    check_down_step();
     if (!limit_seen) fail("offset_limit not set at the negative limit");
     if (offset_previous != -OFFSET_LIMIT) fail($sformatf("bin offset ends at %0d, not at -%0d", offset_previous, OFFSET_LIMIT));
+    check_stream_end();
+
+    // The step from an odd offset clears bit 0, where a step from an even one borrows from it. The case's
+    // cma_radius also brings some symbol centres to a margin of exactly 2048, checked by the exact stream.
+    note("second case: a step down from an odd offset");
+    clear_case_state();
+    bring_up("offset_down_odd", 0, 0);
+    if (info_steps.size() != 1 || info_step_offsets[0] != config_offset - 1 || config_offset % 2 == 0)
+      fail("the offset_down_odd case does not make exactly one downward tracker step from an odd offset");
+    start_event_polling();
+    finish_stream();
+    stop_polling();
+    check_down_step();
     check_stream_end();
   endtask
 
