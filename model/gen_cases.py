@@ -88,12 +88,12 @@ def cases(sizes):
              steps=1, edge=True),
         Case("offset_down_odd",
              "A carrier 1.7 bins below drives the tracker down from the odd offset -1 to -2, while "
-             "a cma_radius of 5193 puts symbol centres with I^2 + Q^2 = 3145 at an error margin of "
+             "a cma_radius of 7573 puts symbol centres with I^2 + Q^2 = 5525 at an error margin of "
              "exactly 2048",
-             Channel(seed=113, leakage_degrees=20, offset_bins=-1.7, phase_degrees=20,
+             Channel(seed=116, leakage_degrees=20, offset_bins=-1.7, phase_degrees=20,
                      linewidth_symbol=2e-4, snr_db=20, level=22),
-             rounds=66,
-             registers=Registers(sizes, cma_radius=5193, offset=-1,
+             rounds=300,
+             registers=Registers(sizes, cma_radius=7573, offset=-1,
                                  freq_init=round(-0.7 * sizes.bin_step)),
              steps=1, exact_margin=2048),
     ]
