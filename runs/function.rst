@@ -47,6 +47,8 @@ Later phases added to existing runs, with no new run:
   of the rounds dealt.
 * ``axi_coef`` ends with ``sb_shift`` 0, where every soft value saturates.
 * The tracker runs read the status after every readout round (see below).
+* ``offset_down`` brings up a second case, ``offset_down_odd``, once its
+  own case has ended (see Survivors of the draw at 64).
 
 With the bench at 65db3bd, ``signoff run --only design,bench`` passes every
 run at both levels (``build/bench/top_bench`` and ``build/bench/engine_bench``,
@@ -76,6 +78,102 @@ in ``margin != 0``; it changes the result only when the margin is exactly
 sticks bit 0 of the offset at 0 in the downward step, which shows only on a
 downward step from an odd offset; the cases at 64 step down from even
 offsets only. Both want better tests and are listed as open.
+
+Survivors of the draw at 64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both survivors above now fail a run, with the RTL unchanged.
+
+The margin of the error sign is ``R - I^2 - Q^2`` (specification, Gradient).
+At the reset radius of 2048, a margin of exactly 2048 needs a centre of zero,
+whose ``csgn3`` is zero, so the error is zero whichever sign the margin
+takes. The mutant ``eng_gradient.sv:170`` therefore cannot change an output
+while ``cma_radius`` is 2048, and every case used that value. A margin of 2048
+at a centre other than zero needs ``R = 2048 + I^2 + Q^2``. The equalizer
+moves the median of ``I^2 + Q^2`` towards ``R``, so this margin lies in the
+lower tail of the centres, and only the lattice points on one circle reach
+it. The new case ``offset_down_odd`` sets ``cma_radius`` to 7573, which puts
+the margin at ``I^2 + Q^2 = 5525``. That value is the sum of two squares in
+48 ways ((±74, ±7), (±73, ±14), (±71, ±22), (±70, ±25), (±62, ±41), (±55,
+±50) and their swaps). Over its 300 dealt rounds the model counts 30 centres
+at the margin, listed by round in the case's ``info.txt``; the generator
+fails a case that asks for the margin and reaches none of it. The mutant
+sits in one engine. A scratch run of the reference model, with the error
+zeroed at the margin in one engine at a time, changes the soft-bit stream
+within its first 1,227 words for each of the eight engines (engine 2, the
+drawn instance, at word 527), so a draw in another engine is caught as well.
+
+The same case starts the tracker at the odd offset -1, with the carrier 1.7
+bins below the band centre, so it steps down to -2 at the end of the readout
+of round 1. A step down from an odd offset only clears bit 0, which
+``rxdsp_tracker.sv:96`` holds at 0, so the mutant steps to -3.
+
+The ``offset_down`` run brings up ``offset_down_odd`` as a second case once
+its own case has ended. The bench returns to its starting state, applies all
+three resets again and runs the case to its end with the checks of every
+tracker run: each soft word bit-exact against the model, the status after
+every readout round against the model's tracker, and one downward step with
+its lockout. It first checks that the case steps down once from an odd
+offset. The bench keeps its twelve runs.
+
+Each mutant was put into a scratch copy of the RTL outside the repository
+(``build/mut/rtl_margin2``, ``rtl_margin`` and ``rtl_offset``) and run with
+the bench and cases of d5997f1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``offset_down``
+     - other eleven runs
+   * - as written
+     - pass
+     - pass
+   * - ``eng_gradient.sv:170`` in engine 2 only
+     - soft word 527 of the second case is 0x889c, expected 0x88ac
+     - pass
+   * - ``eng_gradient.sv:170`` in all eight engines
+     - soft word 183 of the second case is 0x44a9, expected 0x44b9
+     - pass
+   * - ``rxdsp_tracker.sv:96``
+     - status after the readout of round 1: bin offset moved from -1 to -3
+       in one step
+     - pass
+
+The tracker mutant is stopped by the step check of that status read, which
+runs before the comparison with the model's tracker in the same read.
+
+The top's draw with the bench and cases of d5997f1::
+
+    signoff run signoff/rxdsp.toml --only mutants -j 4 --out build/mut/top_mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (``build/lead/so-mut64b``)
+     - After (``build/mut/top_mutants``)
+     - Bar
+   * - all modules
+     - 24 of 30 (80%)
+     - 25 of 30 (83.3%)
+     - 26 of 30 (85%)
+   * - control logic
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+     - 14 of 20 (70%)
+
+Both mutants are caught by ``offset_down``. The five survivors left are the
+odd-sample paths of the inverse FFT and the output store described under the
+block length of 128, so the all-modules bar stays unmet at 64 as well.
+
+With the same bench, ``signoff run --only design,bench`` passes all twelve
+runs at both levels (``build/mut/top_bench`` and ``build/mut/engine_bench``).
+``offset_down`` now takes 14,444 cycles, and the twelve runs take 2.3 s of
+simulation together (``rtl_simulation_s``, limit 40 s). Coverage is unchanged
+(``build/mut/top_coverage`` and ``build/mut/engine_coverage``): the top
+reaches 99.8% of lines (1,722 of 1,725) and of branches (1,081 of 1,083), and
+the engine 100% of both.
 
 At a block length of 128
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,6 +269,16 @@ expected value in a scratch copy of the bench.
    * - every soft value saturates with ``sb_shift`` 0
      - ``axi_coef``
      - a wrong saturated value
+   * - second case ``offset_down_odd``, bit-exact and with the status after
+       every readout round
+     - ``offset_down``
+     - mutants ``eng_gradient.sv:170`` and ``rxdsp_tracker.sv:96``
+   * - the second case steps down once from an odd offset
+     - ``offset_down``
+     - a copy of the case that lists the step as -1 to -3
+   * - a case that asks for the margin of 2048 reaches it (generator)
+     - ``offset_down_odd``
+     - the case at ``cma_radius`` 2048
 
 Reset values
 ------------
