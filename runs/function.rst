@@ -151,7 +151,7 @@ The top's draw with the bench and cases of d5997f1::
    :header-rows: 1
 
    * - Draw
-     - Before (``build/lead/so-mut64b``)
+     - Before (``so-mut64b``)
      - After (``build/mut/top_mutants``)
      - Bar
    * - all modules
