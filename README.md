@@ -43,7 +43,7 @@ command, last run on ae5d433.
 | bench runs (both levels) | all pass | 12 of 12 | `signoff run --only design,bench`, test command at 17eddce |
 | line and branch coverage | 90% | top 99.8% and 99.8%, engine 100% and 100% | `signoff run --only coverage` at a93811a (runs/coverage.rst) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off run E5 |
-| mutants, top | 85% of 30, 70% of 20 in control | 24 of 30 (80%), 19 of 20 | `signoff run --only mutants` at a93811a (runs/function.rst) |
+| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 20 of 20 | `signoff run --only mutants` with the bench of 0bb8f28 (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
 | engine size (plan) | about 26,000 instances | 34,464 placed (31,367 synthesized) | run E5 |
 | top's own logic (plan) | about 17,000 instances | 25,105 placed before its clock tree | placement at 24ee93c (`build/lead64`) |
@@ -90,9 +90,9 @@ Open, each listed in `signoff/pending` with its figure:
   stacks off M6, or reserving spine tracks for the tree, is the next attempt.
 - The `clk_core` skew over all sinks reached 129 ps on a trial global route
   of the top (100 ps allowed), though 76 to 89 ps on placement estimates.
-- The top's mutants: 24 of 30 caught against 26 needed. Five survivors sit
-  on the engines' odd-sample path, which no top output uses; one changes the
-  gradient only at a margin of exactly 2048 (`runs/function.rst`).
+- The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
+  The five survivors sit on the engines' odd-sample path, which no top
+  output uses (`runs/function.rst`).
 - The frequency loop takes 15 cycles from the last output-buffer read to the
   engines' splitter registers, against 12 in the plan.
 - Both levels are well over the plan's instance estimates, within the
