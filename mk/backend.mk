@@ -1,7 +1,8 @@
 # Back end of both levels: clock tree, routing, fill, GDS
 # A level with a flow/clock_route_<level>.tcl routes its clock nets at the end of the clock tree stage.
 # The ECO stage runs two rounds: the second times the first's new wires on their extracted parasitics.
-# A level with a flow/eco_<level>.tcl runs that script, which wraps flow/eco.tcl, in place of it.
+# A level with a flow/eco_<level>.tcl or flow/finish_<level>.tcl runs that script, which wraps the
+# common one, in place of it.
 
 CELL_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -54,10 +55,11 @@ $(2)/5_3_eco.odb: $(2)/eco.sha
 	LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=5_3_eco_1 ECO_ROUND=2 $(OPENROAD) $(if $(wildcard flow/eco_$(1).tcl),flow/eco_$(1).tcl,flow/eco.tcl) $(2)/logs/eco_2.log
 
 $(2)/finish.sha: FORCE | $(2)/5_3_eco.odb
-	@$(STAMP) $$@ $(2)/5_3_eco.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
+	@$(STAMP) $$@ $(2)/5_3_eco.odb flow/finish.tcl $(wildcard flow/finish_$(1).tcl) flow/corners.tcl $(FLOW_COMMON) \
+		$(3) $(4) $(5) $(REPORTS)
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/finish.sha
-	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/finish.tcl $(2)/logs/finish.log
+	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) $(if $(wildcard flow/finish_$(1).tcl),flow/finish_$(1).tcl,flow/finish.tcl) $(2)/logs/finish.log
 
 $(2)/gds.sha: FORCE | $(2)/6_final.def $(7)
 	@$(STAMP) $$@ $(2)/6_final.def flow/gds.py $(7)

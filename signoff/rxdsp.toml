@@ -2,6 +2,9 @@
 include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp.sources.toml"]
 design = "design.json"
 
+# The top reads eight engines and eight memories flat, so every tool gets four times its time-out
+patience = 4
+
 # Build folder; a run on another tree passes -D build=FOLDER
 [vars]
 build = "build"
@@ -41,6 +44,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched by location after the first global placement; the RTL declares the scan ports and ties their outputs low"
+
+# Register interface: word-aligned full-word writes, no register bit above 26 but bit 31, and every
+# response OKAY (interface specification, Registers)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is word aligned, so the byte offset in the two lowest address bits is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb"]
+reason = "wstrb is ignored: every write is a full word"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "no register has a bit from 27 to 30, and bits that a register does not list ignore writes"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY, including reads and writes outside the register map"
 
 # coef_ack falls one clk_core cycle after coef_req, before the next clk_cfg edge, so the AXI slave's
 # release state never sees it still high
