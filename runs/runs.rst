@@ -346,3 +346,81 @@ and top registers at 450 to 643 ps. Every trunk net came out within a few
 microns of its straight run (105 um for each spine segment, against 349 um
 in T4). The clock tree stage now ends with this routing of the clock nets
 (``flow/clock_route_rxdsp.tcl``).
+
+Run T7 is the top of the clean build in ``build/``, from the clock tree on,
+with the scripts of 663888c (clock nets routed first, nets over 150 um
+buffered), the ECO of 86d488e and the finish of cdd7864, on the views of
+run E6 (``make gds-top``). Each figure below comes from the stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Cells
+     - Notes
+   * - clock tree (placement estimates)
+     - -55.6 ps
+     - -80.3 ps
+     - 33,418
+     - 826 clock nets then routed alone: no violation
+   * - global route
+     - -42.9 ps
+     - -56.5 ps
+     - 33,880
+     - no overflow after 30 extra iterations (14.1 minutes); the clock nets,
+       already routed, have no global-route estimate here
+   * - detailed route, extracted
+     - -6.9 ps
+     - -76.5 ps
+     - 
+     - no violation (about 45 minutes, 74 stubborn markers cleared late)
+   * - ECO round 1
+     - 
+     - 
+     - 
+     - 13 hold buffers (307 endpoints), setup repaired; 1,060 nets rerouted,
+       no violation. The first attempt, without the top's ECO wrapper,
+       rerouted 2,110 nets and stopped with GRT-0116
+   * - ECO round 2
+     - +7.3 ps
+     - -20.2 ps
+     - 
+     - 13 more hold buffers, 38 nets rerouted, no violation
+   * - finish, extracted
+     - +7.4 ps
+     - +3.3 ps
+     - 34,431
+     - utilization of the free rows 27.4%, SLVT 2.5%
+
+The arrival check on the final database with its extracted parasitics
+(``make clock-arrival-top``) reads, at SS and FF: regional gates within
+11.4 and 8.7 ps, ``clk_core`` insertion 547.2 and 361.2 ps, skew over the
+engines' flops, the top's registers and memories 77.2 and 60.3 ps, and
+``clk_cfg`` insertion 493.9 and 301.7 ps; every target passes. The trunk's
+13 nets hold 806 um of wire, 98% of it on M6 and M7 (``make check-layout``).
+
+The whole sign-off run on T7 (``signoff run signoff/rxdsp.toml -j 8
+--record``, ``build/signoff/rxdsp``) gives SIGNOFF FAIL: 21 checks pass,
+among them lvs, equiv, rtl, structure, routing, size, placement, grid,
+macros, corners, parasitics, sdc, constrained, exceptions, power, bench,
+coverage, levels and goals; mutants stays open on its pending row; gatesim,
+crossings, ir, drc, slack, clocks and electrical fail. Its figures went into
+``runs/signoff.csv``. The crossings failed only because the configuration
+listed no scheme; with the eight entries now in ``signoff/rxdsp.toml`` the
+check passes (``signoff run signoff/rxdsp.toml --only crossings``, out
+``build/so_top_cross``). Each other failure is described in
+``signoff/pending``. Main figures: setup slack at SS -9.5 ps in function
+mode, hold -5.1 ps at FF in function mode and -270 ps at SS in shift mode,
+233 mW on the workload (each engine counted at its own 18.8 mW), static drop
+5.24% (VSS), 34,431 placed instances, 318 mm of signal wire, no router
+violation.
+
+Flat timing on T7's final netlists and the sign-off parasitics of both levels
+(``make flat-timing``) reads, in function mode, setup -51.0 ps at SS on four
+scan inputs into the east engines' first flops and hold -6.4 ps at FF on the
+``cfg_phase`` port; in shift mode hold -270.1 ps at SS and -192.7 ps at FF.
+The SLVT share over the top and the eight engine copies is 1.86% (``make
+vt-share``). The top's flush check passes on the final netlist (``make
+scan-flush-top``).

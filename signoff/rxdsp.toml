@@ -45,6 +45,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched by location after the first global placement; the RTL declares the scan ports and ties their outputs low"
 
+# Clock-domain crossings (specification, Converter FIFO and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_converter_fifo.write_gray[*]_reg"]
+reason = "the FIFO's write pointer crosses to clk_core in Gray code through a two-register synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_converter_fifo.read_gray[*]_reg"]
+reason = "the FIFO's read pointer crosses to clk_adc in Gray code through a two-register synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_round_control.accept_reg"]
+reason = "the accept level, which changes only between blocks of converter words, crosses to clk_adc through a two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "asserted asynchronously and released through the clk_core reset synchronizer and the FIFO's read-side one"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+reason = "asserted asynchronously and released through the FIFO's read-side and write-side reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+reason = "asserted asynchronously and released through the divider's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_fifo_write_reset.rst_out_n_reg"]
+reason = "the FIFO's write-side reset reaches clk_core only through the write-ready synchronizer, which holds the read side empty until the write side has left its reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_converter_fifo.entries[*][*]_reg"]
+to = ["u_converter_fifo.word_data[*]_reg"]
+reason = "an entry is read only after the write pointer that covers it has passed its synchronizer, two clk_core cycles after the write"
+
 # Register interface: word-aligned full-word writes, no register bit above 26 but bit 31, and every
 # response OKAY (interface specification, Registers)
 [[allow]]

@@ -13,11 +13,17 @@ length `FFT_LENGTH` is 64.
 ![Top level after placement: eight engines in two rows around the spine of SRAMs](runs/rxdsp_placed.png)
 
 The design is **not signed off**. The engine is routed to GDS and its whole
-sign-off run gives **SIGNOFF PASS** (runs E5 and E6, the latter at 078a314); the top is placed, its clock trunk is
-built to the plan and a scratch run routed it without overflow or DRC
-violations, but with hold at FF at -206 ps, because the router detours the
-clock trunk around the spine's crowded M6. The top's ECO, GDS and whole
-sign-off run are the open work (see Status).
+sign-off run gives **SIGNOFF PASS** (runs E5 and E6, the latter at 078a314).
+The top is routed to GDS as well (run T7, from the clock tree on at 663888c
+to cdd7864): its clock nets are routed ahead of every other net, every clock
+target of the trunk plan is met on the extracted top, and the finished top
+reads +7.4 ps of setup at SS and +3.3 ps of hold at FF in the flow. Its whole
+sign-off run gives **SIGNOFF FAIL**: LVS, equivalence and 19 other checks
+pass, while gate-level simulation, static drop, DRC, slack, clocks and
+electrical rules fail, each listed in `signoff/pending` with its cause (see
+Status).
+
+![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
 **RTL freeze** is declared at commit 17eddce: the RTL of both levels has not
 changed since. The die outline that the engines at 60% utilization give
@@ -29,24 +35,26 @@ configurations.
 
 Each figure names the run that gave it; the runs are described in `runs/`.
 Runs and their commits: E4 at 112f1e4, E5 at 83a9ed5 and E6 at 078a314 (the
-clean build in `build/`, E6 with E5's figures); the placement in
-`build/lead64` at 24ee93c; C1, T4 and T5 are scratch builds of the top, C1
-from the working tree between 17eddce and 112f1e4, T4 with the scripts
-committed in 00f8849 and T5 with the trial trunk described in
-`runs/runs.rst`. The bench, coverage and mutant figures come from the test
-command, last run on ae5d433.
+clean build in `build/`, E6 with E5's figures); T7, the top in the same
+build, from its clock tree on with the scripts of 663888c, the ECO of
+86d488e and the finish of cdd7864 (placed at 5f61c7d, in run T6, whose own
+back end stopped at global route); the placement in `build/lead64` at
+24ee93c; C1, T4 and T5 are scratch builds of the top, C1 from the working
+tree between 17eddce and 112f1e4, T4 with the scripts committed in 00f8849
+and T5 with the trial trunk described in `runs/runs.rst`. The bench and
+coverage figures come from the test command and T7's sign-off run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, test command at 17eddce |
 | cycles between block starts | at most 64 | 32 | same run |
-| bench runs (both levels) | all pass | 12 of 12 | `signoff run --only design,bench`, test command at 17eddce |
-| line and branch coverage | 90% | top 99.8% and 99.8%, engine 100% and 100% | `signoff run --only coverage` at a93811a (runs/coverage.rst) |
+| bench runs (both levels) | all pass | 12 of 12 | run T7's whole sign-off (bench of 0bb8f28) and the test command |
+| line and branch coverage | 90% | top 99.8% and 99.8%, engine 100% and 100% | run T7's whole sign-off for the top, run E6's for the engine (runs/coverage.rst) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off run E5 |
 | mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 20 of 20 | `signoff run --only mutants` with the bench of 0bb8f28 (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
 | engine size (plan) | about 26,000 instances | 34,464 placed (31,367 synthesized) | run E5 |
-| top's own logic (plan) | about 17,000 instances | 25,105 placed before its clock tree | placement at 24ee93c (`build/lead64`) |
+| top's own logic (plan) | about 17,000 instances | 23,177 logic cells synthesized; 34,431 placed with clock trees, repair and ECO | run T7 |
 | engine setup slack, routed, SS with OCV | 0 | +24.4 ps | run E5, whole sign-off |
 | engine hold slack, routed, FF | 0 | +4.9 ps | run E5, whole sign-off |
 | engine static drop | 0.5% | 0.10% | run E5, whole sign-off |
@@ -57,13 +65,20 @@ command, last run on ae5d433.
 | top setup slack after placement, SS with OCV | no worse than -50 ps | -1.2 ps | same placement |
 | regional gates' arrival spread | 30 ps | 1.2 ps (SS), 0.8 ps (FF) | trunk run C1, placement estimates (runs/clock_trunk.rst) |
 | `clk_core` insertion, all sinks | 600 ps | 491 ps (SS) | trunk run C1 |
-| `clk_core` skew, all sinks | 100 ps | 76 ps at C1, 89 ps at T4 (placement estimates); not measured after routing | trunk run C1, top run T4 (open) |
-| top after detailed routing | no violation, slack 0 | 0 DRC, setup +8.1 ps, hold -206 ps at FF | top run T4, scratch build (open) |
-| `clk_cfg` insertion | 715 ps | 449 ps (SS) | trunk run C1 |
-| SLVT share, all instances | at most 25% | 1.8% in the engine (run E5); both levels not counted on final databases | `make vt-share` not run on a final top |
+| regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF) | run T7, extracted (`make clock-arrival-top`) |
+| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS) | run T7, extracted |
+| `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open) | run T7, extracted; flat timing |
+| `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS) | run T7, extracted |
+| top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
+| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open) | run T7, whole sign-off |
+| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open) | run T7, whole sign-off |
+| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open) | run T7, whole sign-off |
+| flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open) | `make flat-timing` on run T7 |
+| SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies | `make vt-share` on runs E6 and T7 |
+| power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
 | scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, test command at 17eddce |
-| top routing, GDS, IR drop, DRC, LVS, idle power, flat timing | see the specification | not run on a final top | open |
+| idle power, standard cells asleep against full load | at most 15% | engine 0.11 mW against 25.1 mW; top not computed, since its sleep run fails in gate-level simulation (open) | `signoff run scripts/idle_power.toml` on runs E6 and T7 |
 
 ## Status
 
@@ -71,25 +86,38 @@ Closed in this state: the specification with its derivations and the review
 table; the reference model; the complete RTL of both levels at a block
 length of 64; the self-checking bench (twelve runs) with coverage above 90%
 at both levels; the four-state reset check; constraints of both levels in
-both modes; scan insertion with a flush check of every chain; the engine's
-clock tree, routing, ECO, fill, GDS and views; the top's clock trunk and
-tree to the plan with an arrival check; the own checks of the targets that
-the sign-off command does not measure, each with a self-test on a bad input.
+both modes; scan insertion with a flush check of every chain, passing on
+both final netlists; the engine to GDS with SIGNOFF PASS; the top to GDS,
+with its clock trunk and tree to the plan, its clock nets routed first, and
+every clock target met on the extracted top; the crossings of the top listed
+and passing; the own checks of the targets that the sign-off command does
+not measure, each with a self-test on a bad input.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure (run T7):
 
-- The top: its ECO, fill, GDS and whole sign-off run in both modes, and with
-  them the top's IR drop, idle power, flat timing, the clock arrival after
-  routing and the SLVT share over both levels. In run T4 global routing
-  detours the trunk and the top's upper tree around the spine, where M6 is
-  the only horizontal layer over the memories and is shared with the buses
-  and the M5-to-M8 via stacks: hold at FF reaches -206 ps after detailed
-  routing. A trunk over the south engine row removed the trunk's own
-  detours in run T5 but left the top's register tree in the spine spread by
-  more than 100 ps (hold -167 ps at global route); keeping the memories' via
-  stacks off M6, or reserving spine tracks for the tree, is the next attempt.
-- The `clk_core` skew over all sinks reached 129 ps on a trial global route
-  of the top (100 ps allowed), though 76 to 89 ps on placement estimates.
+- Gate-level simulation of the top: the tests `sleep` and `axi_coef` fail on
+  both the synthesized and the final netlist, at the first read of the
+  coefficient window; the other ten pass, and the RTL bench and the
+  equivalence check pass. The cause is not found yet. Until it is, the top's
+  idle power cannot be measured, since its sleep run is the failing test.
+- Static drop at the top: 5.24% on VSS and 3.75% on VDD against 2.0%, at the
+  spine's memories, whose M5 straps are thin; the M8 and M9 straps are still
+  to be sized from this run.
+- DRC at the top: the grid's M5-to-M8 via stacks leave M6 pads taller than
+  the 640 nm that M6.W.2 allows (1,203 markers in the sampled windows).
+- Slack: in function mode two scan outputs of engine 7 miss setup by up to
+  9.5 ps and five scan inputs miss hold by up to 5.1 ps at FF. In shift mode
+  every domain clocks from `clk_scan` without the trunk's delay, and the
+  shift constraints carry none of the function mode's crossing exceptions,
+  so crossings from `clk_cfg` and `clk_adc` registers into `clk_core` ones
+  miss hold by up to 270 ps.
+- Clocks and port skew: synthesis merged the `cfg_phase` output register with
+  the `clk_cfg` divider, which the trunk clocks ahead of the tree, so that
+  port's register sits 291 ps from the mean arrival (50 ps allowed), and the
+  skew over all `clk_core` sinks counted with the divider is 343 ps.
+- Electrical: the scan-enable buffers that scan insertion adds are not
+  repaired (slew up to 797 ps on SE pins), and `clk_scan` has no input
+  buffer.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
   The five survivors sit on the engines' odd-sample path, which no top
   output uses (`runs/function.rst`).
@@ -97,6 +125,10 @@ Open, each listed in `signoff/pending` with its figure:
   engines' splitter registers, against 12 in the plan.
 - Both levels are well over the plan's instance estimates, within the
   locked limits.
+
+The fixes for the shift constraints, the grid and the divider each change an
+input of the top's floorplan or synthesis, so they need the top rebuilt
+from there; that rebuild is the next work.
 
 The top's feed points for the drop analysis model the chip grid landing on
 the M9 straps as points spread over each landing site, not one point a
