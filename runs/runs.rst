@@ -424,3 +424,16 @@ scan inputs into the east engines' first flops and hold -6.4 ps at FF on the
 The SLVT share over the top and the eight engine copies is 1.86% (``make
 vt-share``). The top's flush check passes on the final netlist (``make
 scan-flush-top``).
+
+After the whole run, two checks that failed in it pass on T7 with changes to
+the top's configuration alone. The crossings pass with eight ``[[crossing]]``
+entries (``--only crossings``, out ``build/so_top_cross``). Gate-level
+simulation failed on the tests ``sleep`` and ``axi_coef`` on both netlists:
+the ``clk_cfg`` divider is a flip-flop on ``clk_core``, and with no delay on
+any flip-flop its ``clk_cfg`` edge and the new outputs of the ``clk_core``
+registers come in the same instant, so the ``clk_cfg`` registers took the new
+values. With every flip-flop's output 20 ps after its edge and the divider's
+after 1 ps (``[sim] delay_ps``), all twelve tests pass on both netlists
+(``--only gatesim``, out ``build/so_top_gatesim``). In scratch runs, 20 ps on
+every flip-flop with the divider included failed as before, and the divider
+alone at 1 ps let ``axi_coef`` pass on the synthesized netlist.

@@ -38,6 +38,13 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [sim]
 models = ["sim/ICGx2_ASAP7_75t_L.sv", "sim/AO22x2_ASAP7_75t_L.v", "sim/INVx1_ASAP7_75t_L.v"]
+# The clk_cfg divider is a flip-flop on clk_core. With no delay on any flip-flop, the clk_cfg edge
+# that it makes and the new outputs of the clk_core registers come in the same instant, and the
+# clk_cfg registers take the new values: the coefficient reads of the tests axi_coef and sleep then
+# failed on both netlists (run T7). In silicon the clk_cfg tree is balanced to clk_core's, and hold
+# from clk_core into clk_cfg registers is met at every corner. Every flip-flop's output therefore
+# changes 20 ps after its clock edge, the divider's after 1 ps.
+delay_ps = {"DFF*" = 20, "SDF*" = 20, "u_clocking.divider_reg" = 1}
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

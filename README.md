@@ -19,9 +19,10 @@ to cdd7864): its clock nets are routed ahead of every other net, every clock
 target of the trunk plan is met on the extracted top, and the finished top
 reads +7.4 ps of setup at SS and +3.3 ps of hold at FF in the flow. Its whole
 sign-off run gives **SIGNOFF FAIL**: LVS, equivalence and 19 other checks
-pass, while gate-level simulation, static drop, DRC, slack, clocks and
-electrical rules fail, each listed in `signoff/pending` with its cause (see
-Status).
+pass, while static drop, DRC, slack, clocks and electrical rules fail, each
+listed in `signoff/pending` with its cause (see Status). Gate-level
+simulation and the crossings, which also failed in that run, pass since
+(see Status).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
@@ -95,11 +96,6 @@ not measure, each with a self-test on a bad input.
 
 Open, each listed in `signoff/pending` with its figure (run T7):
 
-- Gate-level simulation of the top: the tests `sleep` and `axi_coef` fail on
-  both the synthesized and the final netlist, at the first read of the
-  coefficient window; the other ten pass, and the RTL bench and the
-  equivalence check pass. The cause is not found yet. Until it is, the top's
-  idle power cannot be measured, since its sleep run is the failing test.
 - Static drop at the top: 5.24% on VSS and 3.75% on VDD against 2.0%, at the
   spine's memories, whose M5 straps are thin; the M8 and M9 straps are still
   to be sized from this run.
@@ -129,6 +125,20 @@ Open, each listed in `signoff/pending` with its figure (run T7):
 The fixes for the shift constraints, the grid and the divider each change an
 input of the top's floorplan or synthesis, so they need the top rebuilt
 from there; that rebuild is the next work.
+
+Gate-level simulation of the top failed in run T7's whole sign-off run on
+the tests `sleep` and `axi_coef`, on both the synthesized and the final
+netlist. The `clk_cfg` divider is a flip-flop on `clk_core`; with no delay on
+any flip-flop, its `clk_cfg` edge and the new outputs of the `clk_core`
+registers come in the same instant, and the `clk_cfg` registers took the
+new values. With every flip-flop's output 20 ps after its edge and the
+divider's after 1 ps (`[sim] delay_ps` in `signoff/rxdsp.toml`), which
+matches the balanced trees and the hold that timing meets, all twelve tests
+pass on both netlists (`signoff run signoff/rxdsp.toml --only gatesim`, out
+`build/so_top_gatesim`, 24 of 24 runs). In scratch runs, 20 ps on every
+flip-flop, the divider included, left both tests failing as before, and
+shortening the divider's alone to 1 ps let `axi_coef` pass on the
+synthesized netlist.
 
 The top's feed points for the drop analysis model the chip grid landing on
 the M9 straps as points spread over each landing site, not one point a
