@@ -437,3 +437,12 @@ after 1 ps (``[sim] delay_ps``), all twelve tests pass on both netlists
 (``--only gatesim``, out ``build/so_top_gatesim``). In scratch runs, 20 ps on
 every flip-flop with the divider included failed as before, and the divider
 alone at 1 ps let ``axi_coef`` pass on the synthesized netlist.
+
+The idle-power check (the runs of ``make idle-power``: the command's power
+check over the bench's sleep and load windows of the ``sleep`` and
+``workload`` tests, then ``scripts/idle_power.py``) reads, on E6 and T7 with
+the gate-level delays above: the top's own standard cells 4.41 mW asleep
+against 19.23 mW at full load, each engine 0.11 mW against 25.12 mW, so
+5.31 mW against 220.18 mW over both levels, 2.4% (limit 15%). The script
+first stopped on the command's report, whose figures are objects holding
+their value; it now reads both forms.

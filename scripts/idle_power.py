@@ -24,7 +24,12 @@ def standard_cell_power(run):
     if power.get("status") != "pass":
         reasons = "; ".join(item.get("text", "") for item in power.get("items", []) if item.get("status") != "pass")
         fail(f"the power check of {run} did not pass ({power.get('status', 'not run')}): {reasons}")
-    figures = {**report.get("figures", {}), **power.get("figures", {})}
+    # A figure is a number, or an object that holds it under "value"
+    figures = {}
+    for name, figure in {**report.get("figures", {}), **power.get("figures", {})}.items():
+        figures[name] = figure.get("value") if isinstance(figure, dict) else figure
+        if not isinstance(figures[name], (int, float)):
+            fail(f"{report_path} gives the figure {name} as {figure!r}")
     for name in ("power_mw", "workload_ns"):
         if name not in figures:
             fail(f"{report_path} has no figure {name}")

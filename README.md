@@ -79,7 +79,7 @@ coverage figures come from the test command and T7's sign-off run.
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
 | scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, test command at 17eddce |
-| idle power, standard cells asleep against full load | at most 15% | engine 0.11 mW against 25.1 mW; top not computed, since its sleep run fails in gate-level simulation (open) | `signoff run scripts/idle_power.toml` on runs E6 and T7 |
+| idle power, standard cells asleep against full load | at most 15% | 5.31 mW against 220.2 mW, 2.4% (the top's own cells 4.41 against 19.23 mW, each engine 0.11 against 25.1 mW) | `make idle-power`'s runs on E6 and T7, with the gate-level delays of d9a1b0e |
 
 ## Status
 
