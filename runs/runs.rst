@@ -446,3 +446,18 @@ against 19.23 mW at full load, each engine 0.11 mW against 25.12 mW, so
 5.31 mW against 220.18 mW over both levels, 2.4% (limit 15%). The script
 first stopped on the command's report, whose figures are objects holding
 their value; it now reads both forms.
+
+Two trials took T7's routed top through a wider ECO in a scratch build
+(``/var/cache/tarqeq-build/t8``), with the top's ECO wrapper extended to
+repair the scan-test nets before timing repair: ``repair_design`` with the
+test ports free of their case analysis, and an input buffer on ``clk_scan``
+beside its pin. With ``scan_en`` alone freed (and a hold margin 10 ps
+higher, 181 hold buffers) the first round's detailed routing stopped with
+DRT-1231 on two pins without an access point. With ``scan_en`` and
+``scan_mode`` freed and the usual margin, the ECO repaired 25 nets with 40
+buffers and 291 hold buffers, and the finished top read +6.3 ps of setup and
++0.4 ps of hold in the flow; in its sign-off run the SE-pin slew and the
+scan-enable buffers' load were within their limits, but the ``clk_scan``
+net from the new buffer to the ``clk_cfg`` and ``clk_adc`` muxes, which the
+flow keeps untouched as a clock root, still reached 585 ps of slew, and the
+slack misses stayed as in T7. Neither trial is landed.

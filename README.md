@@ -113,7 +113,9 @@ Open, each listed in `signoff/pending` with its figure (run T7):
   skew over all `clk_core` sinks counted with the divider is 343 ps.
 - Electrical: the scan-enable buffers that scan insertion adds are not
   repaired (slew up to 797 ps on SE pins), and `clk_scan` has no input
-  buffer.
+  buffer. A trial ECO that repairs the test ports' nets with them free met
+  the SE-pin limits, but left the buffered `clk_scan` net to the `clk_cfg`
+  and `clk_adc` muxes at 585 ps of slew; it is not landed.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
   The five survivors sit on the engines' odd-sample path, which no top
   output uses (`runs/function.rst`).
