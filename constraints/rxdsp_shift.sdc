@@ -6,6 +6,15 @@ create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 30 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
+# The clk_cfg and clk_adc trees take clk_scan at their own root muxes
+# Named apart from the clk_core trunk, so that the crossings below can be told from it
+create_generated_clock -name scan_cfg -source [get_ports clk_scan] -divide_by 1 \
+  [get_pins u_clocking.u_cfg_mux.u_cell/Y]
+create_generated_clock -name scan_adc -source [get_ports clk_scan] -divide_by 1 \
+  [get_pins u_clocking.u_adc_mux.u_cell/Y]
+set_clock_uncertainty -setup 30 [get_clocks {scan_cfg scan_adc}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_cfg scan_adc}]
+
 # Hold scan_mode at 1, so that the root muxes select clk_scan
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -40,3 +49,21 @@ set_input_delay {*}$scan -max 5000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 5000 $outputs
 set_output_delay {*}$scan -min 0 $outputs
+
+# Asynchronous resets
+set async_resets [get_ports {rst_core_n rst_adc_n s_axi_aresetn}]
+set_input_delay {*}$scan -max 0 $async_resets
+set_input_delay {*}$scan -min 0 $async_resets
+
+# Bound reset assertion into the synchronizers by one clk_core period, as in function mode
+set_max_delay -ignore_clock_latency 1000 -from $async_resets
+
+# Release is retimed by the synchronizers, so no hold requirement applies
+set_false_path -hold -from $async_resets
+
+# Crossings of function mode between the clk_cfg or clk_adc registers and the clk_core ones
+# In shift these trees take clk_scan ahead of the trunk, so their registers launch up to 270 ps
+# before the clk_core registers capture (run T7). No such path ends where shift captures: every
+# chain stays on one tree, and SE at 1 selects each scan flop's scan input over its data input.
+# scripts/check_shift_crossings.tcl proves both on the layout's netlist.
+set_false_path -hold -from [get_clocks {scan_cfg scan_adc}] -to [get_clocks clk_scan]

@@ -147,7 +147,24 @@ detailed_placement
 # unbuffered (411 ps of wire at SS in run T6's global route).
 puts "cts: repair_timing"
 estimate_parasitics -placement
+
+# Buffer clk_scan beside its pin
+# Placement's buffer_ports leaves this port alone, since it reaches clock pins.
+set clk_scan_port [[ord::get_db_block] findBTerm clk_scan]
+set clk_scan_loads [[$clk_scan_port getNet] getITerms]
+if {[llength $clk_scan_loads] != 1 || ![string match BUF* [[[[lindex $clk_scan_loads 0] getInst] getMaster] getName]]} {
+  insert_buffer -net [[$clk_scan_port getNet] getName] -buffer_cell $port_driver \
+    -location [box_centre [$clk_scan_port getBBox]] -buffer_name clk_scan_input -net_name clk_scan_input
+  puts "cts: clk_scan buffered beside its pin"
+}
+
+# Repair slew, capacitance and long wires with scan_en and scan_mode free
+# Both modes hold them by case analysis, so repair would pass their nets by: the scan-enable buffers
+# of scan insertion reached 797 ps of slew on SE pins in run T7.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
 repair_design -max_wire_length 150
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $tree_hold_margin
 

@@ -6,6 +6,12 @@ set black_boxes {rxdsp_engine}
 set abc_delay_ps 700
 set clock_gate_min_flops 4
 
+# Registers that synthesis must not merge
+# The cfg_phase port register holds the same value as the clk_cfg divider. Merged, the port is
+# driven from the divider, which the trunk clocks at the tree centre ahead of the tree, and the
+# port's register sits 291 ps from the mean arrival (run T7).
+set keep_registers {u_clocking.divider u_clocking.cfg_phase}
+
 # Constraints
 set sdc_func constraints/rxdsp_func.sdc
 set sdc_shift constraints/rxdsp_shift.sdc
@@ -16,8 +22,10 @@ set max_routing_layer M7
 set supply_pin_layer M9
 set strap_layers {M8 M9}
 
-# Clock inputs of the root scan muxes, kept as built
-set clock_root_pins {*_mux.u_cell/A1 *_mux.u_cell/B1}
+# Functional clock inputs of the root scan muxes, kept as built
+# The clk_scan inputs are left to repair, which buffers the net from the clk_scan pin to the three
+# muxes (585 ps of slew with it untouched, in a trial on run T7).
+set clock_root_pins {*_mux.u_cell/A1}
 
 # Floorplan table: die width 4 w + 3 channels + 2 side margins, height 2 h + spine + 2 edge margins
 set channel_max 12.0
@@ -60,7 +68,10 @@ set centre_span 60.0
 # one strap of each net.
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0}
-set m8_strap {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0}
+# M8 straps stay within M6's 640 nm width limit, since the M5-to-M8 via stacks take their height
+# in M6 pads (1,203 M6.W.2 markers with 1.6 um straps, run T7). Twice as many cross each memory,
+# which halves the run of its thin M5 straps from the stacks to its supply pins.
+set m8_strap {-width 0.6 -spacing 2.1 -pitch 5.4 -offset 2.0}
 set m9_strap {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0}
 set memory_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 set cut_pitch {0.114 0.114}

@@ -27,6 +27,13 @@ foreach name $black_boxes {
   blackbox $name
 }
 
+# Keep the registers that the level's settings name apart from equal ones
+if {[info exists keep_registers]} {
+  foreach name $keep_registers {
+    setattr -set keep 1 "c:\$driver\$$name"
+  }
+}
+
 # Map memories to flops, one word per array element
 # Run synth's memory steps here without opt_mem_widen, because it merges the words of an array
 # whose ports are all wide (a delay line or a staging buffer), and the flops would lose the

@@ -6,7 +6,16 @@ LAYOUT_STAGE ?= 6_final
 ENGINE_LAYOUT ?= $(ENGINE_DIR)/$(LAYOUT_STAGE).odb
 TOP_LAYOUT ?= $(TOP_DIR)/$(LAYOUT_STAGE).odb
 
-.PHONY: flat-timing idle-power vt-share check-layout own-checks-selftest
+.PHONY: flat-timing idle-power vt-share check-layout shift-crossings own-checks-selftest
+
+# Shift-mode crossings: the scan flops' select in the kit, and the endpoints that the shift
+# constraints' hold exception covers on the final top
+SEQ_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib)
+SHIFT_CROSSINGS := LEVEL=$(TOP) OUT_DIR=$(TOP_DIR) $(OPENROAD) scripts/check_shift_crossings.tcl
+
+shift-crossings: $(TOP_LAYOUT) $(ENGINE_VIEWS)
+	python3 scripts/prove_scan_select.py $(SEQ_LIBS)
+	STAGE=$(LAYOUT_STAGE) $(SHIFT_CROSSINGS) $(CHECKS_DIR)/logs/shift_crossings.log
 
 # Flat timing from the final netlists and parasitics of both levels' whole sign-off runs
 flat-timing: | $(LIB_DIR)/unpacked
@@ -83,4 +92,12 @@ own-checks-selftest: | $(LIB_DIR)/unpacked
 	@echo "selftest: layout checks on the placed top, which has no wires"
 	! LEVEL=$(TOP) ODB=$(TOP_DIR)/4_place.odb $(OPENROAD) scripts/check_layout.tcl $(SELFTEST_DIR)/layout.log > /dev/null
 	grep "layout: FAIL routed" $(SELFTEST_DIR)/layout.log
+	@echo "selftest: scan-select proof on a scan flop whose D passes with SE at 1"
+	sed 's/(!D \* !SE) + (!D \* !SI) + (SE \* !SI)/(!D * !SE) + (!D * !SI)/' \
+		$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib > $(SELFTEST_DIR)/scan_select.lib
+	! python3 scripts/prove_scan_select.py $(SELFTEST_DIR)/scan_select.lib > $(SELFTEST_DIR)/scan_select.log 2>&1
+	grep "scan: FAIL .* D reaches the next state" $(SELFTEST_DIR)/scan_select.log
+	@echo "selftest: shift crossings with a chain that crosses from clk_cfg to clk_core"
+	! DEFECT=cross_chain STAGE=5_cts $(SHIFT_CROSSINGS) $(SELFTEST_DIR)/shift_crossings.log > /dev/null
+	grep "shift: FAIL .* is an endpoint that shift captures" $(SELFTEST_DIR)/shift_crossings.log
 	@echo "selftest: every check failed on its bad input"

@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SOURCES := signoff/$(TOP).sources.toml
 OWN_CHECKS := fourstate scan-flush-engine scan-flush-top clock-arrival-top flat-timing idle-power \
-	vt-share check-layout
+	vt-share check-layout shift-crossings
 SELF_TESTS := scan-flush-selftest clock-arrival-selftest own-checks-selftest
 
 .PHONY: signoff signoff-engine signoff-top own-checks sources
