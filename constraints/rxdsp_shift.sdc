@@ -63,7 +63,8 @@ set_false_path -hold -from $async_resets
 
 # Crossings of function mode between the clk_cfg or clk_adc registers and the clk_core ones
 # In shift these trees take clk_scan ahead of the trunk, so their registers launch up to 270 ps
-# before the clk_core registers capture (run T7). No such path ends where shift captures: every
-# chain stays on one tree, and SE at 1 selects each scan flop's scan input over its data input.
+# before the clk_core registers capture (run T7). No such path into a register ends where shift
+# captures: every chain stays on one tree, and SE at 1 selects each scan flop's scan input over its
+# data input. Ports keep their hold check.
 # scripts/check_shift_crossings.tcl proves both on the layout's netlist.
-set_false_path -hold -from [get_clocks {scan_cfg scan_adc}] -to [get_clocks clk_scan]
+set_false_path -hold -from [get_clocks {scan_cfg scan_adc}] -to [all_registers -clock clk_scan]

@@ -65,7 +65,7 @@ set enable_nets [scan_enable_nets]
 puts "shift: scan_en reaches [dict size $enable_nets] nets through buffers"
 
 # Endpoints of every path that the exception covers
-set paths [find_timing_paths -from [get_clocks {scan_cfg scan_adc}] -to [get_clocks clk_scan] \
+set paths [find_timing_paths -from [get_clocks {scan_cfg scan_adc}] -to [all_registers -clock clk_scan] \
   -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 if {[llength $paths] == 0} {
   error "shift: no path from scan_cfg or scan_adc to clk_scan, so the exception matches nothing"
@@ -77,6 +77,11 @@ set faults 0
 foreach path $paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    puts "shift: FAIL $name is a port, which shift drives"
+    incr faults
+    continue
+  }
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   set master [[$inst getMaster] getName]
   set port [get_property $pin lib_pin_name]
