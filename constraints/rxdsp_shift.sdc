@@ -65,6 +65,17 @@ set_false_path -hold -from $async_resets
 # In shift these trees take clk_scan ahead of the trunk, so their registers launch up to 270 ps
 # before the clk_core registers capture (run T7). No such path into a register ends where shift
 # captures: every chain stays on one tree, and SE at 1 selects each scan flop's scan input over its
-# data input. Ports keep their hold check.
+# data input. Ports keep their hold check. all_registers counts the two trees' registers under
+# clk_scan as well, since it is their master, so they are taken out of the endpoints.
 # scripts/check_shift_crossings.tcl proves both on the layout's netlist.
-set_false_path -hold -from [get_clocks {scan_cfg scan_adc}] -to [all_registers -clock clk_scan]
+set branch_registers {}
+foreach register [all_registers -clock {scan_cfg scan_adc}] {
+  dict set branch_registers [get_full_name $register] 1
+}
+set core_registers {}
+foreach register [all_registers -clock clk_scan] {
+  if {![dict exists $branch_registers [get_full_name $register]]} {
+    lappend core_registers $register
+  }
+}
+set_false_path -hold -from [get_clocks {scan_cfg scan_adc}] -to $core_registers

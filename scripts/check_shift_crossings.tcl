@@ -23,9 +23,9 @@ if {[info exists ::env(DEFECT)] && $::env(DEFECT) ne ""} {
   if {$::env(DEFECT) ne "cross_chain"} {
     error "shift: unknown defect $::env(DEFECT)"
   }
-  set source [$block findInst [get_full_name [lindex [all_registers -clock scan_cfg -cells] 0]]]
+  set source [sta::sta_to_db_inst [lindex [all_registers -clock scan_cfg -cells] 0]]
   foreach cell [all_registers -clock clk_scan -cells] {
-    set victim [$block findInst [get_full_name $cell]]
+    set victim [sta::sta_to_db_inst $cell]
     if {[string match SDF* [[$victim getMaster] getName]]} {
       break
     }
@@ -65,7 +65,7 @@ set enable_nets [scan_enable_nets]
 puts "shift: scan_en reaches [dict size $enable_nets] nets through buffers"
 
 # Endpoints of every path that the exception covers
-set paths [find_timing_paths -from [get_clocks {scan_cfg scan_adc}] -to [all_registers -clock clk_scan] \
+set paths [find_timing_paths -from [get_clocks {scan_cfg scan_adc}] -to $core_registers \
   -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 if {[llength $paths] == 0} {
   error "shift: no path from scan_cfg or scan_adc to clk_scan, so the exception matches nothing"
@@ -82,7 +82,7 @@ foreach path $paths {
     incr faults
     continue
   }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [[$inst getMaster] getName]
   set port [get_property $pin lib_pin_name]
   set kind ""
