@@ -350,3 +350,27 @@ have not been measured. The idle-power check has not run, for want of final
 databases and of the bench's window figures. The layout check has not seen a
 routed top, so the trunk's layers and the top's highest signal layer are
 unchecked.
+
+Shift-mode crossings
+--------------------
+
+The shift constraints drop hold from the ``clk_cfg`` and ``clk_adc`` trees,
+which take ``clk_scan`` ahead of the trunk in shift, to the ``clk_core``
+registers. ``make shift-crossings`` proves that this is safe in two steps.
+``scripts/prove_scan_select.py`` evaluates the next state of every scan flop
+in the kit's Liberty files over each value of D and SI with SE at 1, and
+fails where D changes it (72 cells in 9 files pass).
+``scripts/check_shift_crossings.tcl`` then reads the top's database with the
+shift constraints, lists the endpoints of every path that the exception
+covers, and fails on any endpoint that shift captures: a port, a scan input,
+a clock pin, or a clock gate's enable whose test enable is not on
+``scan_en``. It also fails on any scan flop whose SE is not on ``scan_en``.
+Engine data inputs are accepted on the engine's own shift constraints, which
+are not read here.
+
+On run T8's clock tree database the check passes with 515 endpoints. Its
+self-test in ``make own-checks-selftest`` joins a ``clk_core`` scan flop's
+scan input to a ``clk_cfg`` register and must fail, which it does
+(``engine_column[0].u_column.deal_data_north[0]_reg/SI``). The scan-select
+proof must fail on a copy of the RVT SS Liberty whose scan flops pass D with
+SE at 1, which it does (8 cases). The check has not run on a routed top.

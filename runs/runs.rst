@@ -461,3 +461,74 @@ scan-enable buffers' load were within their limits, but the ``clk_scan``
 net from the new buffer to the ``clk_cfg`` and ``clk_adc`` muxes, which the
 flow keeps untouched as a clock root, still reached 585 ps of slew, and the
 slack misses stayed as in T7. Neither trial is landed.
+
+Run T8 is the top of a clean build in ``build/`` at 737a7b4, on the engine
+rebuilt from a clean checkout (every engine stage repeated run E6), with four
+changes for T7's sign-off misses:
+
+- Synthesis keeps the ``cfg_phase`` port register apart from the ``clk_cfg``
+  divider (both registers carry a keep attribute), so the port's register
+  sits on the top's tree instead of at the trunk's centre.
+- The M8 straps are 0.6 um wide every 5.4 um (1.6 um every 10.8 um before).
+  On the top's grid database no M6 pad of the M5-to-M8 via stacks is wider
+  than 0.51 um (an odb count of every via pad on M6 and M7), against 640 nm
+  allowed by M6.W.2.
+- The clock tree stage repairs slew, capacitance and long wires with
+  ``scan_en`` and ``scan_mode`` free of their case analysis, and the
+  ``clk_scan`` inputs of the root muxes are no longer held untouched.
+- The shift constraints give the resets and the crossings from the
+  ``clk_cfg`` and ``clk_adc`` trees into ``clk_core`` registers the exceptions
+  of function mode (see ``runs/own_checks.rst`` for the proof check).
+
+The SDC changes of 17e4d01 and 3c9e272 came after the top's floorplan. No
+layout stage reads the shift constraints, so the database is the one those
+commits build, but the stage stamps of ``build/`` record the earlier file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Cells
+     - Notes
+   * - clock tree (placement estimates)
+     - -51.3 ps
+     - +6.3 ps (both corners, after repair)
+     - 33,989
+     - 348 buffers in 159 nets from the repair with the test ports free,
+       4,844 hold buffers; the port ``clk_scan`` already drove a single
+       buffer there, so the stage added none of its own
+   * - global route
+     - -28.3 ps
+     - -30.4 ps
+     - 34,326
+     - no overflow
+   * - detailed route
+     -
+     -
+     -
+     - not converging: 25 violations after 40 iterations, 23 after 46
+       (2 h 50 min), every one on M6 in the spine between y = 121 and
+       136 um (metal spacing and shorts). Stopped unfinished at the end of
+       the session.
+
+The cause read from the report is the new M8 pitch: twice as many M8 straps
+cross the spine, and each crossing of a memory M5 strap or a core M5 strap
+puts an M5-to-M8 via stack, with its M6 pad, on M6, which is the only
+horizontal layer that the spine's buses and upper clock nets can take over
+the memories. T7, with half the stacks, routed with no violation. The next
+grid keeps the narrow M8 straps where they meet M6.W.2 but leaves the spine's
+M6 free, for instance M8 straps at the old pitch over the spine and denser
+ones over the engines, and it must be judged at global route with the M6
+use over the spine in view, since the global router does not see the pads.
+
+On T8's clock tree database the shift-crossings check first failed: the
+exception's endpoints came from ``all_registers -clock clk_scan``, which also
+returns the registers of the generated clocks ``scan_cfg`` and ``scan_adc``,
+so the exception covered 1,231 scan inputs of the clk_cfg and clk_adc
+chains. With those registers taken out (3c9e272) the check passes: 515
+endpoints, of which 204 memory inputs, 178 scan flops' data inputs, 128
+engine data inputs and 5 flops outside the chains. An earlier form had also
+cut hold on 37 AXI outputs, which the early ``constrained`` check of
+continuous integration failed (port_hold).

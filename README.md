@@ -124,9 +124,20 @@ Open, each listed in `signoff/pending` with its figure (run T7):
 - Both levels are well over the plan's instance estimates, within the
   locked limits.
 
-The fixes for the shift constraints, the grid and the divider each change an
-input of the top's floorplan or synthesis, so they need the top rebuilt
-from there; that rebuild is the next work.
+Run T8 rebuilt the top from synthesis with the fixes for these misses
+(`runs/runs.rst`): synthesis keeps the `cfg_phase` register apart from the
+divider, the M8 straps are 0.6 um wide every 5.4 um so that no via-stack pad
+on M6 is wider than 0.51 um, the clock tree stage repairs the test nets with
+`scan_en` and `scan_mode` free, and the shift constraints carry the reset and
+crossing exceptions of function mode, proved by `make shift-crossings`. Its
+detailed routing did not converge: 23 violations remained after 46
+iterations, all on M6 in the spine, where the doubled M8 pitch put twice as
+many via stacks on the spine's one horizontal layer. T8 has no routed
+database and no sign-off run, so every figure above still comes from T7. The
+next grid keeps the spine's M6 free of the extra stacks.
+
+The RTL is unchanged since the freeze. The register kept apart from the
+divider is a synthesis setting (`keep_registers` in the top's settings).
 
 Gate-level simulation of the top failed in run T7's whole sign-off run on
 the tests `sleep` and `axi_coef`, on both the synthesized and the final
@@ -182,7 +193,7 @@ Other targets:
 | `make engine`, `make top` | a level through placement and its checks (the engine also writes its views, from the routed engine) |
 | `make scan-flush-engine`, `scan-flush-top` | shift a pattern through every scan chain of a level's netlist |
 | `make clock-arrival-top` | clock arrival at the regional gates, engines' flops, top registers, memories and `clk_cfg` sinks, per corner |
-| `make flat-timing`, `idle-power`, `vt-share`, `check-layout` | the own checks of `runs/own_checks.rst` |
+| `make flat-timing`, `idle-power`, `vt-share`, `check-layout`, `shift-crossings` | the own checks of `runs/own_checks.rst` |
 | `make test-mutants` | mutants at both levels |
 | `make model`, `make cases` | the reference model's demonstration; regenerate the bench cases |
 
