@@ -532,3 +532,20 @@ endpoints, of which 204 memory inputs, 178 scan flops' data inputs, 128
 engine data inputs and 5 flops outside the chains. An earlier form had also
 cut hold on 37 AXI outputs, which the early ``constrained`` check of
 continuous integration failed (port_hold).
+
+A grid study in a scratch build (``/var/cache/tarqeq-build/pdn``, not
+landed) estimated the drop with OpenROAD's ``analyze_power_grid`` on the
+top's grid database, with the feed points of ``signoff/rxdsp.sources.toml``
+and set currents (19 mW an engine, 3 mW a memory, 20 mW over the top's
+cells). On T7's grid it found sign-off's worst spots, the spine memories,
+but read only 1.70% (VDD) and 2.08% (VSS), 45% and 40% of sign-off's
+figures, so it ranks grids and does not predict sign-off. Limiting the via
+stacks' rows (``add_pdn_connect -max_rows``) met M6.W.2 but raised the drop
+(3.24% on VSS with 5 rows). M8 straps of 0.6 um every 3.2 um with M9 straps
+of 1.8 um every 5.6 um and stacks of eight cut rows read 0.89% and 0.93%,
+but their M6 pads cover about 37.5% of the M6 rows at each M5 strap column,
+more than T8's grid, whose pads already blocked detailed routing in the
+spine. The estimate needed three workarounds: the standard cells' Liberty
+left out (the tool added its own cell power, about 100 mW, to the set
+values), the tie cells' supply pins disconnected (a false sink of -1.29 V
+at zero load), and a legalized placement (PSM-0039 otherwise).
