@@ -513,6 +513,10 @@ commits build, but the stage stamps of ``build/`` record the earlier file.
        136 um (metal spacing and shorts). Stopped unfinished at the end of
        the session.
 
+T8's placed top, with the denser M8 straps over the whole die, is in
+``runs/rxdsp_placed_T8.png`` (drawn by ``flow/image.py`` from its placed
+DEF). No routed picture exists, since routing did not finish.
+
 The cause read from the report is the new M8 pitch: twice as many M8 straps
 cross the spine, and each crossing of a memory M5 strap or a core M5 strap
 puts an M5-to-M8 via stack, with its M6 pad, on M6, which is the only
