@@ -138,6 +138,7 @@ foreach inst [lrange $divider_cells 0 end-1] {
 # tree to the top, at SS
 balance_top_tree $top_root SS
 trim_early_leaves SS
+split_far_leaf_sinks
 balance_cfg_tree [[[find_inst $trunk_cfg_mux] findITerm Y] getNet] SS
 detailed_placement
 

@@ -20,12 +20,12 @@ add_pdn_stripe -grid top -layer M8 {*}$m8_strap
 add_pdn_stripe -grid top -layer M9 {*}$m9_strap
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch
 
 # Engines: their M5 supply pins meet the M8 straps
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells $engine_master -halo {0 0 0 0}
-add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch $cut_pitch -max_rows $stack_max_rows
 
 # Memories: M5 straps over their M4 supply pins, stacked up to M8
 set memory_masters [lsort -unique [lmap {role master pattern sites} $memory_roles {set master}]]
@@ -33,8 +33,87 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_maste
   -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid memories -layer M5 {*}$memory_m5_strap
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $cut_pitch -max_rows $stack_max_rows
 pdngen
+
+# Spine: via stacks from M5 to M8 under every other M8 strap of each net only
+# Each stack leaves an M6 pad across the spine's one horizontal layer over the memories; with a
+# stack under every strap, detailed routing of the spine did not converge (run T8). The straps
+# without stacks still join M9 and carry current along the spine.
+set block [ord::get_db_block]
+set spine_bottom 1e9
+set spine_top -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $engine_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_bottom [expr {min($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {max($spine_top, [$box yMin])}]
+  }
+}
+
+# Bottom routing layer of a via shape
+proc via_bottom_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  # M8 straps whose centre lies in the spine, south to north, as {centre yMin yMax}
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$centre > $spine_bottom && $centre < $spine_top} {
+          lappend straps [list $centre [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set straps [lsort -unique -integer -index 0 $straps]
+  set cleared {}
+  foreach strap $straps {
+    if {[lsearch -exact $straps $strap] % 2} {
+      lappend cleared $strap
+    }
+  }
+  # Remove the stacks under those straps: their vias from M5 to M8 and their M6 and M7 pads
+  # (the top grid has no M6 or M7 strap)
+  set removed 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set layer [via_bottom_layer $box]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer ni {M5 M6 M7} || (![$box isVia] && $layer eq "M5")} {
+        continue
+      }
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach strap $cleared {
+        if {$centre >= [lindex $strap 1] && $centre <= [lindex $strap 2]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+  if {[llength $straps] < 2 || $removed == 0} {
+    error "pdn: $net_name: [llength $straps] M8 straps in the spine and $removed vias removed"
+  }
+  puts [format "pdn: %s: %d M8 straps in the spine, stacks removed under %d of them (%d vias and pads)" \
+    $net_name [llength $straps] [llength $cleared] $removed]
+}
 
 # Check that every supply pin reaches the grid
 source scripts/check_supply.tcl

@@ -65,16 +65,21 @@ set centre_span 60.0
 
 # Power grid: M8 and M9 straps over the whole die, M5 straps down to the rows' rails
 # M5 repeats every 5.4 um, so that every row window beside a macro, 5.9 um at the least, holds
-# one strap of each net.
+# one strap of each net. The M5 straps are 0.312 um wide, so that each via stack up to M8 holds
+# three columns of cuts; over the memories they are 0.216 um, two columns.
+# M8 and M9 carry no signal, so they are wide: the static drop of run T7 (5.24%) came mostly from
+# spreading the spine's current through M8 straps of 1.6 um every 10.8 um and M9 straps of 1.6 um.
+# M8 stays within its 2.0 um width limit and 1.0 um wide-metal spacing.
+# The M5-to-M8 stacks keep at most five rows of cuts, so that their M6 pads stay within M6's
+# 640 nm width limit whatever the M8 strap's width (1,203 M6.W.2 markers with full-height stacks
+# under 1.6 um straps, run T7).
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0}
-# M8 straps stay within M6's 640 nm width limit, since the M5-to-M8 via stacks take their height
-# in M6 pads (1,203 M6.W.2 markers with 1.6 um straps, run T7). Twice as many cross each memory,
-# which halves the run of its thin M5 straps from the stacks to its supply pins.
-set m8_strap {-width 0.6 -spacing 2.1 -pitch 5.4 -offset 2.0}
-set m9_strap {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0}
-set memory_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
+set m5_strap {-width 0.312 -spacing 2.388 -pitch 5.4 -offset 0.8}
+set m8_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0}
+set m9_strap {-width 3.2 -spacing 2.2 -pitch 10.8 -offset 2.0}
+set memory_m5_strap {-width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.5}
 set cut_pitch {0.114 0.114}
+set stack_max_rows 5
 
 # Placement
 # The buffers that timing-driven placement tries are dropped: it leaves them over the engines,
@@ -107,6 +112,10 @@ set divider_inverter_cell INVx4_ASAP7_75t_SL
 # Leaves of the top's tree that arrive this far inside the skew target from the latest sink are
 # left alone; earlier ones get a delay buffer.
 set leaf_trim_margin 30.0
+
+# Sinks of a leaf further than this from its driver, in um, get a buffer of their own
+set leaf_sink_reach 40.0
+set leaf_split_cell BUFx4_ASAP7_75t_L
 
 # Route the clock nets above the leaves on M6 and M7
 # The global router keeps this layer range for clock nets that drive only buffers and gates, so
@@ -144,6 +153,8 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
 
 # Timing ECO on the routed database, in ps
 # Repair runs when hold at FF is below the target or setup at SS is negative, with these margins.
-set eco_hold_target 2.0
-set eco_hold_margin 5.0
+# Sign-off read hold at FF 8.4 ps below the flow's figure on run T7 (-5.1 ps against +3.3 ps), so
+# the top's ECO aims 10 ps above zero.
+set eco_hold_target 10.0
+set eco_hold_margin 12.0
 set eco_setup_margin 2.0

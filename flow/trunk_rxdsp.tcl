@@ -714,3 +714,49 @@ proc trim_early_leaves {corner} {
     }
   }
 }
+
+# Give the far sinks of a clock leaf a buffer of their own
+# A leaf net of the tree can reach a register far from the rest of its cluster: in run T7 such a
+# leaf drove u_collector.odd_cycle_reg about 100 um from its driver, and the clock slew there was
+# 72 ps at TT against 60 ps. Sinks further than leaf_sink_reach from the leaf's driver get one
+# buffer at their centre, so the long wire is driven from a buffer beside them.
+proc split_far_leaf_sinks {} {
+  global leaf_sink_reach leaf_split_cell
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set split 0
+  dict for {net pins} $leaves {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [box_centre [[sta::sta_to_db_pin $driver] getBBox]] dx dy
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [box_centre [[sta::sta_to_db_pin $pin] getBBox]] x y
+      if {abs($x - $dx) + abs($y - $dy) > $leaf_sink_reach} {
+        lappend far $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+    insert_buffer -load_pins $far -buffer_cell $leaf_split_cell -location $location \
+      -buffer_name clk_leaf_split -net_name clk_leaf_split
+    incr split
+    puts [format "trunk: %s: %d of %d sinks beyond %.0f um get a buffer at %.1f %.1f" \
+      $net [llength $far] [llength $pins] $leaf_sink_reach {*}$location]
+  }
+  puts "trunk: $split leaf nets split"
+}
