@@ -553,3 +553,14 @@ spine. The estimate needed three workarounds: the standard cells' Liberty
 left out (the tool added its own cell power, about 100 mW, to the set
 values), the tie cells' supply pins disconnected (a false sink of -1.29 V
 at zero load), and a legalized placement (PSM-0039 otherwise).
+
+Run E7 is the engine of a clean build on a new machine (``make gds-engine
+abstract-engine THREADS=8``; the engine's inputs are as at c01120a). Every
+stage repeated run E6: the ECO's rounds read hold at FF of -4.7 ps and
++0.7 ps, and the finished engine +24.4 ps of setup at SS and +5.0 ps of hold
+at FF. Its views were written from the routed engine, one corner a session.
+The whole sign-off run on it (``signoff run signoff/rxdsp_engine.toml -j 3``,
+``build/signoff/rxdsp_engine``) gives SIGNOFF PASS: 28 checks pass, and
+frozen, macros, antenna, rebuilt, levels and faults have nothing to judge.
+Setup slack +24.4 ps, hold +4.9 ps, 18.78 mW on the workload, synthesized
+cells 31,367.
