@@ -564,3 +564,73 @@ The whole sign-off run on it (``signoff run signoff/rxdsp_engine.toml -j 3``,
 frozen, macros, antenna, rebuilt, levels and faults have nothing to judge.
 Setup slack +24.4 ps, hold +4.9 ps, 18.78 mW on the workload, synthesized
 cells 31,367.
+
+Run T9 is the top of the clean build in ``build/`` at fe4572f, on the views
+of run E7 (``make gds-top THREADS=8``), with a new power grid and two other
+changes:
+
+- M8 and M9 carry no signal, so they are wide: M8 straps of 1.6 um every
+  5.4 um for each net and M9 straps of 3.2 um every 10.8 um (T8: 0.6 um and
+  1.6 um). Spreading the spine's current through the upper straps was the
+  main part of T7's drop, by a hand estimate of the meshes' sheet resistance
+  (about 2.4 ohm a square for each net in T7, about 1.2 in T9); the drop
+  itself is not yet measured.
+- The M5 straps are 0.312 um wide (0.216 um over the memories), so that each
+  stack from M5 to M8 holds three (two) columns of cuts, and every stack keeps
+  at most five rows of cuts (``add_pdn_connect -max_rows``), so that its M6
+  pad stays within M6.W.2 whatever the M8 strap's width. On T9's grid
+  database no supply shape on M6 or M7 is wider than 0.282 um (an odb scan of
+  every wire and via shape of both nets).
+- In the spine, stacks stand only under every other M8 strap of each net:
+  6 rows of M6 pads cross the spine, against 10 in T8 and 6 rows of 1.6 um
+  pads in T7. The straps without stacks still join M9 and carry current
+  along the spine. The script checks that it removed stacks (952 vias and
+  pads on VDD, 1,000 on VSS).
+- The clock tree stage gives the sinks of a leaf that lie more than 40 um
+  from the leaf's driver a buffer of their own (10 leaf nets in T9), for
+  T7's clock slew miss at ``u_collector.odd_cycle_reg/CLK``, whose leaf
+  driver stood about 100 um away.
+- The top's ECO aims 10 ps above zero for hold at FF (2 ps before), since
+  sign-off read hold 8.4 ps below the flow's figure on T7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Cells
+     - Notes
+   * - placement
+     - -71.9 ps
+     - +25.7 ps
+     - 25,758
+     -
+   * - clock tree (placement estimates)
+     - -50.1 ps
+     - +6.3 ps (both corners, after repair)
+     - 33,967
+     - 348 buffers in 159 nets from the repair with the test ports free,
+       4,887 hold buffers (4,190 endpoints, the worst
+       ``u_clocking.cfg_phase_reg/SI`` at -258 ps), 859
+       clock nets then routed alone with no violation
+   * - global route
+     - -28.4 ps
+     - -19.0 ps
+     - 34,284
+     - no overflow after 12 extra iterations (4 minutes)
+
+A trial of T9's grid in a scratch build (``/var/cache/tarqeq-scratch``, not
+landed) ran the top to detailed routing on views of the placed engine, whose
+hold figures are not those of the routed engine: the clock tree stage there
+inserted 6,665 hold buffers. Global routing ended with no overflow after 10
+extra iterations. Detailed routing went from 13,776 violations to 216 at the
+tenth iteration and was then stopped; 181 of the 216 lay on M6, between
+x = 100 and 130 um and y = 115 and 135 um, over the input memories, and 105
+named the read-data nets of those memories. The four input memories face
+east to the dealer, so the read bus of each crosses its eastern neighbours
+on M6, the one horizontal layer over a memory. A variant that keeps stacks
+over the input memories only under the M8 strap nearest each spine edge
+(4 pad rows there, none between y = 122 and 140 um) was started beside T9
+(``/var/cache/tarqeq-t10``) and stopped after its first iteration (12,755
+violations), so that T9 routes on the whole machine.

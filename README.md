@@ -13,7 +13,8 @@ length `FFT_LENGTH` is 64.
 ![Top level after placement: eight engines in two rows around the spine of SRAMs](runs/rxdsp_placed.png)
 
 The design is **not signed off**. The engine is routed to GDS and its whole
-sign-off run gives **SIGNOFF PASS** (runs E5 and E6, the latter at 078a314).
+sign-off run gives **SIGNOFF PASS** (runs E5, E6 at 078a314, and E7, a clean
+rebuild on a new machine with the engine's inputs as at c01120a).
 The top is routed to GDS as well (run T7, from the clock tree on at 663888c
 to cdd7864): its clock nets are routed ahead of every other net, every clock
 target of the trunk plan is met on the extracted top, and the finished top
@@ -36,7 +37,7 @@ configurations.
 
 Each figure names the run that gave it; the runs are described in `runs/`.
 Runs and their commits: E4 at 112f1e4, E5 at 83a9ed5 and E6 at 078a314 (the
-clean build in `build/`, E6 with E5's figures); T7, the top in the same
+clean build in `build/`, E6 and E7 with E5's figures); T7, the top in the same
 build, from its clock tree on with the scripts of 663888c, the ECO of
 86d488e and the finish of cdd7864 (placed at 5f61c7d, in run T6, whose own
 back end stopped at global route); the placement in `build/lead64` at
@@ -133,8 +134,23 @@ crossing exceptions of function mode, proved by `make shift-crossings`. Its
 detailed routing did not converge: 23 violations remained after 46
 iterations, all on M6 in the spine, where the doubled M8 pitch put twice as
 many via stacks on the spine's one horizontal layer. T8 has no routed
-database and no sign-off run, so every figure above still comes from T7. The
-next grid keeps the spine's M6 free of the extra stacks.
+database and no sign-off run, so every figure above still comes from T7.
+
+Run T9 (`runs/runs.rst`) rebuilt the top with a new grid: M8 and M9, which
+carry no signal, are wide (1.6 um every 5.4 um and 3.2 um every 10.8 um),
+the M5 straps are wider so that each stack holds more cuts, every stack is
+capped at five cut rows so that no M6 pad breaks M6.W.2 (none wider than
+0.282 um on its grid database), and the spine keeps stacks under every other
+M8 strap only (6 pad rows across it, 10 in T8). The clock tree stage also
+buffers a leaf's far sinks (T7's clock slew miss), and the ECO aims 10 ps
+above zero for hold. Global routing ended with no overflow; detailed routing
+was still running when this state was written, so T9 has no routed database
+or sign-off figure yet. A scratch trial of the same grid showed where the
+spine's M6 is tightest: over the input memories, whose read buses cross
+their eastern neighbours on M6.
+
+The engine was rebuilt on a new machine (run E7) and signs off as before:
+SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
 
 The RTL is unchanged since the freeze. The register kept apart from the
 divider is a synthesis setting (`keep_registers` in the top's settings).
