@@ -634,3 +634,21 @@ over the input memories only under the M8 strap nearest each spine edge
 (4 pad rows there, none between y = 122 and 140 um) was started beside T9
 (``/var/cache/tarqeq-t10``) and stopped after its first iteration (12,755
 violations), so that T9 routes on the whole machine.
+
+T9's grid was judged for static drop before routing: the command's power
+and drop checks on T9's global-route database (``signoff run
+signoff/rxdsp.toml --only power,ir -D build=/var/cache/tarqeq-irchk``, out
+``/var/cache/tarqeq-irchk-out``, with the database in place of the finished
+top and no extracted wires) read 230.16 mW and a drop of 3.00% on VDD at
+``input_memory[2]`` and 5.09% on VSS at coefficient memory 1, against 3.75%
+and 5.24% on the routed T7. The wider M8 and M9 straps thus changed the
+worst figure very little. The command's per-node files show why: each
+memory's 3 mW enters its supply pin at one node, on the pin stripe nearest
+the macro's centre (for coefficient memory 1, x = 200.896 um on the VSS
+stripe at y = 133.632 um, 35.7 mV), and spreads from there through that
+0.096 um M4 stripe and the nearest M4-to-M5 vias: the stripe carries
+2.87 mA next to the node and the stripes above and below it less and less
+(0.3 mA eight stripes away). Standard cells next to that memory read at most
+6.4 mV and the engines' supply pins at most 7.7 mV. The drop therefore sits
+in the memories' own hook-up at the injection node, not in the M8 and M9
+straps.

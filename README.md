@@ -147,7 +147,11 @@ above zero for hold. Global routing ended with no overflow; detailed routing
 was still running when this state was written, so T9 has no routed database
 or sign-off figure yet. A scratch trial of the same grid showed where the
 spine's M6 is tightest: over the input memories, whose read buses cross
-their eastern neighbours on M6.
+their eastern neighbours on M6. The command's drop check on T9's
+global-route database still reads 3.00% (VDD) and 5.09% (VSS) at the
+memories: each memory's 3 mW enters its pin at one node near the macro's
+centre, and the drop lies in the few vias beside that node, not in the
+wider M8 and M9 straps.
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
