@@ -648,7 +648,7 @@ the macro's centre (for coefficient memory 1, x = 200.896 um on the VSS
 stripe at y = 133.632 um, 35.7 mV), and spreads from there through that
 0.096 um M4 stripe and the nearest M4-to-M5 vias: the stripe carries
 2.87 mA next to the node and the stripes above and below it less and less
-(0.3 mA eight stripes away). Standard cells next to that memory read at most
+(0.31 mA five stripes below the node, 0.11 mA five above). Standard cells next to that memory read at most
 6.4 mV and the engines' supply pins at most 7.7 mV. The drop therefore sits
 in the memories' own hook-up at the injection node, not in the M8 and M9
 straps.
