@@ -27,13 +27,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells $engine_master -halo {0 0 0 0}
 add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch $cut_pitch -max_rows $stack_max_rows
 
-# Memories: M5 straps over their M4 supply pins, stacked up to M8
-set memory_masters [lsort -unique [lmap {role master pattern sites} $memory_roles {set master}]]
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters \
-  -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid memories -layer M5 {*}$memory_m5_strap
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $cut_pitch -max_rows $stack_max_rows
+# Memories: M5 straps over their M4 supply pins, stacked up to M8, one grid for each macro
+foreach {master strap} $memory_straps {
+  define_pdn_grid -name memories_$master -voltage_domains CORE -macro -cells $master \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_stripe -grid memories_$master -layer M5 {*}$strap
+  add_pdn_connect -grid memories_$master -layers {M4 M5}
+  add_pdn_connect -grid memories_$master -layers {M5 M8} -cut_pitch $cut_pitch -max_rows $stack_max_rows
+}
 pdngen
 
 # Spine: via stacks from M5 to M8 under every other M8 strap of each net only
