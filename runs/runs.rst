@@ -652,3 +652,17 @@ stripe at y = 133.632 um, 35.7 mV), and spreads from there through that
 6.4 mV and the engines' supply pins at most 7.7 mV. The drop therefore sits
 in the memories' own hook-up at the injection node, not in the M8 and M9
 straps.
+
+Since the drop sits beside each memory's injection node, the memories' M5
+straps were changed and judged the same way, on T9's global-route database
+with its grid rebuilt (``pdngen -ripup``, then the grid script; scratch
+build ``/var/cache/tarqeq-irexp``): 0.408 um straps every 2.16 um, one
+grid for each memory macro, with the VDD and VSS pair over the macro's centre
+(0.216 um straps from an offset of 0.5 um before). The command's power and
+drop checks then read 2.44% on VDD at ``input_memory[2]`` and 3.24% on VSS
+at coefficient memory 1 (out ``/var/cache/tarqeq-irexp-out``). The VSS
+current of that memory now gathers into the stack above the strap nearest
+its centre (4.9 mA through its M6-to-M7 cuts), under the one M8 strap of
+the net that keeps stacks within 5 um of the node. This grid is the
+committed one (c0cb00e); its widest supply shape on M6 or M7 is 0.396 um.
+It has not been routed.
