@@ -56,6 +56,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spans of the memories that keep every stack, halos included
+# The coefficient and output memories lie outside the spine's crowded M6 (run T9's scratch trial
+# found it over the input memories), and each memory's power enters near its centre.
+set kept_spans {}
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+foreach {role master pattern sites} $memory_roles {
+  if {$role ni $spine_full_stack_roles} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend kept_spans [list [expr {[[$inst getBBox] xMin] - $halo}] [expr {[[$inst getBBox] xMax] + $halo}]]
+    }
+  }
+}
+
 # Bottom routing layer of a via shape
 proc via_bottom_layer {box} {
   set via [$box getTechVia]
@@ -100,6 +116,16 @@ foreach net_name {VDD VSS} {
         continue
       }
       set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set kept 0
+      foreach span $kept_spans {
+        if {$centre_x >= [lindex $span 0] && $centre_x <= [lindex $span 1]} {
+          set kept 1
+        }
+      }
+      if {$kept} {
+        continue
+      }
       foreach strap $cleared {
         if {$centre >= [lindex $strap 1] && $centre <= [lindex $strap 2]} {
           odb::dbSBox_destroy $box

@@ -80,6 +80,11 @@ set m9_strap {-width 3.2 -spacing 2.2 -pitch 10.8 -offset 2.0}
 set cut_pitch {0.114 0.114}
 set stack_max_rows 5
 
+# Memories that keep a stack under every M8 strap over them, halos included; elsewhere in the spine
+# only every other strap has stacks. With these two roles the sign-off drop check on run T9's
+# global-route database read 1.60% on VSS (3.24% with thinned stacks over every memory).
+set spine_full_stack_roles {coefficient output}
+
 # Memory straps: 0.408 um wide, VDD and VSS side by side over each macro's centre, every 2.16 um
 # The sign-off drop check feeds a memory's 3 mW into one node of its pin stripe nearest the
 # macro's centre, so the vias and stacks beside the centre carry it. With 0.216 um straps at an
