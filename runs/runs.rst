@@ -666,3 +666,22 @@ its centre (4.9 mA through its M6-to-M7 cuts), under the one M8 strap of
 the net that keeps stacks within 5 um of the node. This grid is the
 committed one (c0cb00e); its widest supply shape on M6 or M7 is 0.396 um.
 It has not been routed.
+
+Two more grid variants were judged the same way on T9's global-route
+database. Keeping a stack under every M8 strap over the coefficient and
+output memories (halos included), with the thinning left over the input
+memories, read 2.44% on VDD and 1.60% on VSS (``/var/cache/tarqeq-irexp2-out``);
+this is the committed grid (7db115d). Restoring, over each input memory, the
+stacks under the M8 strap of each net nearest the memory's centre (one more
+pad row across the input memories, at y = 135.1 um) read 2.09% on VDD and
+1.60% on VSS (``/var/cache/tarqeq-irexp3-out``); it is not committed, since
+it puts a pad row into the band where T9's scratch trial found M6 tightest,
+and still misses 2.0%.
+
+T9's detailed routing (build ``build/``, on the grid of fe4572f) read 13,217,
+1,907, 1,475, 276, 158, 122, 100, 100 and 79 violations after its iterations
+0 to 8; the eighth iteration ran on one thread for about an hour, on one
+worker's region. The variant with stacks over the input memories only under
+the edge straps (``/var/cache/tarqeq-t10``, restarted on twelve threads)
+read 12,755, 2,013, 1,520, 254, 126 and 86 after iterations 0 to 5. Both
+were still running when this was written.
