@@ -152,7 +152,9 @@ global-route database still reads 3.00% (VDD) and 5.09% (VSS) at the
 memories: each memory's 3 mW enters its pin at one node near the macro's
 centre, and the drop lies in the few vias beside that node, not in the
 wider M8 and M9 straps. Memory straps of 0.408 um paired over each macro's
-centre bring the same check to 2.44% and 3.24% (c0cb00e, not yet routed).
+centre bring the same check to 2.44% and 3.24% (c0cb00e), and every stack
+kept over the coefficient and output memories to 2.44% on VDD, at the input
+memories, and 1.60% on VSS (7db115d, not yet routed).
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
