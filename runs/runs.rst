@@ -685,3 +685,15 @@ worker's region. The variant with stacks over the input memories only under
 the edge straps (``/var/cache/tarqeq-t10``, restarted on twelve threads)
 read 12,755, 2,013, 1,520, 254, 126 and 86 after iterations 0 to 5. Both
 were still running when this was written.
+
+A fourth variant kept a stack under every M8 strap over all eight memories,
+the input memories included (scratch, ``/var/cache/tarqeq-irexp4``). On T9's
+global-route database the command's drop check read 1.67% on VDD and 1.54%
+on VSS, both within 2.0% (out ``/var/cache/tarqeq-irexp4-out``; the check
+failed only because the pending row ``rxdsp:ir`` then covers nothing). It
+puts ten rows of M6 pads across the input memories, as many as T8 had there,
+where T8's detailed routing did not converge and T9's scratch trial found M6
+tightest. It is not committed: the drop limit and the M6 capacity over the
+input memories meet there, and the next step is to lower the M6 demand of
+the input memories' read buses (their order and facing in the spine) so
+that this grid can be routed.

@@ -154,7 +154,10 @@ centre, and the drop lies in the few vias beside that node, not in the
 wider M8 and M9 straps. Memory straps of 0.408 um paired over each macro's
 centre bring the same check to 2.44% and 3.24% (c0cb00e), and every stack
 kept over the coefficient and output memories to 2.44% on VDD, at the input
-memories, and 1.60% on VSS (7db115d, not yet routed).
+memories, and 1.60% on VSS (7db115d, not yet routed). Keeping every stack
+over the input memories too meets the limit on both nets (1.67% and 1.54%),
+but puts as many M6 pads over them as T8 had, where routing is tightest;
+that grid waits for a lower M6 demand from the input memories' read buses.
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
