@@ -697,3 +697,7 @@ tightest. It is not committed: the drop limit and the M6 capacity over the
 input memories meet there, and the next step is to lower the M6 demand of
 the input memories' read buses (their order and facing in the spine) so
 that this grid can be routed.
+
+T9's placed top, on the grid of fe4572f, is in ``runs/rxdsp_placed_T9.png``
+(drawn by ``flow/image.py`` from ``build/rxdsp/4_place.def``). No routed
+picture exists, since detailed routing had not finished.
