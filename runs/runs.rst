@@ -683,8 +683,9 @@ T9's detailed routing (build ``build/``, on the grid of fe4572f) read 13,217,
 0 to 8; the eighth iteration ran on one thread for about an hour, on one
 worker's region. The variant with stacks over the input memories only under
 the edge straps (``/var/cache/tarqeq-t10``, restarted on twelve threads)
-read 12,755, 2,013, 1,520, 254, 126 and 86 after iterations 0 to 5. Both
-were still running when this was written.
+read 12,755, 2,013, 1,520, 254, 126, 86 and 81 after iterations 0 to 6.
+Both were stopped there, T9 at 79 violations and the variant at 81, to leave
+the machine to the continuous integration run; neither database is routed.
 
 A fourth variant kept a stack under every M8 strap over all eight memories,
 the input memories included (scratch, ``/var/cache/tarqeq-irexp4``). On T9's

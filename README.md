@@ -144,8 +144,8 @@ capped at five cut rows so that no M6 pad breaks M6.W.2 (none wider than
 M8 strap only (6 pad rows across it, 10 in T8). The clock tree stage also
 buffers a leaf's far sinks (T7's clock slew miss), and the ECO aims 10 ps
 above zero for hold. Global routing ended with no overflow; detailed routing
-was still running when this state was written, so T9 has no routed database
-or sign-off figure yet. A scratch trial of the same grid showed where the
+was stopped at 79 violations after nine iterations, so T9 has no routed
+database or sign-off figure. A scratch trial of the same grid showed where the
 spine's M6 is tightest: over the input memories, whose read buses cross
 their eastern neighbours on M6. The command's drop check on T9's
 global-route database still reads 3.00% (VDD) and 5.09% (VSS) at the
