@@ -7,7 +7,11 @@
 # - The incremental global route may leave overflow for detailed routing to clear. Once the spine
 #   is routed in detail, its wires fill the global router's capacity over the memories, and
 #   rerouting even the nets of 13 hold buffers stopped the stage with GRT-0116 (run T7).
+# - Detailed routing stops after route_end_iteration iterations, and with route_carry_violations
+#   set, violations that remain go on to finishing and sign-off, as after the detailed routing
+#   stage (flow/detail_route_rxdsp.tcl).
 rename global_route global_route_unwrapped
+rename detailed_route detailed_route_unwrapped
 rename detailed_placement detailed_placement_unwrapped
 
 # Record each cell's master when the ECO opens the incremental route, and let its close leave
@@ -45,4 +49,16 @@ proc detailed_placement {args} {
   }
 }
 
-source flow/eco.tcl
+proc detailed_route {args} {
+  global route_end_iteration
+  detailed_route_unwrapped {*}$args -droute_end_iter $route_end_iteration
+}
+
+if {[catch {source flow/eco.tcl} message options]} {
+  if {!$route_carry_violations || ![regexp {^the ECO's routing left (\d+) violations} $message -> count]} {
+    return -options $options $message
+  }
+  file copy -force $out_dir/5_3_eco_failed.odb $out_dir/5_3_eco.odb
+  puts "eco: $count violations carried on to finishing and sign-off"
+  puts "eco: wrote $out_dir/5_3_eco.odb"
+}

@@ -165,6 +165,13 @@ set global_route_hold_repair 0
 # the clock nets above the leaves can take, and both layers are under 10% used.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
 
+# Detailed routing: the last iteration, and whether violations left after it go on to the ECO,
+# finishing and sign-off, whose layout check then fails on them (flow/detail_route_rxdsp.tcl)
+# In run T9 the count fell from 13,217 to 100 over the first seven iterations, in about an hour,
+# and from 100 to 79 over the next three, in two hours, each on one thread for most of its time.
+set route_end_iteration 8
+set route_carry_violations 1
+
 # Timing ECO on the routed database, in ps
 # Repair runs when hold at FF is below the target or setup at SS is negative, with these margins.
 # Sign-off read hold at FF 8.4 ps below the flow's figure on run T7 (-5.1 ps against +3.3 ps), so

@@ -1,7 +1,7 @@
 # Back end of both levels: clock tree, routing, fill, GDS
 # A level with a flow/clock_route_<level>.tcl routes its clock nets at the end of the clock tree stage.
 # The ECO stage runs two rounds: the second times the first's new wires on their extracted parasitics.
-# A level with a flow/eco_<level>.tcl or flow/finish_<level>.tcl runs that script, which wraps the
+# A level with a flow/detail_route_<level>.tcl, flow/eco_<level>.tcl or flow/finish_<level>.tcl runs that script, which wraps the
 # common one, in place of it.
 
 CELL_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -37,10 +37,10 @@ $(2)/5_1_grt.odb: $(2)/grt.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/global_route.tcl $(2)/logs/global_route.log
 
 $(2)/route.sha: FORCE | $(2)/5_1_grt.odb
-	@$(STAMP) $$@ $(2)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON) $(3)
+	@$(STAMP) $$@ $(2)/5_1_grt.odb flow/detail_route.tcl $(wildcard flow/detail_route_$(1).tcl) $(FLOW_COMMON) $(3)
 
 $(2)/5_2_route.odb: $(2)/route.sha
-	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/detail_route.tcl $(2)/logs/detail_route.log
+	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) $(if $(wildcard flow/detail_route_$(1).tcl),flow/detail_route_$(1).tcl,flow/detail_route.tcl) $(2)/logs/detail_route.log
 
 $(2)/eco.sha: FORCE | $(2)/5_2_route.odb
 	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(wildcard flow/eco_$(1).tcl) flow/corners.tcl \
