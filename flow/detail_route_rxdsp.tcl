@@ -21,7 +21,7 @@ proc detailed_route {args} {
 }
 
 if {[catch {source flow/detail_route.tcl} message options]} {
-  if {!$route_carry_violations || ![regexp {^detailed routing left (\d+) violations} $message -> count]} {
+  if {![info exists route_carry_violations] || !$route_carry_violations || ![regexp {^detailed routing left (\d+) violations} $message -> count]} {
     return -options $options $message
   }
   file copy -force $out_dir/5_2_route_failed.odb $out_dir/5_2_route.odb

@@ -66,7 +66,7 @@ proc detailed_route {args} {
 }
 
 if {[catch {source flow/eco.tcl} message options]} {
-  if {!$route_carry_violations || ![regexp {^the ECO's routing left (\d+) violations} $message -> count]} {
+  if {![info exists route_carry_violations] || !$route_carry_violations || ![regexp {^the ECO's routing left (\d+) violations} $message -> count]} {
     return -options $options $message
   }
   file copy -force $out_dir/5_3_eco_failed.odb $out_dir/5_3_eco.odb

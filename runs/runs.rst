@@ -702,3 +702,117 @@ that this grid can be routed.
 T9's placed top, on the grid of fe4572f, is in ``runs/rxdsp_placed_T9.png``
 (drawn by ``flow/image.py`` from ``build/rxdsp/4_place.def``). No routed
 picture exists, since detailed routing had not finished.
+
+Run T10 is the top of the clean build in ``build/`` at 7a89fcd (``make
+gds-top THREADS=7``), on E7's views, with the committed grid of c0cb00e and
+7db115d (memory straps paired over each macro's centre, every stack kept
+over the coefficient and output memories). Detailed routing now writes a
+violation report after every iteration, stops after iteration 8, and
+carries what is left on to the ECO and sign-off, where the layout checks
+fail on it (``flow/detail_route_rxdsp.tcl``). Up to global routing T10
+repeats T9 figure for figure (placement -71.9 ps, clock tree -50.1 ps and
++6.3 ps with 4,887 hold buffers, global route with no overflow, -28.4 ps).
+
+Detailed routing read 14,119, 1,992, 1,543, 298, 191, 155, 153, 128 and 125
+violations after iterations 0 to 8 (1 h 12 min on seven threads). 100 of
+the 125 lie between x = 120 and 140 um, and all but a few of those in the
+2.2 um band between the south engine row's edge (y = 118.26 um) and the
+bottom of the input memories (y = 120.46 um), under ``input_memory[2]``
+and ``input_memory[3]``: the memories' read-data nets and the column
+outputs ``engine_column[0].u_column.engine_out_south`` run west along that
+band on M2, M4 and M6, where the memory's M1 to M4 blockage and the
+engine's M5 edge leave a few tracks. The placer put the dealer, which reads
+the input memories, west of them (its registers' centre at x = 84.7 um, the
+input memories between x = 88 and 144 um), so every read bus crosses the
+memories west of its own. The routed top (drawn by ``flow/image.py`` from
+``6_final.def``) is in ``runs/rxdsp_routed_T10.png``: the nets that leave
+the spine over the memories climb to M6 and M7 over the engine rows beside
+them.
+
+The ECO stopped on T10's routed database in its first round with
+DRT-1231: the router found no access point for the SE pin of
+``u_dealer.staging[4][4]_reg``, an unchanged scan flop in the dealer, at
+x = 50.7 um, while rerouting in a region of the carried violations. A
+first fix kept a free site beside every new and changed cell during
+legalization (the flop's neighbours were in fact unchanged) and stopped the
+same way. Pin access alone, run on the ECO's legalized database, gives that
+pin an access point, so the failure lies in the router's rerouting of the
+region and not in the placement; it is not solved. ``make gds-top``
+therefore stops at the ECO stage at 7a89fcd and after.
+
+To reach sign-off, T10's routed database was taken through finishing and
+GDS without the ECO, in a scratch build (``/var/cache/tarqeq-T10noeco``:
+``5_2_route.odb`` copied as ``5_3_eco.odb``, then ``flow/finish_rxdsp.tcl``
+and the GDS writer's command of ``make gds-top``). Finishing read setup
+-21.9 ps at SS and hold -16.2 ps at FF in the flow's own timing.
+
+Two floorplan variants ran beside T10 from the floorplan on, each in a
+scratch build (``/var/cache/tarqeq-B``, worktree branch, not landed), both
+with every stack kept over all eight memories (the grid that met the drop
+limit on T9's global-route database):
+
+- The input memories 22 um apart (left edges at -118, -96, -74 and -52 um
+  from the die centre, 16 um before), for more room at each pin edge. The
+  clock tree stage inserted 4,045 hold buffers; global routing ended with no
+  overflow, setup -87.6 ps (on two ``scan_in`` ports into the engines) and
+  hold -8.0 ps. Detailed routing read 14,298, 2,247, 1,584, 517, 409, 390
+  and 388 violations after iterations 0 to 6, 166 of the 388 on M6 and 156
+  between x = 100 and 120 um over the input memories; it was stopped there.
+- Every memory moved off the engines' pin clusters: the engine's 166 pins
+  leave its edge free from 3.1 to 28.6 um and from 51.2 to 66.3 um of its
+  width, and 19 um across each channel, so the input memories stood at
+  x = 89.4 um (R0), 106.3 um (R0), 118.8 um (MY) and 154.7 um (R0) and the
+  output memories at 247.1 um (MY) and 274.3 um (R0), the coefficient
+  memories as before. The placer again put the dealer west of the input
+  memories (centre x = 84.1 um). Detailed routing read 13,698, 2,188, 1,475
+  and 449 violations after iterations 0 to 3, against 14,119, 1,992, 1,543
+  and 298 for T10, again mostly in the band under the input memories
+  (x = 100 to 140 um), and was stopped there.
+
+Neither variant lowers the count, since neither moves the dealer: with the
+dealer west of all four input memories, the read buses still cross the
+memories between it and their own, and the full stacks take M6 over the
+memories away from them. The next floorplan step is to hold the dealer
+beside the input memories' pin edges (for instance between two pairs that
+face it) and then judge the full-stack grid again.
+
+The own checks on that scratch database (``make`` with ``BUILD`` set to the
+scratch folder and its databases taken as up to date with ``-o``; logs in
+``/var/cache/tarqeq-T10noeco/own_checks`` and ``rxdsp/logs``):
+
+- Clock arrival (``make clock-arrival-top``): at SS the gates lie within
+  3.9 ps, ``clk_cfg`` insertion is 574.9 ps, but ``clk_core`` insertion is
+  616.0 ps and its skew 125.3 ps (limits 600 and 100 ps), both at
+  ``u_dealer.deal_source[127]_reg/CLK`` at the dealer's far west end; at FF
+  3.0 ps, 406.7 ps, 94.2 ps and 349.2 ps, all within their limits.
+- SLVT share (``make vt-share``): 5,901 of 310,002 cells, 1.90%.
+- Layout (``make check-layout``): both levels pass; the trunk's 14 nets hold
+  812.8 um of wire, 98% on M6 and M7; channels 11.66 um.
+- Shift crossings (``make shift-crossings``): 515 endpoints, none captured in
+  shift; every scan flop's SE on ``scan_en``.
+- Flat timing (``scripts/flat_timing.sh`` on the sign-off run's netlist and
+  parasitics with E7's): function mode setup -121.7 ps at SS on
+  ``scan_in[15]`` into engine 3's first scan flop, hold -9.8 ps at SS and
+  -11.2 ps at FF into scan inputs of the dealer, ``clk_core`` skew 408.2 ps
+  at SS counted with the divider; shift mode setup -85.7 ps at SS, hold
+  -163.9 ps at SS and -144.6 ps at FF on the AXI read-data outputs.
+
+The whole sign-off run on that scratch top (``signoff run
+signoff/rxdsp.toml -D build=/var/cache/tarqeq-T10noeco -j 8``, out
+``/var/cache/tarqeq-T10noeco-so``; excerpt in
+``runs/rxdsp_signoff_T10.txt``) gives SIGNOFF FAIL: 21 checks pass, among
+them equiv, gatesim, crossings, power (233.3 mW), grid, macros, placement,
+size, parasitics, corners, coverage and bench; routing, lvs and record fail,
+and mutants, ir, drc, slack, clocks and electrical stay open on their
+pending rows. Routing and LVS fail on the carried router violations (LVS
+reads 12 shorts, all under the input memories). The kit deck finds 21
+markers in five rules in its 206 windows, all at those violations; T7's
+1,203 M6.W.2 markers are gone. Static drop 2.47% on VDD at the input
+memories (VSS within 2.0%). Slack, before any ECO: function mode setup
+-3.7 ps at SS (two carrier endpoints) and -23.5 ps on two scan outputs,
+hold -16.1 ps at FF (17 endpoints); shift mode hold -121.5 ps at FF, output
+hold -138 ps on 39 AXI read-data ports, recovery -54.5 ps on
+``rst_core_n``. Clock slew 116.1 ps at TT on 7 pins at the dealer's far
+end; the port skew of T7 is gone. Electrical: slew up to 428 ps on 28 data
+pins; the scan-enable misses of T7 are gone. Record fails since
+``runs/signoff.csv`` still held T7's figures.

@@ -23,9 +23,16 @@ sign-off run gives **SIGNOFF FAIL**: LVS, equivalence and 19 other checks
 pass, while static drop, DRC, slack, clocks and electrical rules fail, each
 listed in `signoff/pending` with its cause (see Status). Gate-level
 simulation and the crossings, which also failed in that run, pass since
-(see Status).
+(see Status). The latest top, run T10 at 7a89fcd, is routed with 125
+router violations carried on; its ECO stops with a router error, so `make
+gds-top` ends at the ECO stage. Taken through finishing and GDS without the
+ECO, its whole sign-off run gives **SIGNOFF FAIL** with 21 checks passed and
+routing, LVS, record, static drop, DRC, slack, clocks, electrical and
+mutants failing or open (see Status and `runs/rxdsp_signoff_T10.txt`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
+
+![Top level after routing with violations carried (run T10)](runs/rxdsp_routed_T10.png)
 
 **RTL freeze** is declared at commit 17eddce: the RTL of both levels has not
 changed since. The die outline that the engines at 60% utilization give
@@ -43,7 +50,9 @@ build, from its clock tree on with the scripts of 663888c, the ECO of
 back end stopped at global route); the placement in `build/lead64` at
 24ee93c; C1, T4 and T5 are scratch builds of the top, C1 from the working
 tree between 17eddce and 112f1e4, T4 with the scripts committed in 00f8849
-and T5 with the trial trunk described in `runs/runs.rst`. The bench and
+and T5 with the trial trunk described in `runs/runs.rst`. T10 is the top of the clean build at 7a89fcd, taken
+without its ECO through finishing, GDS and sign-off in the scratch build
+`/var/cache/tarqeq-T10noeco` (`runs/runs.rst`). The bench and
 coverage figures come from the test command and T7's sign-off run.
 
 | Target | Limit | Measured | Run |
@@ -67,16 +76,16 @@ coverage figures come from the test command and T7's sign-off run.
 | top setup slack after placement, SS with OCV | no worse than -50 ps | -1.2 ps | same placement |
 | regional gates' arrival spread | 30 ps | 1.2 ps (SS), 0.8 ps (FF) | trunk run C1, placement estimates (runs/clock_trunk.rst) |
 | `clk_core` insertion, all sinks | 600 ps | 491 ps (SS) | trunk run C1 |
-| regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF) | run T7, extracted (`make clock-arrival-top`) |
-| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS) | run T7, extracted |
-| `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open) | run T7, extracted; flat timing |
+| regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF); 3.9 ps (SS), 3.0 ps (FF) | run T7, extracted (`make clock-arrival-top`); run T10 without its ECO |
+| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS); 616.0 ps (SS, open), 406.7 ps (FF) | run T7, extracted; run T10 without its ECO |
+| `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it | run T7, extracted; flat timing; run T10 without its ECO |
 | `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS) | run T7, extracted |
 | top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
-| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open) | run T7, whole sign-off |
-| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open) | run T7, whole sign-off |
-| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open) | run T7, whole sign-off |
-| flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open) | `make flat-timing` on run T7 |
-| SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies | `make vt-share` on runs E6 and T7 |
+| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); before any ECO: function setup -23.5 ps (SS), hold -16.1 ps (FF); shift hold -138 ps (open) | run T7, whole sign-off; run T10 without its ECO, whole sign-off |
+| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit | run T7, whole sign-off; run T10 without its ECO, whole sign-off |
+| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 125 router violations carried, LVS 12 shorts, 21 deck markers at them (open) | run T7, whole sign-off; run T10 without its ECO, whole sign-off |
+| flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO |
+| SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO |
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
 | scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, test command at 17eddce |
@@ -95,28 +104,29 @@ every clock target met on the extracted top; the crossings of the top listed
 and passing; the own checks of the targets that the sign-off command does
 not measure, each with a self-test on a bad input.
 
-Open, each listed in `signoff/pending` with its figure (run T7):
+Open, each listed in `signoff/pending` with its figure (run T10 without its
+ECO, scratch sign-off run, unless another run is named):
 
-- Static drop at the top: 5.24% on VSS and 3.75% on VDD against 2.0%, at the
-  spine's memories, whose M5 straps are thin; the M8 and M9 straps are still
-  to be sized from this run.
-- DRC at the top: the grid's M5-to-M8 via stacks leave M6 pads taller than
-  the 640 nm that M6.W.2 allows (1,203 markers in the sampled windows).
-- Slack: in function mode two scan outputs of engine 7 miss setup by up to
-  9.5 ps and five scan inputs miss hold by up to 5.1 ps at FF. In shift mode
-  every domain clocks from `clk_scan` without the trunk's delay, and the
-  shift constraints carry none of the function mode's crossing exceptions,
-  so crossings from `clk_cfg` and `clk_adc` registers into `clk_core` ones
-  miss hold by up to 270 ps.
-- Clocks and port skew: synthesis merged the `cfg_phase` output register with
-  the `clk_cfg` divider, which the trunk clocks ahead of the tree, so that
-  port's register sits 291 ps from the mean arrival (50 ps allowed), and the
-  skew over all `clk_core` sinks counted with the divider is 343 ps.
-- Electrical: the scan-enable buffers that scan insertion adds are not
-  repaired (slew up to 797 ps on SE pins), and `clk_scan` has no input
-  buffer. A trial ECO that repairs the test ports' nets with them free met
-  the SE-pin limits, but left the buffered `clk_scan` net to the `clk_cfg`
-  and `clk_adc` muxes at 585 ps of slew; it is not landed.
+- Routing, LVS and DRC at the top: 125 router violations carried from
+  detailed routing, which LVS reads as 12 shorts, all under the input
+  memories, where their read buses run west to the dealer.
+- The top's ECO stops with DRT-1231 on T10's routed database (no pending
+  row: it is a flow failure, described in `runs/runs.rst`).
+- Static drop at the top: 2.47% on VDD at the input memories against 2.0%;
+  VSS is within the limit. The grid that meets the limit on both nets
+  (every stack over all memories) waits for the dealer's placement.
+- Slack: in function mode setup -3.7 ps on two carrier endpoints and
+  -23.5 ps on two scan outputs, hold -16.1 ps at FF on 17 endpoints; in
+  shift mode hold -121.5 ps at FF on 24 endpoints, output hold -138 ps on
+  39 AXI read-data ports and recovery -54.5 ps on `rst_core_n`. These are
+  before any ECO repair.
+- Clocks: clock slew 116 ps at TT on 7 clock pins at the dealer's far west
+  end; the arrival check reads `clk_core` insertion 616.0 ps and skew
+  125.3 ps at SS there (600 ps and 100 ps allowed); FF passes.
+- Electrical: slew up to 428 ps on 28 data pins (320 ps allowed). The
+  scan-enable misses of T7 are gone.
+- Flat timing: function mode setup -121.7 ps at SS on `scan_in[15]` into
+  engine 3, hold -9.8 ps at SS and -11.2 ps at FF.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
   The five survivors sit on the engines' odd-sample path, which no top
   output uses (`runs/function.rst`).
@@ -125,7 +135,7 @@ Open, each listed in `signoff/pending` with its figure (run T7):
 - Both levels are well over the plan's instance estimates, within the
   locked limits.
 
-Run T8 rebuilt the top from synthesis with the fixes for these misses
+Run T8 rebuilt the top from synthesis with the fixes for T7's misses
 (`runs/runs.rst`): synthesis keeps the `cfg_phase` register apart from the
 divider, the M8 straps are 0.6 um wide every 5.4 um so that no via-stack pad
 on M6 is wider than 0.51 um, the clock tree stage repairs the test nets with
@@ -158,6 +168,25 @@ memories, and 1.60% on VSS (7db115d, not yet routed). Keeping every stack
 over the input memories too meets the limit on both nets (1.67% and 1.54%),
 but puts as many M6 pads over them as T8 had, where routing is tightest;
 that grid waits for a lower M6 demand from the input memories' read buses.
+
+Run T10 (`runs/runs.rst`) is the top of the clean build at 7a89fcd on the
+committed grid (memory straps paired over each macro's centre, every stack
+kept over the coefficient and output memories). Detailed routing now writes
+a violation report after every iteration, stops after iteration 8 and
+carries what is left on to the ECO and sign-off, where the layout checks
+fail on it. T10 routed to 125 violations in 1 h 12 min, 100 of them in the
+2.2 um band between the south engine row and the input memories: the placer
+puts the dealer west of all four input memories, so their read buses run
+west past each other under and over the memories. The ECO then stopped with
+DRT-1231 (no access point for the SE pin of an unchanged scan flop in the
+dealer, while the router reworked a region of carried violations), so
+`make gds-top` stops at the ECO stage; the fix is open. T10's routed
+database was taken through finishing, GDS and the whole sign-off run without
+its ECO in a scratch build; its figures, listed below and in
+`signoff/pending`, are the top's latest. Two floorplan variants with every
+stack over all memories (input memories 22 um apart, and every memory moved
+off the engines' pin clusters) routed worse than T10 and were stopped: the
+next step is to hold the dealer beside the input memories' pin edges.
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
