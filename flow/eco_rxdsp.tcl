@@ -7,9 +7,6 @@
 # - The incremental global route may leave overflow for detailed routing to clear. Once the spine
 #   is routed in detail, its wires fill the global router's capacity over the memories, and
 #   rerouting even the nets of 13 hold buffers stopped the stage with GRT-0116 (run T7).
-# - The new and changed cells keep one site free on each side while they are legalized. Placed
-#   against an unchanged scan flop, a hold buffer took away the only access point of its SE pin,
-#   and the ECO's routing stopped with DRT-1231 (u_dealer.staging[4][4]_reg, run T10).
 # - Detailed routing stops after route_end_iteration iterations, and with route_carry_violations
 #   set, violations that remain go on to finishing and sign-off, as after the detailed routing
 #   stage (flow/detail_route_rxdsp.tcl).
@@ -46,14 +43,6 @@ proc detailed_placement {args} {
     }
   }
   puts "eco: [llength $locked] unchanged cells locked during legalization"
-  set padded {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-      lappend padded [sta::find_instance [$inst getName]]
-    }
-  }
-  set_placement_padding -instances $padded -left 1 -right 1
-  puts "eco: [llength $padded] new and changed cells kept a site from their neighbours"
   detailed_placement_unwrapped {*}$args
   foreach inst $locked {
     $inst setPlacementStatus PLACED
