@@ -734,8 +734,8 @@ DRT-1231: the router found no access point for the SE pin of
 ``u_dealer.staging[4][4]_reg``, an unchanged scan flop in the dealer, at
 x = 50.7 um, while rerouting in a region of the carried violations. A
 first fix kept a free site beside every new and changed cell during
-legalization (the flop's neighbours were in fact unchanged) and stopped the
-same way. Pin access alone, run on the ECO's legalized database, gives that
+legalization (ac377b8), stopped the same way and was taken out again
+(1ef1b77), since the flop's neighbours were in fact unchanged. Pin access alone, run on the ECO's legalized database, gives that
 pin an access point, so the failure lies in the router's rerouting of the
 region and not in the placement; it is not solved. ``make gds-top``
 therefore stops at the ECO stage at 7a89fcd and after.
