@@ -815,4 +815,9 @@ hold -138 ps on 39 AXI read-data ports, recovery -54.5 ps on
 ``rst_core_n``. Clock slew 116.1 ps at TT on 7 pins at the dealer's far
 end; the port skew of T7 is gone. Electrical: slew up to 428 ps on 28 data
 pins; the scan-enable misses of T7 are gone. Record fails since
-``runs/signoff.csv`` still held T7's figures.
+``runs/signoff.csv`` still held T7's figures. With the pending rows
+``rxdsp:lvs`` and ``rxdsp:routing`` added for the carried violations, the
+same top run again with ``--record`` (``-j 12``, out
+``/var/cache/tarqeq-T10noeco-so2``) gives SIGNOFF OPEN: 21 checks pass and
+mutants, routing, ir, drc, lvs, slack, clocks and electrical stay open on
+their rows; its figures replace T7's in ``runs/signoff.csv``.
