@@ -5,8 +5,18 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Setup slack is at SS with 5% OCV derates and the 30 ps setup
 uncertainty. Up to placement the clocks are ideal and hold is at SS. From the
 clock tree on the clocks are propagated, and hold is the worse of SS and FF
-with the 8 ps hold uncertainty. Overflow is that of global routing, and DRC
-counts the detailed router's remaining violations.
+with the 8 ps hold uncertainty, or the FF figure where the record gives no
+other. Overflow is that of global routing, and DRC counts the detailed
+router's remaining violations.
+
+From run E4 on, each run has one row with the figures of the last stage that
+its record states, and "not stated" marks a figure that the record does not
+give. Where that stage is a whole sign-off run, the figures are the
+command's in function mode, with the shift mode's hold in parentheses where
+it is worse. A figure marked (flow) comes from the flow's own timing. Where
+detailed routing was stopped, the timing is that of global routing and DRC
+is the count after the last iteration. Trials and variants are named after
+the run that they belong to.
 
 .. list-table::
    :header-rows: 1
@@ -141,10 +151,6 @@ counts the detailed router's remaining violations.
      - 
      - 
      - function.rst
-
-Runs E1 and T2 used the RTL and scripts of the commit that adds this table,
-except the three reset values of the register file, which the placement does
-not depend on. S1 is the test command's run at the same commit.
    * - E4
      - engine
      - placement
@@ -154,7 +160,7 @@ not depend on. S1 is the test command's run at the same commit.
      - not run
      - not run
      - 5,342
-     - this page
+     - runs.rst
    * - E4
      - engine
      - clock tree
@@ -164,7 +170,7 @@ not depend on. S1 is the test command's run at the same commit.
      - not run
      - not run
      - 5,600
-     - this page
+     - runs.rst
    * - E4
      - engine
      - global route
@@ -174,7 +180,7 @@ not depend on. S1 is the test command's run at the same commit.
      - 0
      - not run
      - 5,611
-     - this page
+     - runs.rst
    * - E4
      - engine
      - detailed route, ECO, fill, extraction
@@ -184,17 +190,27 @@ not depend on. S1 is the test command's run at the same commit.
      - 0
      - 0
      - 5,617
-     - this page
+     - runs.rst
+   * - E5
+     - engine
+     - whole sign-off, PASS
+     - +24.4
+     - not stated
+     - +4.9
+     - not stated
+     - not stated
+     - not stated
+     - runs.rst
    * - T4
      - top
      - clock tree
      - -9.5
-     - 
+     - not stated
      - -30.3
      - not run
      - not run
      - 33,389 cells
-     - this page
+     - runs.rst
    * - T4
      - top
      - global route
@@ -204,7 +220,7 @@ not depend on. S1 is the test command's run at the same commit.
      - 0
      - not run
      - 33,770 cells
-     - this page
+     - runs.rst
    * - T4
      - top
      - detailed route, extraction
@@ -213,8 +229,162 @@ not depend on. S1 is the test command's run at the same commit.
      - -206.1
      - 0
      - 0
-     - 
-     - this page
+     - not stated
+     - runs.rst
+   * - T5
+     - top
+     - global route
+     - not stated
+     - not stated
+     - -166.8
+     - not stated
+     - not stated
+     - not stated
+     - runs.rst
+   * - E6
+     - engine
+     - whole sign-off, PASS
+     - +24.4 (flow)
+     - not stated
+     - +5.0 (flow)
+     - not stated
+     - not stated
+     - not stated
+     - runs.rst
+   * - T6
+     - top
+     - global route
+     - -136.0
+     - not stated
+     - -96.7
+     - not stated
+     - not run
+     - not stated
+     - runs.rst
+   * - T4 clock-first trial
+     - top
+     - detailed route, extraction
+     - not stated
+     - not stated
+     - -50.6
+     - 0
+     - 0
+     - not stated
+     - runs.rst
+   * - T7
+     - top
+     - whole sign-off, FAIL
+     - -9.5
+     - not stated
+     - -5.1 (shift -270)
+     - 0
+     - 0
+     - not stated
+     - runs.rst
+   * - T7 wider ECO (``scan_en``)
+     - top
+     - ECO round 1, stopped by DRT-1231
+     - not stated
+     - not stated
+     - not stated
+     - not stated
+     - not stated
+     - not stated
+     - runs.rst
+   * - T7 wider ECO (``scan_en``, ``scan_mode``)
+     - top
+     - ECO, finish, sign-off
+     - +6.3 (flow)
+     - not stated
+     - +0.4 (flow)
+     - not stated
+     - not stated
+     - not stated
+     - runs.rst
+   * - T8
+     - top
+     - detailed route, stopped after 46 iterations
+     - -28.3
+     - not stated
+     - -30.4
+     - 0
+     - 23
+     - not stated
+     - runs.rst
+   * - E7
+     - engine
+     - whole sign-off, PASS
+     - +24.4
+     - not stated
+     - +4.9
+     - not stated
+     - not stated
+     - not stated
+     - runs.rst
+   * - T9
+     - top
+     - detailed route, stopped after iteration 8
+     - -28.4
+     - not stated
+     - -19.0
+     - 0
+     - 79
+     - not stated
+     - runs.rst
+   * - T9 grid trial (placed engine views)
+     - top
+     - detailed route, stopped after its tenth iteration
+     - not stated
+     - not stated
+     - not stated
+     - 0
+     - 216
+     - not stated
+     - runs.rst
+   * - T9 edge-stack variant
+     - top
+     - detailed route, stopped after iteration 6
+     - not stated
+     - not stated
+     - not stated
+     - not stated
+     - 81
+     - not stated
+     - runs.rst
+   * - T10
+     - top
+     - whole sign-off without the ECO, OPEN
+     - -23.5
+     - not stated
+     - -16.1 (shift -138)
+     - 0
+     - 125
+     - not stated
+     - runs.rst
+   * - T10 variant, input memories 22 um apart
+     - top
+     - detailed route, stopped after iteration 6
+     - -87.6
+     - not stated
+     - -8.0
+     - 0
+     - 388
+     - not stated
+     - runs.rst
+   * - T10 variant, memories off the engines' pins
+     - top
+     - detailed route, stopped after iteration 3
+     - not stated
+     - not stated
+     - not stated
+     - not stated
+     - 449
+     - not stated
+     - runs.rst
+
+Runs E1 and T2 used the RTL and scripts of the commit that adds this table,
+except the three reset values of the register file, which the placement does
+not depend on. S1 is the test command's run at the same commit.
 
 Runs E2 and E3 took the engine from its placement through the clock tree,
 global and detailed routing, fill and extraction (the ``make finish-engine``
