@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 # Threads per tool, fixed so that runs repeat exactly
 THREADS ?= 4
+# Attempts of each top ECO round while its routing stops on a pin without an access point
+ECO_ATTEMPTS ?= 4
 BUILD ?= build
 LIB_DIR := $(BUILD)/lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

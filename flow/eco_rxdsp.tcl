@@ -26,8 +26,42 @@ proc global_route {args} {
   }
   if {"-end_incremental" in $args} {
     lappend args -allow_congestion
+    take_off_no_access_wires
   }
   global_route_unwrapped {*}$args
+}
+
+# Cells whose pins an earlier attempt of this round found without an access point (DRT-1231)
+# In run T10 the ECO's routing stopped so at the scan-enable pin of a scan flop that the ECO had
+# neither moved nor connected anew, while pin access alone on the same database found an access
+# point for it. Retrying in the same session left 1,185 violations; flow/eco_run.sh starts a new
+# session instead, and that one takes the wires off every net of the named cells before routing.
+set no_access_file $::env(OUT_DIR)/reports/eco_$::env(ECO_ROUND)_no_access.txt
+
+proc take_off_no_access_wires {} {
+  global no_access_file
+  if {![file exists $no_access_file]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set file [open $no_access_file]
+  set names [lsort -unique [split [string trim [read $file]] "\n"]]
+  close $file
+  set taken 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $no_access_file names $name, which the database does not hold"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+      }
+    }
+  }
+  puts "eco: wires taken off $taken nets of [llength $names] cells that an earlier attempt found without pin access"
 }
 
 # Lock every placed cell whose master is unchanged while the others are legalized
@@ -49,9 +83,26 @@ proc detailed_placement {args} {
   }
 }
 
+# Route; on a pin without an access point, name its cell for the next attempt
 proc detailed_route {args} {
-  global route_end_iteration
-  detailed_route_unwrapped {*}$args -droute_end_iter $route_end_iteration
+  global route_end_iteration no_access_file
+  utl::teeStringBegin
+  set failed [catch {detailed_route_unwrapped {*}$args -droute_end_iter $route_end_iteration} message options]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {[llength $pins]} {
+    file mkdir [file dirname $no_access_file]
+    set file [open $no_access_file a]
+    foreach {line pin} $pins {
+      puts $file [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    close $file
+    puts "eco: no access point for [join [lsort -unique [lmap {line pin} $pins {set pin}]] {, }], cells added to $no_access_file"
+  }
+  return -options $options $message
 }
 
 if {[catch {source flow/eco.tcl} message options]} {
