@@ -991,3 +991,83 @@ same top run again with ``--record`` (``-j 12``, out
 ``/var/cache/tarqeq-T10noeco-so2``) gives SIGNOFF OPEN: 21 checks pass and
 mutants, routing, ir, drc, lvs, slack, clocks and electrical stay open on
 their rows; its figures replace T7's in ``runs/signoff.csv``.
+
+The ECO's stop on T10 is mended by starting the round again in a new session
+(``flow/eco_run.sh``, d47aebf). A first fix retried inside the same session:
+it took the wires off the four nets of the scan flop that the router named
+and called the router again, which ran on from the aborted route's state and
+ended with 1,185 violations after iteration 8 (from T10's ECO-legalized
+database, a scratch session). With a new session, the first attempt of round
+1 stopped as before and named the flop; the second took the wires off that
+flop's nets before the incremental global route, and its routing went
+through: 316, 134, 125, 123, 121 and 120 violations after iterations 0 to 5,
+120 carried on after iteration 8 (T10 carried 125 into the ECO). Round 1
+repaired setup and hold on 1,529 rerouted nets, and round 2 read setup
+-9.3 ps at SS and hold +9.7 ps at FF on the extracted result, against
+-21.9 ps and -16.2 ps before round 1. This ran in a scratch build (a copy of
+``build/`` with T10's routed database, the ECO rounds, finishing and GDS run
+stage by stage with the committed scripts), since ``make`` would have routed
+T10 again: its routing stamp had changed with 542389b. It has no sign-off
+run.
+
+Run T11 and its trials hold the dealer beside the input memories' pin edges
+and keep the broadcast registers of each engine column apart. All of them ran
+stage by stage in scratch builds from T10's synthesis settings, with the
+flow's own scripts, on 7 threads.
+
+The placer of this OpenROAD cannot take a region: with the dealer's registers
+in a group on a region of the spine (``odb::dbRegion_create``, inclusive or
+exclusive), global placement counted 14,739 um2 of fixed cells inside a
+736 um2 box and diverged (GPL-0305) in its first placement. The dealer is
+therefore held by a wrapper of the global placement instead
+(``flow/global_place_<level>.tcl``). After the first placement, without pins,
+it deals the dealer's 1,183 registers in their order in y to the rows of a
+box in the spine, spaces each row evenly in their order in x, and fixes them
+through the timing-driven placement; legalization then takes them as any
+other cell. Fixed cells that overlap each other make the placer diverge as
+well, so the rows are filled without overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Floorplan and settings
+     - Result
+   * - box east of the memories
+     - T10's memories (all MY, pins east), box x = 146.5 to 169.8 um
+     - the registers fill 66% of the box, above the placer's target density
+       of 0.55, and timing-driven placement diverged (GPL-0305)
+   * - facing pairs
+     - input memories 0 and 1 MY at -116 and -100 um from the die centre,
+       2 and 3 R0 at -54 and -38 um, so every pin edge faces a 37 um gap;
+       box x = 98.6 to 131.7 um (46%)
+     - dealer centre x = 114.5 um (84.7 in T10), placement setup -72.4 ps
+       (T10 -71.9 ps); stopped after placement to free its cores
+   * - facing pairs, full stacks
+     - as above, with every stack kept over the input memories too
+     - clock tree setup -43.4 ps, hold +7.6 ps; global routing failed with
+       one M6 overflow after 50 extra iterations (GRT-0116)
+   * - facing pairs, full stacks, column registers kept
+     - as above, and ``keep_registers`` also names each column's
+       ``coef_data``, ``ctl_start``, ``ctl_offset`` and ``site_rst_n``
+     - global routing still in its extra iterations (43) after two hours;
+       stopped
+   * - T11: facing pairs, column registers kept
+     - the committed grid (full stacks over the coefficient and output
+       memories only)
+     - see below
+
+Synthesis had merged the four columns' equal broadcast registers into one
+copy (``coef_data`` in column 3, the control and reset registers in
+column 0), which drove the pins of all eight engines. Kept apart, each
+column's registers are placed beside its engines (register centres at
+x = 71, 151, 233 and 303 um, the columns' clock pins at 50, 143, 235 and
+328 um).
+
+T11 placed with setup -72.5 ps (T10 -71.9 ps). After the clock tree, setup
+read -37.6 ps (T10 -50.1 ps) and hold repair needed 209 buffers (T10 4,887),
+but the stage's summary reads a hold WNS of -135.1 ps that none of the
+stage's hold path reports (every path group, worst 9.7 ps) shows; its cause
+is not found. Global routing then ran past 40 extra iterations (T10 needed
+13), and had not ended when this state was landed; T11 has no routed
+database.

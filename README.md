@@ -111,8 +111,12 @@ ECO, scratch sign-off run, unless another run is named):
 - Routing, LVS and DRC at the top: 125 router violations carried from
   detailed routing, which LVS reads as 12 shorts, all under the input
   memories, where their read buses run west to the dealer.
-- The top's ECO stops with DRT-1231 on T10's routed database (no pending
-  row: it is a flow failure, described in `runs/runs.rst`).
+- The broadcast registers of the four engine columns (`coef_data`,
+  `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
+  copy, which drives the pins of all eight engines, where the plan registers
+  them again at each gate site. Kept apart by `keep_registers` in the T11
+  trials (`runs/runs.rst`), not yet in the committed settings, because no
+  top with them has been routed.
 - Static drop at the top: 2.47% on VDD at the input memories against 2.0%;
   VSS is within the limit. The grid that meets the limit on both nets
   (every stack over all memories) waits for the dealer's placement.
@@ -181,13 +185,32 @@ puts the dealer west of all four input memories, so their read buses run
 west past each other under and over the memories. The ECO then stopped with
 DRT-1231 (no access point for the SE pin of an unchanged scan flop in the
 dealer, while the router reworked a region of carried violations), so
-`make gds-top` stops at the ECO stage; the fix is open. T10's routed
+`make gds-top` stopped at the ECO stage (mended since, see below). T10's routed
 database was taken through finishing, GDS and the whole sign-off run without
 its ECO in a scratch build; its figures, listed below and in
 `signoff/pending`, are the top's latest. Two floorplan variants with every
 stack over all memories (input memories 22 um apart, and every memory moved
 off the engines' pin clusters) routed worse than T10 and were stopped: the
 next step is to hold the dealer beside the input memories' pin edges.
+
+The top's ECO no longer stops on DRT-1231: a round whose routing finds a pin
+without an access point starts again in a new session, at most
+`ECO_ATTEMPTS` times (4), with the wires of that pin's cell's nets taken off
+(`flow/eco_run.sh`). On T10's routed database the second attempt of round 1
+routed through, with 120 violations carried (125 before). Setup at SS and
+hold at FF read -21.9 ps and -16.2 ps before round 1 and -9.3 ps and
++9.7 ps after it, on extracted parasitics (scratch build, `runs/runs.rst`). A retry within the same session had left
+1,185 violations.
+
+The T11 trials (`runs/runs.rst`) hold the dealer's registers in a box of the
+spine through global placement, between the input memories placed in two
+pairs whose pin edges face each other, and keep each column's broadcast
+registers apart. They place the dealer between the memories and cut the
+clock tree stage's hold buffers from 4,887 to 209, but global routing needs
+far more extra iterations than T10's 13: with every stack also kept over the
+input memories it ended with one M6 overflow, and T11 itself had not
+finished global routing when this state was landed. None of it is in the
+committed settings.
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
