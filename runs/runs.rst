@@ -1020,7 +1020,8 @@ in a group on a region of the spine (``odb::dbRegion_create``, inclusive or
 exclusive), global placement counted 14,739 um2 of fixed cells inside a
 736 um2 box and diverged (GPL-0305) in its first placement. The dealer is
 therefore held by a wrapper of the global placement instead
-(``flow/global_place_<level>.tcl``). After the first placement, without pins,
+(``flow/global_place_rxdsp.tcl`` on the branch ``trial-t11``, which holds
+T11's settings and is not merged). After the first placement, without pins,
 it deals the dealer's 1,183 registers in their order in y to the rows of a
 box in the spine, spaces each row evenly in their order in x, and fixes them
 through the timing-driven placement; legalization then takes them as any
