@@ -1056,7 +1056,8 @@ well, so the rows are filled without overlap.
    * - T11: facing pairs, column registers kept
      - the committed grid (full stacks over the coefficient and output
        memories only)
-     - see below
+     - global routing without overflow but with 86% more wire than T10;
+       stopped (see below)
 
 Synthesis had merged the four columns' equal broadcast registers into one
 copy (``coef_data`` in column 3, the control and reset registers in
@@ -1069,6 +1070,40 @@ T11 placed with setup -72.5 ps (T10 -71.9 ps). After the clock tree, setup
 read -37.6 ps (T10 -50.1 ps) and hold repair needed 209 buffers (T10 4,887),
 but the stage's summary reads a hold WNS of -135.1 ps that none of the
 stage's hold path reports (every path group, worst 9.7 ps) shows; its cause
-is not found. Global routing then ran past 40 extra iterations (T10 needed
-13), and had not ended when this state was landed; T11 has no routed
-database.
+is not found. Global routing ended with no overflow, but after 42 extra
+iterations and 59 minutes (T10: 13 and 5 minutes), with 652,819 um of wire
+against T10's 351,789 um (M2 20.2% used against 14.8%, M6 9.9% against
+6.9%), while the placed wirelength had grown by only 22% (292,718 um
+against 239,803 um after the clock tree). The read and write buses of all
+four memories and the dealer's lanes now meet in the one gap between the
+pairs, and the global router detours round it. T11 was stopped after
+global routing and has no routed database. The facing pairs are therefore
+not the floorplan to keep; the box and the kept column registers are
+independent of it. The next trial keeps T10's input memories and makes
+room for a box east of them wide enough for the placer's density, by moving
+the coefficient memories east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T10
+     - T11
+   * - placement, setup WNS (ps)
+     - -71.9
+     - -72.5
+   * - clock tree, setup WNS (ps)
+     - -50.1
+     - -37.6
+   * - clock tree, hold buffers
+     - 4,887
+     - 209
+   * - HPWL after the clock tree (um)
+     - 239,803
+     - 292,718
+   * - global route, extra iterations
+     - 13
+     - 42
+   * - global route, wirelength (um)
+     - 351,789
+     - 652,819

@@ -206,11 +206,14 @@ The T11 trials (`runs/runs.rst`) hold the dealer's registers in a box of the
 spine through global placement, between the input memories placed in two
 pairs whose pin edges face each other, and keep each column's broadcast
 registers apart. They place the dealer between the memories and cut the
-clock tree stage's hold buffers from 4,887 to 209, but global routing needs
-far more extra iterations than T10's 13: with every stack also kept over the
-input memories it ended with one M6 overflow, and T11 itself had not
-finished global routing when this state was landed. None of it is in the
-committed settings.
+clock tree stage's hold buffers from 4,887 to 209, but all four memories'
+buses then meet in the one gap, and global routing detours round it: T11
+routed globally without overflow, but with 652,819 um of wire against T10's
+351,789 um, after 42 extra iterations and 59 minutes (T10: 13 and 5), and
+with every stack also kept over the input memories it ended with one M6
+overflow. T11 was stopped before detailed routing. None of it is in the
+committed settings; the placement wrapper and T11's settings are on the
+branch `trial-t11`.
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
