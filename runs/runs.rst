@@ -1004,7 +1004,8 @@ through: 316, 134, 125, 123, 121 and 120 violations after iterations 0 to 5,
 120 carried on after iteration 8 (T10 carried 125 into the ECO). Round 1
 repaired setup and hold on 1,529 rerouted nets, and round 2 read setup
 -9.3 ps at SS and hold +9.7 ps at FF on the extracted result, against
--21.9 ps and -16.2 ps before round 1. This ran in a scratch build (a copy of
+-21.9 ps and -16.2 ps before round 1; round 2 routed its 34 nets in one
+attempt and carried 105 violations on. This ran in a scratch build (a copy of
 ``build/`` with T10's routed database, the ECO rounds, finishing and GDS run
 stage by stage with the committed scripts), since ``make`` would have routed
 T10 again: its routing stamp had changed with 542389b. It has no sign-off
