@@ -1078,7 +1078,9 @@ against T10's 351,789 um (M2 20.2% used against 14.8%, M6 9.9% against
 against 239,803 um after the clock tree). The read and write buses of all
 four memories and the dealer's lanes now meet in the one gap between the
 pairs, and the global router detours round it. T11 was stopped after
-global routing and has no routed database. The facing pairs are therefore
+global routing and has no routed database. Its placed picture is
+``runs/rxdsp_placed_T11.png`` and the global-route lines of both runs are in
+``runs/rxdsp_grt_T11.txt``. The facing pairs are therefore
 not the floorplan to keep; the box and the kept column registers are
 independent of it. The next trial keeps T10's input memories and makes
 room for a box east of them wide enough for the placer's density, by moving

@@ -199,7 +199,8 @@ without an access point starts again in a new session, at most
 (`flow/eco_run.sh`). On T10's routed database the second attempt of round 1
 routed through, with 120 violations carried (125 before). Setup at SS and
 hold at FF read -21.9 ps and -16.2 ps before round 1 and -9.3 ps and
-+9.7 ps after it, on extracted parasitics (scratch build, `runs/runs.rst`). A retry within the same session had left
++9.7 ps after it, on extracted parasitics (T10's routed database in a scratch
+build, ECO scripts of d47aebf, no sign-off run; `runs/runs.rst`). A retry within the same session had left
 1,185 violations.
 
 The T11 trials (`runs/runs.rst`) hold the dealer's registers in a box of the
@@ -213,7 +214,9 @@ routed globally without overflow, but with 652,819 um of wire against T10's
 with every stack also kept over the input memories it ended with one M6
 overflow. T11 was stopped before detailed routing. None of it is in the
 committed settings; the placement wrapper and T11's settings are on the
-branch `trial-t11`.
+branch `trial-t11` (a74b76a), its placed picture is
+`runs/rxdsp_placed_T11.png` and its global-route excerpt
+`runs/rxdsp_grt_T11.txt`.
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
