@@ -361,6 +361,16 @@ the run that they belong to.
      - 125
      - not stated
      - runs.rst
+   * - T10 with its ECO
+     - top
+     - whole sign-off after the ECO, OPEN
+     - -9.2
+     - not stated
+     - met (shift -139)
+     - 0
+     - 105
+     - 4,874.5 (flow)
+     - runs.rst
    * - T10 variant, input memories 22 um apart
      - top
      - detailed route, stopped after iteration 6
@@ -1110,3 +1120,33 @@ the coefficient memories east.
    * - global route, wirelength (um)
      - 351,789
      - 652,819
+
+T10's ECO result (the scratch build of the ECO fix above) was taken through
+finishing and GDS with the committed scripts at 0feaced
+(``flow/finish_rxdsp.tcl`` and the GDS writer's command of ``make
+gds-top``): finishing read setup -9.3 ps at SS and hold +12.0 ps at FF in the
+flow's own timing, 35,076 cells and 4,874.5 um2. The whole sign-off run on it
+(``signoff run signoff/rxdsp.toml -D build=<scratch build> -j 6 --record``)
+gives SIGNOFF OPEN: 21 checks pass, and mutants, routing, ir, drc, lvs,
+slack, clocks and electrical stay open on their rows; its figures replace
+those of T10 without its ECO in ``runs/signoff.csv``. Against that run:
+
+- Function mode hold is met at every corner (-16.1 ps at FF before), and
+  function setup reads -0.9 ps at SS on one ``u_carrier`` endpoint
+  (-3.7 ps) and -9.2 ps on the ``scan_out[30]`` port from engine 7
+  (-23.5 ps).
+- The shift mode misses stay: hold -123.9 ps at FF into a clock gate's
+  enable from ``u_config.coef_addr[4]_reg``, output hold -139 ps at SS on 39
+  ``s_axi_rdata`` ports, and recovery -62.9 ps at SS on ``rst_core_n``
+  (-54.5 ps). The timing reports show the cause of the first two: in shift
+  mode ``clk_scan`` reaches the ``clk_cfg`` mux straight from its pin
+  (97 ps at FF) while the ``clk_core`` sinks take it through the trunk, so
+  the ``clk_cfg`` registers arrive at 257 ps and the ``clk_core`` sinks at
+  about 470 ps. The recovery path counts its 1 ns budget from ``clk_scan``'s
+  mean arrival, 840 ps at SS.
+- The router's 105 carried violations fail routing; the kit deck finds 19
+  markers (10 of M6.S.1, 6 of M6.AUX.3, one each of V4, V5 and V6 spacing)
+  and LVS the same 12 shorts under the input memories. The static drop
+  (2.47% on VDD), the clock slew at the dealer's far end (116.0 ps at TT) and
+  the data slew (428 ps at SS, now on 24 pins) are as before.
+

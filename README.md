@@ -24,12 +24,14 @@ pass, while static drop, DRC, slack, clocks and electrical rules fail, each
 listed in `signoff/pending` with its cause (see Status). Gate-level
 simulation and the crossings, which also failed in that run, pass since
 (see Status). The latest top, run T10 at 7a89fcd, is routed with 125
-router violations carried on; its ECO stops with a router error, so `make
-gds-top` ends at the ECO stage. Taken through finishing and GDS without the
-ECO, its whole sign-off run gives **SIGNOFF OPEN** (recorded in
+router violations carried on. Its ECO, which now starts a round again in a
+new session when the router finds a pin without an access point (d47aebf),
+carries 105; taken through finishing and GDS with the committed scripts in a
+scratch build, its whole sign-off run gives **SIGNOFF OPEN** (recorded in
 `runs/signoff.csv`): 21 checks pass, and routing, LVS, static drop, DRC,
 slack, clocks, electrical and mutants stay open, each on its row in
-`signoff/pending` (see Status and `runs/rxdsp_signoff_T10.txt`).
+`signoff/pending` (see Status, `runs/runs.rst` and, for T10 without its ECO,
+`runs/rxdsp_signoff_T10.txt`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
@@ -53,7 +55,8 @@ back end stopped at global route); the placement in `build/lead64` at
 tree between 17eddce and 112f1e4, T4 with the scripts committed in 00f8849
 and T5 with the trial trunk described in `runs/runs.rst`. T10 is the top of the clean build at 7a89fcd, taken
 without its ECO through finishing, GDS and sign-off in the scratch build
-`/var/cache/tarqeq-T10noeco` (`runs/runs.rst`). The bench and
+`/var/cache/tarqeq-T10noeco`, and with the ECO of d47aebf through the same
+in the scratch build `/var/cache/tarqeq-ECO` (`runs/runs.rst`). The bench and
 coverage figures come from the test command and T7's sign-off run.
 
 | Target | Limit | Measured | Run |
@@ -82,9 +85,9 @@ coverage figures come from the test command and T7's sign-off run.
 | `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it | run T7, extracted; flat timing; run T10 without its ECO |
 | `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS) | run T7, extracted |
 | top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
-| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); before any ECO: function setup -23.5 ps (SS), hold -16.1 ps (FF); shift hold -138 ps (open) | run T7, whole sign-off; run T10 without its ECO, whole sign-off |
-| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit | run T7, whole sign-off; run T10 without its ECO, whole sign-off |
-| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 125 router violations carried, LVS 12 shorts, 21 deck markers at them (open) | run T7, whole sign-off; run T10 without its ECO, whole sign-off |
+| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off |
+| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit | run T7, whole sign-off; run T10 with its ECO, whole sign-off |
+| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off |
 | flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO |
 | SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO |
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
@@ -105,12 +108,12 @@ every clock target met on the extracted top; the crossings of the top listed
 and passing; the own checks of the targets that the sign-off command does
 not measure, each with a self-test on a bad input.
 
-Open, each listed in `signoff/pending` with its figure (run T10 without its
+Open, each listed in `signoff/pending` with its figure (run T10 with its
 ECO, scratch sign-off run, unless another run is named):
 
-- Routing, LVS and DRC at the top: 125 router violations carried from
-  detailed routing, which LVS reads as 12 shorts, all under the input
-  memories, where their read buses run west to the dealer.
+- Routing, LVS and DRC at the top: 105 router violations carried through
+  the ECO, which LVS reads as 12 shorts, all under the input memories, where
+  their read buses run west to the dealer.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
@@ -120,17 +123,18 @@ ECO, scratch sign-off run, unless another run is named):
 - Static drop at the top: 2.47% on VDD at the input memories against 2.0%;
   VSS is within the limit. The grid that meets the limit on both nets
   (every stack over all memories) waits for the dealer's placement.
-- Slack: in function mode setup -3.7 ps on two carrier endpoints and
-  -23.5 ps on two scan outputs, hold -16.1 ps at FF on 17 endpoints; in
-  shift mode hold -121.5 ps at FF on 24 endpoints, output hold -138 ps on
-  39 AXI read-data ports and recovery -54.5 ps on `rst_core_n`. These are
-  before any ECO repair.
+- Slack: in function mode setup -0.9 ps on one carrier endpoint and
+  -9.2 ps on one scan output, hold met; in shift mode hold -123.9 ps at FF
+  on 6 endpoints (a clock gate's enable), output hold -139 ps on 39 AXI
+  read-data ports and recovery -62.9 ps on `rst_core_n`. The shift hold
+  misses come from `clk_scan` reaching the `clk_cfg` mux straight from its
+  pin, about 210 ps ahead of the `clk_core` sinks at FF (`runs/runs.rst`).
 - Clocks: clock slew 116 ps at TT on 7 clock pins at the dealer's far west
-  end; the arrival check reads `clk_core` insertion 616.0 ps and skew
-  125.3 ps at SS there (600 ps and 100 ps allowed); FF passes.
-- Electrical: slew up to 428 ps on 28 data pins (320 ps allowed). The
+  end; the arrival check on T10 without its ECO reads `clk_core` insertion
+  616.0 ps and skew 125.3 ps at SS there (600 ps and 100 ps allowed); FF passes.
+- Electrical: slew up to 428 ps on 24 data pins (320 ps allowed). The
   scan-enable misses of T7 are gone.
-- Flat timing: function mode setup -121.7 ps at SS on `scan_in[15]` into
+- Flat timing (on T10 without its ECO): function mode setup -121.7 ps at SS on `scan_in[15]` into
   engine 3, hold -9.8 ps at SS and -11.2 ps at FF.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
   The five survivors sit on the engines' odd-sample path, which no top
