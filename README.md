@@ -220,7 +220,13 @@ overflow. T11 was stopped before detailed routing. None of it is in the
 committed settings; the placement wrapper and T11's settings are on the
 branch `trial-t11` (a74b76a), its placed picture is
 `runs/rxdsp_placed_T11.png` and its global-route excerpt
-`runs/rxdsp_grt_T11.txt`.
+`runs/rxdsp_grt_T11.txt`. Run T12 held the dealer in a box east of T10's
+input memories, with the coefficient memories 10 um further east to make
+room (branch `trial-t12`): the placer diverged without its revert, and
+stopped at an overflow of 0.25 the top placed with setup -462 ps against
+T10's -71.9 ps, since the box took the centre of the spine from the
+collector, carrier and coefficient writes. After these three placements of
+the dealer beside the memories, it stays where the placer puts it.
 
 The engine was rebuilt on a new machine (run E7) and signs off as before:
 SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
