@@ -786,6 +786,14 @@ the engine's cell area is 5,251 um2 with its scan flops; the die outline in
 the last column enters the sign-off configurations as goals, so that a later
 change that grows it fails sign-off.
 
+Below the input memories, between the south engine row's edge and the
+memories, a band of 2.2 um runs along the spine. Each input memory has its 64
+read-data pins in the lowest 6.1 um of its pin edge, so their nets enter that
+band, and the first routed tops left most of their router violations there.
+The band's M2 and M4 tracks under the input memories are held back from the
+global router, so that it takes the read nets up to M6 beside each memory;
+the detailed router may still use them to reach pins.
+
 Clock trunk
 -----------
 

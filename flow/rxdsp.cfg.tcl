@@ -164,6 +164,17 @@ set global_route_hold_repair 0
 # M6 and M7 keep more. Over the memories M6 is the only horizontal layer that the spine's buses and
 # the clock nets above the leaves can take, and both layers are under 10% used.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
+# The input memories' 64 read-data pins lie in the lowest 6.1 um of each memory's pin edge, so their
+# nets enter the 2.2 um band between the south engine row and the memories. The global router took
+# the band's M2 and M4 tracks at the full capacity of its cells, which also cover the engine's and
+# the memory's obstructions, and the detailed router left 100 of run T10's 125 violations there
+# (x = 119.6 to 128.9 um, under input_memory[2]) on M2 to M4 and M6. The band's horizontal tracks
+# are held back from the global router (flow/global_route_rxdsp.tcl), so that it takes the read
+# nets up to M6 beside each memory; the detailed router may still use them to reach pins.
+# Regions in um from the die's origin: x0 y0 x1 y1, then the layers held back there.
+set route_hold_regions {
+  {86.0 118.26 147.0 120.42} {M2 M4}
+}
 
 # Detailed routing: the last iteration, and whether violations left after it go on to the ECO,
 # finishing and sign-off, whose layout check then fails on them (flow/detail_route_rxdsp.tcl)

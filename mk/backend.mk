@@ -3,8 +3,8 @@
 # The ECO stage runs two rounds: the second times the first's new wires on their extracted parasitics.
 # A level with a flow/eco_<level>.tcl runs each round through flow/eco_run.sh, which starts it again,
 # ECO_ATTEMPTS times in all at most, while its routing stops on a pin without an access point.
-# A level with a flow/detail_route_<level>.tcl, flow/eco_<level>.tcl or flow/finish_<level>.tcl runs that script, which wraps the
-# common one, in place of it.
+# A level with a flow/global_route_<level>.tcl, flow/detail_route_<level>.tcl, flow/eco_<level>.tcl or
+# flow/finish_<level>.tcl runs that script, which wraps the common one, in place of it.
 
 CELL_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -33,10 +33,10 @@ $(2)/5_cts.odb: $(2)/cts.sha
 	$(if $(wildcard flow/clock_route_$(1).tcl),LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/clock_route_$(1).tcl $(2)/logs/clock_route.log)
 
 $(2)/grt.sha: FORCE | $(2)/5_cts.odb
-	@$(STAMP) $$@ $(2)/5_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
+	@$(STAMP) $$@ $(2)/5_cts.odb flow/global_route.tcl $(wildcard flow/global_route_$(1).tcl) flow/corners.tcl $(FLOW_COMMON) $(3) $(4) $(5) $(REPORTS)
 
 $(2)/5_1_grt.odb: $(2)/grt.sha
-	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) flow/global_route.tcl $(2)/logs/global_route.log
+	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) $(if $(wildcard flow/global_route_$(1).tcl),flow/global_route_$(1).tcl,flow/global_route.tcl) $(2)/logs/global_route.log
 
 $(2)/route.sha: FORCE | $(2)/5_1_grt.odb
 	@$(STAMP) $$@ $(2)/5_1_grt.odb flow/detail_route.tcl $(wildcard flow/detail_route_$(1).tcl) $(FLOW_COMMON) $(3)
