@@ -31,7 +31,10 @@ scratch build, its whole sign-off run gives **SIGNOFF OPEN** (recorded in
 `runs/signoff.csv`): 21 checks pass, and routing, LVS, static drop, DRC,
 slack, clocks, electrical and mutants stay open, each on its row in
 `signoff/pending` (see Status, `runs/runs.rst` and, for T10 without its ECO,
-`runs/rxdsp_signoff_T10.txt`).
+`runs/rxdsp_signoff_T10.txt`). Run T13, T10's clock tree routed with the band
+under the input memories held back from the global router (3889dfd), routes
+to 21 router violations against T10's 125, none of them in that band
+(`runs/runs.rst`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
@@ -113,7 +116,10 @@ ECO, scratch sign-off run, unless another run is named):
 
 - Routing, LVS and DRC at the top: 105 router violations carried through
   the ECO, which LVS reads as 12 shorts, all under the input memories, where
-  their read buses run west to the dealer.
+  their read buses run west to the dealer. With the band under the input
+  memories held back from the global router (run T13), detailed routing
+  leaves 21, mostly spacing to VDD on M5 at the south engine row's edge and
+  on M6 over `input_memory[0]`.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
