@@ -33,8 +33,13 @@ slack, clocks, electrical and mutants stay open, each on its row in
 `signoff/pending` (see Status, `runs/runs.rst` and, for T10 without its ECO,
 `runs/rxdsp_signoff_T10.txt`). Run T13, T10's clock tree routed with the band
 under the input memories held back from the global router (3889dfd), routes
-to 21 router violations against T10's 125, none of them in that band
-(`runs/runs.rst`).
+to 21 router violations against T10's 125, none of them in that band, and
+carries 15 through its ECO, every one beside a supply shape. It is the top in
+`build/` (`make gds-top` up to date at 8aed81d), and its whole sign-off run
+gives **SIGNOFF OPEN**, recorded in `runs/signoff.csv` in place of T10's: 21
+checks pass, and routing, LVS (2 shorts), DRC (11 markers), static drop,
+slack, clocks, electrical and mutants stay open (`runs/runs.rst`,
+`runs/rxdsp_routed_T13.png`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
@@ -84,13 +89,13 @@ coverage figures come from the test command and T7's sign-off run.
 | regional gates' arrival spread | 30 ps | 1.2 ps (SS), 0.8 ps (FF) | trunk run C1, placement estimates (runs/clock_trunk.rst) |
 | `clk_core` insertion, all sinks | 600 ps | 491 ps (SS) | trunk run C1 |
 | regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF); 3.9 ps (SS), 3.0 ps (FF) | run T7, extracted (`make clock-arrival-top`); run T10 without its ECO |
-| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS); 616.0 ps (SS, open), 406.7 ps (FF) | run T7, extracted; run T10 without its ECO |
+| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS); 616.0 ps (SS, open), 406.7 ps (FF); 607.9 ps (SS, open), 398.0 ps (FF) | run T7, extracted; run T10 without its ECO; run T13 |
 | `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it | run T7, extracted; flat timing; run T10 without its ECO |
 | `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS) | run T7, extracted |
 | top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
-| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off |
-| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit | run T7, whole sign-off; run T10 with its ECO, whole sign-off |
-| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off |
+| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off |
+| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13 |
+| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open); 15 carried, LVS 2 shorts, 11 deck markers (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off |
 | flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO |
 | SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO |
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
@@ -111,15 +116,15 @@ every clock target met on the extracted top; the crossings of the top listed
 and passing; the own checks of the targets that the sign-off command does
 not measure, each with a self-test on a bad input.
 
-Open, each listed in `signoff/pending` with its figure (run T10 with its
-ECO, scratch sign-off run, unless another run is named):
+Open, each listed in `signoff/pending` with its figure (run T13, whole
+sign-off run in `build/`, unless another run is named):
 
-- Routing, LVS and DRC at the top: 105 router violations carried through
-  the ECO, which LVS reads as 12 shorts, all under the input memories, where
-  their read buses run west to the dealer. With the band under the input
-  memories held back from the global router (run T13), detailed routing
-  leaves 21, mostly spacing to VDD on M5 at the south engine row's edge and
-  on M6 over `input_memory[0]`.
+- Routing, LVS and DRC at the top: 15 router violations carried through
+  the ECO (T10: 105), every one beside a supply shape: M5 beside VDD at the
+  south engine row's edge, and M6 and M7 beside the supply over
+  `input_memory[0]`. LVS reads 2 shorts there and the kit deck 11 markers.
+  The band under the input memories, where T10's violations lay, is held
+  back from the global router.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
@@ -129,16 +134,18 @@ ECO, scratch sign-off run, unless another run is named):
 - Static drop at the top: 2.47% on VDD at the input memories against 2.0%;
   VSS is within the limit. The grid that meets the limit on both nets
   (every stack over all memories) waits for the dealer's placement.
-- Slack: in function mode setup -0.9 ps on one carrier endpoint and
-  -9.2 ps on one scan output, hold met; in shift mode hold -123.9 ps at FF
-  on 6 endpoints (a clock gate's enable), output hold -139 ps on 39 AXI
-  read-data ports and recovery -62.9 ps on `rst_core_n`. The shift hold
+- Slack: in function mode setup -5.4 ps on one carrier endpoint and
+  -5.8 ps on one scan output, hold met; in shift mode hold -112.9 ps at FF
+  on 4 endpoints (a clock gate's enable), output hold -123.6 ps on 39
+  output ports and recovery -53.1 ps on `rst_core_n`. The shift hold
   misses come from `clk_scan` reaching the `clk_cfg` mux straight from its
   pin, about 210 ps ahead of the `clk_core` sinks at FF (`runs/runs.rst`).
-- Clocks: clock slew 116 ps at TT on 7 clock pins at the dealer's far west
-  end; the arrival check on T10 without its ECO reads `clk_core` insertion
-  616.0 ps and skew 125.3 ps at SS there (600 ps and 100 ps allowed); FF passes.
-- Electrical: slew up to 428 ps on 24 data pins (320 ps allowed). The
+- Clocks: clock slew 117 ps at TT on 8 clock pins at the dealer's far west
+  end; the arrival check reads `clk_core` insertion 607.9 ps and skew
+  117.8 ps at SS there (600 ps and 100 ps allowed); FF passes.
+- Electrical: slew up to 447 ps on 44 data pins (320 ps allowed), the worst
+  at output port buffers, whose nets now run further round the held-back
+  band. The
   scan-enable misses of T7 are gone.
 - Flat timing (on T10 without its ECO): function mode setup -121.7 ps at SS on `scan_in[15]` into
   engine 3, hold -9.8 ps at SS and -11.2 ps at FF.
