@@ -96,8 +96,8 @@ coverage figures come from the test command and T7's sign-off run.
 | top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off |
 | top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13 |
 | top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open); 15 carried, LVS 2 shorts, 11 deck markers (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off |
-| flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO |
-| SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO |
+| flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open); function setup -81.5 ps (SS), hold met; shift hold -151.6 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO; `make flat-timing` on run T13 |
+| SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90%; 1.91% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO; on E7 and T13 |
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
 | scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, test command at 17eddce |
@@ -147,8 +147,9 @@ sign-off run in `build/`, unless another run is named):
   at output port buffers, whose nets now run further round the held-back
   band. The
   scan-enable misses of T7 are gone.
-- Flat timing (on T10 without its ECO): function mode setup -121.7 ps at SS on `scan_in[15]` into
-  engine 3, hold -9.8 ps at SS and -11.2 ps at FF.
+- Flat timing (`make flat-timing` on T13): function mode setup -81.5 ps at
+  SS on `scan_in[15]` into engine 3 (8 scan inputs into the engines), hold
+  met; shift mode hold -151.6 ps at SS on 40 endpoints.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
   The five survivors sit on the engines' odd-sample path, which no top
   output uses (`runs/function.rst`).
