@@ -142,6 +142,67 @@ foreach net_name {VDD VSS} {
     $net_name [llength $straps] [llength $cleared] $removed]
 }
 
+# Cut back the spine's M5 straps that end near an engine's pin edge
+# A strap end within engine_edge_clearance of the edge, over the engine's width, moves to that
+# distance, or to the nearest via that lands on the strap if that is closer to the edge: the M8
+# straps along the south row's edge take stacks 0.67 um from it.
+set clearance [expr {round($engine_edge_clearance * [$block getDbUnitsPerMicron])}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $engine_master} {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "R0" ? [$box yMax] : [$box yMin]}]
+    lappend pin_edges [list [$box xMin] [$box xMax] $edge [expr {[$inst getOrient] eq "R0" ? 1 : -1}]]
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set cut 0
+  foreach swire [$net getSWires] {
+    set cuts {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach pin_edge $pin_edges {
+        lassign $pin_edge x0 x1 edge side
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
+          continue
+        }
+        if {$side > 0 && [$box yMin] >= $edge && [$box yMin] < $edge + $clearance} {
+          lappend cuts [list $box $side [expr {$edge + $clearance}]]
+        } elseif {$side < 0 && [$box yMax] <= $edge && [$box yMax] > $edge - $clearance} {
+          lappend cuts [list $box $side [expr {$edge - $clearance}]]
+        }
+      }
+    }
+    foreach entry $cuts {
+      lassign $entry box side limit
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      # Vias to and from M5 on the strap
+      foreach via [$swire getWires] {
+        if {![$via isVia] || [via_bottom_layer $via] ni {M4 M5}
+            || [$via xMax] <= $x0 || [$via xMin] >= $x1 || [$via yMax] <= [$box yMin] || [$via yMin] >= [$box yMax]} {
+          continue
+        }
+        set limit [expr {$side > 0 ? min($limit, [$via yMin]) : max($limit, [$via yMax])}]
+      }
+      set y0 [expr {$side > 0 ? $limit : [$box yMin]}]
+      set y1 [expr {$side > 0 ? [$box yMax] : $limit}]
+      if {$y1 <= $y0 || ($y0 == [$box yMin] && $y1 == [$box yMax])} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+      incr cut
+    }
+  }
+  puts "pdn: $net_name: $cut M5 strap ends cut back from the engines' pin edges"
+}
+
 # Check that every supply pin reaches the grid
 source scripts/check_supply.tcl
 write_db $out_dir/3_pdn.odb

@@ -80,6 +80,14 @@ set m9_strap {-width 3.2 -spacing 2.2 -pitch 10.8 -offset 2.0}
 set cut_pitch {0.114 0.114}
 set stack_max_rows 5
 
+# The spine's M5 straps end at least this far from the engines' pin edges, in um
+# pdngen began the M5 VDD straps 0.12 um above the south engine row's edge, where the engines' M5
+# signal pins end, and run T13 carried six router violations and an LVS short there (M5 beside
+# VDD at y = 118.35 um). The rows stop 2 um from every macro (the tap cells' halo), so the cut
+# ends feed no row. A halo on the engines' grid does the same but leaves pdngen channels it cannot
+# repair (PDN-0179) in the edge margins.
+set engine_edge_clearance 1.0
+
 # Memories that keep a stack under every M8 strap over them, halos included; elsewhere in the spine
 # only every other strap has stacks. With these two roles the sign-off drop check on run T9's
 # global-route database read 1.60% on VSS (3.24% with thinned stacks over every memory).
