@@ -65,9 +65,12 @@ set_false_path -hold -from $async_resets
 # In shift these trees take clk_scan ahead of the trunk, so their registers launch up to 270 ps
 # before the clk_core registers capture (run T7). No such path into a register ends where shift
 # captures: every chain stays on one tree, and SE at 1 selects each scan flop's scan input over its
-# data input. Ports keep their hold check. all_registers counts the two trees' registers under
-# clk_scan as well, since it is their master, so they are taken out of the endpoints.
-# scripts/check_shift_crossings.tcl proves both on the layout's netlist.
+# data input. The same holds for the enables of the clk_core tree's clock gates: every gate's test
+# enable is on scan_en, which holds it open in shift whatever its enable. Ports keep their hold
+# check. all_registers counts the two trees' registers under clk_scan as well, since it is their
+# master, so they are taken out of the endpoints; a gate belongs to the clk_core tree where neither
+# scan_cfg nor scan_adc reaches its clock pin. scripts/check_shift_crossings.tcl proves all three
+# on the layout's netlist.
 set branch_registers {}
 foreach register [all_registers -clock {scan_cfg scan_adc}] {
   dict set branch_registers [get_full_name $register] 1
@@ -78,4 +81,12 @@ foreach register [all_registers -clock clk_scan] {
     lappend core_registers $register
   }
 }
-set_false_path -hold -from [get_clocks {scan_cfg scan_adc}] -to $core_registers
+set core_gate_enables {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  set gate_clocks [get_full_name [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks]]
+  if {"scan_cfg" ni $gate_clocks && "scan_adc" ni $gate_clocks} {
+    lappend core_gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  }
+}
+set core_endpoints [concat $core_registers $core_gate_enables]
+set_false_path -hold -from [get_clocks {scan_cfg scan_adc}] -to $core_endpoints

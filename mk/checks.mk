@@ -100,4 +100,7 @@ own-checks-selftest: | $(LIB_DIR)/unpacked
 	@echo "selftest: shift crossings with a chain that crosses from clk_cfg to clk_core"
 	! DEFECT=cross_chain STAGE=5_cts $(SHIFT_CROSSINGS) $(SELFTEST_DIR)/shift_crossings.log > /dev/null
 	grep "shift: FAIL .* is an endpoint that shift captures" $(SELFTEST_DIR)/shift_crossings.log
+	@echo "selftest: shift crossings with a clk_core clock gate whose test enable is off scan_en"
+	! DEFECT=free_gate STAGE=5_cts $(SHIFT_CROSSINGS) $(SELFTEST_DIR)/shift_crossings_gate.log > /dev/null
+	grep "shift: FAIL .* is an endpoint that shift captures" $(SELFTEST_DIR)/shift_crossings_gate.log
 	@echo "selftest: every check failed on its bad input"

@@ -356,7 +356,13 @@ Shift-mode crossings
 
 The shift constraints drop hold from the ``clk_cfg`` and ``clk_adc`` trees,
 which take ``clk_scan`` ahead of the trunk in shift, to the ``clk_core``
-registers. ``make shift-crossings`` proves that this is safe in two steps.
+registers and to the enables of the ``clk_core`` tree's clock gates (a gate
+whose clock pin neither ``scan_cfg`` nor ``scan_adc`` reaches). Every clock
+gate's test enable is on ``scan_en``, which holds the gate open in shift
+whatever its enable; run T13's sign-off read shift hold at -112.9 ps at FF on
+four such enables (``u_config.coef_addr`` into a gate), which the exception
+did not yet cover. ``make shift-crossings`` proves that the exception is safe
+in two steps.
 ``scripts/prove_scan_select.py`` evaluates the next state of every scan flop
 in the kit's Liberty files over each value of D and SI with SE at 1, and
 fails where D changes it (72 cells in 9 files pass).
@@ -371,6 +377,8 @@ are not read here.
 On run T8's clock tree database the check passes with 515 endpoints. Its
 self-test in ``make own-checks-selftest`` joins a ``clk_core`` scan flop's
 scan input to a ``clk_cfg`` register and must fail, which it does
-(``engine_column[0].u_column.deal_data_north[0]_reg/SI``). The scan-select
+(``engine_column[0].u_column.deal_data_north[0]_reg/SI``). A second
+self-test moves the test enable of a ``clk_core`` clock gate that a covered
+path ends at from ``scan_en`` to ``scan_mode`` and must fail. The scan-select
 proof must fail on a copy of the RVT SS Liberty whose scan flops pass D with
 SE at 1, which it does (8 cases). The check has not run on a routed top.

@@ -19,10 +19,13 @@ estimate_parasitics -placement
 # Self-test defect, applied in this session only
 # cross_chain joins the scan input of a clk_core scan flop to the output of a clk_cfg register.
 set block [ord::get_db_block]
-if {[info exists ::env(DEFECT)] && $::env(DEFECT) ne ""} {
-  if {$::env(DEFECT) ne "cross_chain"} {
-    error "shift: unknown defect $::env(DEFECT)"
-  }
+# free_gate, applied once the paths are found, moves the test enable of a clk_core clock gate that a
+# path ends at from scan_en to scan_mode.
+set defect [expr {[info exists ::env(DEFECT)] ? $::env(DEFECT) : ""}]
+if {$defect ni {"" cross_chain free_gate}} {
+  error "shift: unknown defect $defect"
+}
+if {$defect eq "cross_chain"} {
   set source [sta::sta_to_db_inst [lindex [all_registers -clock scan_cfg -cells] 0]]
   foreach cell [all_registers -clock clk_scan -cells] {
     set victim [sta::sta_to_db_inst $cell]
@@ -65,10 +68,28 @@ set enable_nets [scan_enable_nets]
 puts "shift: scan_en reaches [dict size $enable_nets] nets through buffers"
 
 # Endpoints of every path that the exception covers
-set paths [find_timing_paths -from [get_clocks {scan_cfg scan_adc}] -to $core_registers \
+set paths [find_timing_paths -from [get_clocks {scan_cfg scan_adc}] -to $core_endpoints \
   -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 if {[llength $paths] == 0} {
   error "shift: no path from scan_cfg or scan_adc to clk_scan, so the exception matches nothing"
+}
+
+if {$defect eq "free_gate"} {
+  set gate NULL
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[string first / [get_full_name $pin]] > 0 && [get_property $pin lib_pin_name] eq "ENA"} {
+      set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      break
+    }
+  }
+  if {$gate eq "NULL"} {
+    error "shift: defect free_gate finds no clock gate enable among the endpoints"
+  }
+  set se [$gate findITerm SE]
+  $se disconnect
+  $se connect [[$block findBTerm scan_mode] getNet]
+  puts "shift: defect free_gate, [$gate getName]/SE moved to scan_mode"
 }
 
 # Judge each endpoint
