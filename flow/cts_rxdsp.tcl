@@ -159,6 +159,25 @@ if {[llength $clk_scan_loads] != 1 || ![string match BUF* [[[[lindex $clk_scan_l
   puts "cts: clk_scan buffered beside its pin"
 }
 
+# Drive the clk_core mux's scan input from a trunk buffer of its own beside the clk_scan pin
+# In shift mode every clk_core register, and so the mean arrival that the shift port budgets and the
+# reset bound count from, lies behind that input. Through the pin's buffer and the repaired net to
+# all three muxes it was reached 340 ps after the pin at SS, and the reset into the core
+# synchronizer missed its 1 ns bound by 53 ps (run T13). The net stays as built.
+set core_scan_pin [[find_inst $trunk_core_mux] findITerm B1]
+if {[[$core_scan_pin getNet] getName] ne "clk_scan_core"} {
+  set clk_scan_driver [odb::dbInst_create $block [find_master $trunk_buffer_cell] clk_scan_core_driver]
+  set clk_scan_core [odb::dbNet_create $block clk_scan_core]
+  [$clk_scan_driver findITerm A] connect [$clk_scan_port getNet]
+  [$clk_scan_driver findITerm Y] connect $clk_scan_core
+  $core_scan_pin disconnect
+  $core_scan_pin connect $clk_scan_core
+  lassign [box_centre [$clk_scan_port getBBox]] scan_x scan_y
+  lassign [place_at $clk_scan_driver $scan_x $scan_y] scan_x scan_y
+  set_dont_touch [get_nets clk_scan_core]
+  puts [format "cts: %s/B1 driven by clk_scan_core_driver at %.3f %.3f" $trunk_core_mux $scan_x $scan_y]
+}
+
 # Repair slew, capacitance and long wires with scan_en and scan_mode free
 # Both modes hold them by case analysis, so repair would pass their nets by: the scan-enable buffers
 # of scan insertion reached 797 ps of slew on SE pins in run T7.
