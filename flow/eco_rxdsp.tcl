@@ -1,6 +1,6 @@
 # Top timing ECO
-# The top runs the common ECO (flow/eco.tcl) with two changes for its routed spine, made here by
-# wrapping two commands:
+# The top runs the common ECO (flow/eco.tcl) with these changes for its routed spine, made here by
+# wrapping its commands:
 # - Cells that repair leaves alone stay where they are while the new and resized cells are
 #   legalized, so the clock nets, routed ahead of every other net, keep their wires, and the
 #   router takes up only the nets of the changed cells (1,060 nets against 2,110 in run T7).
@@ -10,7 +10,12 @@
 # - Detailed routing stops after route_end_iteration iterations, and with route_carry_violations
 #   set, violations that remain go on to finishing and sign-off, as after the detailed routing
 #   stage (flow/detail_route_rxdsp.tcl).
+# - The first round repairs slew, capacitance and fanout on the extracted parasitics ahead of its
+#   timing repair: run T13's sign-off read up to 447 ps of slew on 44 pins, the inputs of output
+#   ports' buffers whose nets run round the band held back from the global router.
+# - Sourced by flow/eco_shift_rxdsp.tcl, it runs a shift round ahead of the functional ones.
 rename global_route global_route_unwrapped
+rename repair_timing repair_timing_unwrapped
 rename detailed_route detailed_route_unwrapped
 rename detailed_placement detailed_placement_unwrapped
 
@@ -62,6 +67,49 @@ proc take_off_no_access_wires {} {
     }
   }
   puts "eco: wires taken off $taken nets of [llength $names] cells that an earlier attempt found without pin access"
+}
+
+# Shift round (flow/eco_shift_rxdsp.tcl): the shift constraints in place of the functional ones,
+# hold judged at both corners, and hold repair only
+if {![info exists eco_mode]} {
+  set eco_mode func
+}
+rename read_sdc read_sdc_unwrapped
+proc read_sdc {args} {
+  global eco_mode sdc_func sdc_shift
+  if {$eco_mode eq "shift" && [lindex $args end] eq $sdc_func} {
+    lset args end $sdc_shift
+    puts "eco: shift round, $sdc_shift in place of $sdc_func"
+  }
+  read_sdc_unwrapped {*}$args
+}
+rename worst_slack worst_slack_unwrapped
+proc worst_slack {args} {
+  global eco_mode
+  if {$eco_mode eq "shift" && "-min" in $args} {
+    return [expr {min([worst_slack_unwrapped -min -scene SS], [worst_slack_unwrapped -min -scene FF])}]
+  }
+  worst_slack_unwrapped {*}$args
+}
+
+# Repair the design rules once, in the first round, before the first timing repair
+proc repair_timing {args} {
+  global eco_rules_repaired eco_mode
+  if {$eco_mode eq "shift" && "-hold" ni $args} {
+    puts "eco: shift round, no setup repair"
+    return
+  }
+  if {$eco_mode eq "func" && $::env(ECO_ROUND) == 1 && ![info exists eco_rules_repaired]} {
+    set eco_rules_repaired 1
+    # scan_en and scan_mode free, as in the clock tree stage: both modes hold them by case analysis,
+    # so repair would pass their nets by (352 ps of slew at TT on the clk_cfg mux's scan_mode pin
+    # in run T13's sign-off)
+    set test_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_ports
+    repair_design
+    set_case_analysis 0 $test_ports
+  }
+  repair_timing_unwrapped {*}$args
 }
 
 # Lock every placed cell whose master is unchanged while the others are legalized

@@ -1,6 +1,7 @@
 # Back end of both levels: clock tree, routing, fill, GDS
 # A level with a flow/clock_route_<level>.tcl routes its clock nets at the end of the clock tree stage.
 # The ECO stage runs two rounds: the second times the first's new wires on their extracted parasitics.
+# A level with a flow/eco_shift_<level>.tcl runs it first, as round 0, on the routed database.
 # A level with a flow/eco_<level>.tcl runs each round through flow/eco_run.sh, which starts it again,
 # ECO_ATTEMPTS times in all at most, while its routing stops on a pin without an access point.
 # A level with a flow/global_route_<level>.tcl, flow/detail_route_<level>.tcl, flow/eco_<level>.tcl or
@@ -45,12 +46,16 @@ $(2)/5_2_route.odb: $(2)/route.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) $(if $(wildcard flow/detail_route_$(1).tcl),flow/detail_route_$(1).tcl,flow/detail_route.tcl) $(2)/logs/detail_route.log
 
 $(2)/eco.sha: FORCE | $(2)/5_2_route.odb
-	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(wildcard flow/eco_$(1).tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/eco_run.sh) flow/corners.tcl \
+	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(wildcard flow/eco_$(1).tcl) $(wildcard flow/eco_shift_$(1).tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/eco_run.sh) flow/corners.tcl \
 		$(FLOW_COMMON) $(3) $(4) $(5)
 
 $(2)/5_3_eco.odb: $(2)/eco.sha
 	LEVEL=$(1) OUT_DIR=$(2) STAGE=5_2_route $(OPENROAD) flow/extract.tcl $(2)/logs/extract_route.log
-	LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=5_2_route ECO_ROUND=1 $(if $(wildcard flow/eco_$(1).tcl),ECO_ATTEMPTS=$(ECO_ATTEMPTS) flow/eco_run.sh flow/eco_$(1).tcl,$(OPENROAD) flow/eco.tcl) $(2)/logs/eco_1.log
+	$(if $(wildcard flow/eco_shift_$(1).tcl),LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=5_2_route ECO_ROUND=0 ECO_ATTEMPTS=$(ECO_ATTEMPTS) flow/eco_run.sh flow/eco_shift_$(1).tcl $(2)/logs/eco_0.log)
+	$(if $(wildcard flow/eco_shift_$(1).tcl),LEVEL=$(1) OUT_DIR=$(2) STAGE=5_3_eco $(OPENROAD) flow/extract.tcl $(2)/logs/extract_eco_0.log)
+	$(if $(wildcard flow/eco_shift_$(1).tcl),mv $(2)/5_3_eco.odb $(2)/5_3_eco_0.odb)
+	$(if $(wildcard flow/eco_shift_$(1).tcl),mv $(2)/5_3_eco.spef $(2)/5_3_eco_0.spef)
+	LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=$(if $(wildcard flow/eco_shift_$(1).tcl),5_3_eco_0,5_2_route) ECO_ROUND=1 $(if $(wildcard flow/eco_$(1).tcl),ECO_ATTEMPTS=$(ECO_ATTEMPTS) flow/eco_run.sh flow/eco_$(1).tcl,$(OPENROAD) flow/eco.tcl) $(2)/logs/eco_1.log
 	LEVEL=$(1) OUT_DIR=$(2) STAGE=5_3_eco $(OPENROAD) flow/extract.tcl $(2)/logs/extract_eco.log
 	mv $(2)/5_3_eco.odb $(2)/5_3_eco_1.odb
 	mv $(2)/5_3_eco.spef $(2)/5_3_eco_1.spef
