@@ -176,6 +176,7 @@ if {[[$core_scan_pin getNet] getName] ne "clk_scan_core"} {
   lassign [place_at $clk_scan_driver $scan_x $scan_y] scan_x scan_y
   set_dont_touch [get_nets clk_scan_core]
   puts [format "cts: %s/B1 driven by clk_scan_core_driver at %.3f %.3f" $trunk_core_mux $scan_x $scan_y]
+  estimate_parasitics -placement
 }
 
 # Repair slew, capacitance and long wires with scan_en and scan_mode free
