@@ -13,8 +13,9 @@ length `FFT_LENGTH` is 64.
 ![Top level after placement: eight engines in two rows around the spine of SRAMs](runs/rxdsp_placed.png)
 
 The design is **not signed off**. The engine is routed to GDS and its whole
-sign-off run gives **SIGNOFF PASS** (runs E5, E6 at 078a314, and E7, a clean
-rebuild on a new machine with the engine's inputs as at c01120a).
+sign-off run gives **SIGNOFF PASS** (runs E5, E6 at 078a314, and E7 and E8,
+clean rebuilds on new machines with the engine's inputs as at c01120a; E8 is
+the engine in `build/` at 2f2811e).
 The top is routed to GDS as well (run T7, from the clock tree on at 663888c
 to cdd7864): its clock nets are routed ahead of every other net, every clock
 target of the trunk plan is met on the extracted top, and the finished top
@@ -34,12 +35,26 @@ slack, clocks, electrical and mutants stay open, each on its row in
 `runs/rxdsp_signoff_T10.txt`). Run T13, T10's clock tree routed with the band
 under the input memories held back from the global router (3889dfd), routes
 to 21 router violations against T10's 125, none of them in that band, and
-carries 15 through its ECO, every one beside a supply shape. It is the top in
-`build/` (`make gds-top` up to date at 8aed81d), and its whole sign-off run
-gives **SIGNOFF OPEN**, recorded in `runs/signoff.csv` in place of T10's: 21
-checks pass, and routing, LVS (2 shorts), DRC (11 markers), static drop,
-slack, clocks, electrical and mutants stay open (`runs/runs.rst`,
-`runs/rxdsp_routed_T13.png`).
+carries 15 through its ECO, every one beside a supply shape. Its whole
+sign-off run, in a build on an earlier machine (`make gds-top` was up to date
+there at 8aed81d), gives **SIGNOFF OPEN**, recorded in `runs/signoff.csv` in
+place of T10's: 21 checks pass, and routing, LVS (2 shorts), DRC (11
+markers), static drop, slack, clocks, electrical and mutants stay open
+(`runs/runs.rst`, `runs/rxdsp_routed_T13.png`). It is the latest top with a
+sign-off run. On the present machine `build/` holds run E8 and the top's
+synthesis; `make gds-top` has not yet run through here.
+
+Run T14 (a scratch build, `runs/runs.rst`) took the top from synthesis
+through detailed routing with five changes for T13's misses: the spine's M5
+strap ends cut back from the engines' pin edges, the shift hold exception
+extended to the `clk_core` tree's clock gate enables, a driver of its own for
+the `clk_core` mux's scan input, a shift-mode hold round in the ECO, and
+design-rule repair in the ECO's first functional round. It carries no
+violation at the engines' pin edges, and on its routed database before the
+ECO the shift reset bound is met (+200.5 ps at SS against -53.1 ps), but its
+detailed routing left 1,001 violations over the input memories, where T13
+left 21 from nearly the same placement. T14 has no finished database and no
+sign-off run.
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
@@ -55,7 +70,8 @@ configurations.
 
 Each figure names the run that gave it; the runs are described in `runs/`.
 Runs and their commits: E4 at 112f1e4, E5 at 83a9ed5 and E6 at 078a314 (the
-clean build in `build/`, E6 and E7 with E5's figures); T7, the top in the same
+clean build in `build/` on an earlier machine, E6, E7 and E8 with E5's figures;
+E8 is the engine in `build/` on the present machine, at 2f2811e); T7, the top in the same
 build, from its clock tree on with the scripts of 663888c, the ECO of
 86d488e and the finish of cdd7864 (placed at 5f61c7d, in run T6, whose own
 back end stopped at global route); the placement in `build/lead64` at
@@ -117,14 +133,17 @@ and passing; the own checks of the targets that the sign-off command does
 not measure, each with a self-test on a bad input.
 
 Open, each listed in `signoff/pending` with its figure (run T13, whole
-sign-off run in `build/`, unless another run is named):
+sign-off run in a build on an earlier machine, unless another run is named):
 
 - Routing, LVS and DRC at the top: 15 router violations carried through
   the ECO (T10: 105), every one beside a supply shape: M5 beside VDD at the
   south engine row's edge, and M6 and M7 beside the supply over
   `input_memory[0]`. LVS reads 2 shorts there and the kit deck 11 markers.
   The band under the input memories, where T10's violations lay, is held
-  back from the global router.
+  back from the global router. The M5 strap ends at the engines' pin edges
+  are now cut back, and T14 carried no violation there, but T14's detailed
+  routing left 1,001 over the input memories: their read buses remain at the
+  router's limit.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
@@ -140,9 +159,18 @@ sign-off run in `build/`, unless another run is named):
   output ports and recovery -53.1 ps on `rst_core_n`. The shift hold
   misses come from `clk_scan` reaching the `clk_cfg` mux straight from its
   pin, about 210 ps ahead of the `clk_core` sinks at FF (`runs/runs.rst`).
+  Since T13 the gate enables are under the shift exception (proved by
+  `make shift-crossings`), the `clk_core` mux's scan input has a driver of
+  its own and the ECO repairs shift hold in a round of its own. On T14's
+  routed database before the ECO, recovery reads +200.5 ps and output hold
+  -18.1 ps at SS, but the AXI write-data registers miss input hold by
+  145.0 ps at FF, which the shift round took to +12.0 ps with 657 hold
+  buffers before rerouting; none of this is signed off.
 - Clocks: clock slew 117 ps at TT on 8 clock pins at the dealer's far west
   end; the arrival check reads `clk_core` insertion 607.9 ps and skew
-  117.8 ps at SS there (600 ps and 100 ps allowed); FF passes.
+  117.8 ps at SS there (600 ps and 100 ps allowed); FF passes. The slew
+  miss is one gate's leaf of 9 sinks over 86 um, driven by one delay buffer
+  of the leaf trim, which the far-sink split leaves whole (T14's clock tree).
 - Electrical: slew up to 447 ps on 44 data pins (320 ps allowed), the worst
   at output port buffers, whose nets now run further round the held-back
   band. The
@@ -242,8 +270,9 @@ T10's -71.9 ps, since the box took the centre of the spine from the
 collector, carrier and coefficient writes. After these three placements of
 the dealer beside the memories, it stays where the placer puts it.
 
-The engine was rebuilt on a new machine (run E7) and signs off as before:
-SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps.
+The engine was rebuilt on new machines (runs E7 and E8) and signs off as
+before: SIGNOFF PASS, setup +24.4 ps, hold +4.9 ps, every recorded figure
+the same in both.
 
 The RTL is unchanged since the freeze. The register kept apart from the
 divider is a synthesis setting (`keep_registers` in the top's settings).
