@@ -169,8 +169,9 @@ sign-off run in a build on an earlier machine, unless another run is named):
 - Clocks: clock slew 117 ps at TT on 8 clock pins at the dealer's far west
   end; the arrival check reads `clk_core` insertion 607.9 ps and skew
   117.8 ps at SS there (600 ps and 100 ps allowed); FF passes. The slew
-  miss is one gate's leaf of 9 sinks over 86 um, driven by one delay buffer
-  of the leaf trim, which the far-sink split leaves whole (T14's clock tree).
+  miss is one gate's leaf of 9 sinks over 86 um, whose driver, a delay
+  buffer of the leaf trim, was legalized into a channel 55 um from seven of
+  them (T14's clock tree).
 - Electrical: slew up to 447 ps on 44 data pins (320 ps allowed), the worst
   at output port buffers, whose nets now run further round the held-back
   band. The
