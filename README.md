@@ -44,7 +44,7 @@ markers), static drop, slack, clocks, electrical and mutants stay open
 sign-off run. On the present machine `build/` holds run E8 and the top's
 synthesis; `make gds-top` has not yet run through here.
 
-Run T14 (a scratch build, `runs/runs.rst`) took the top from synthesis
+Run T14 (a scratch build with the scripts of e8b93c4, `runs/runs.rst`) took the top from synthesis
 through detailed routing with five changes for T13's misses: the spine's M5
 strap ends cut back from the engines' pin edges, the shift hold exception
 extended to the `clk_core` tree's clock gate enables, a driver of its own for
