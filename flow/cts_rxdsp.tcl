@@ -136,8 +136,10 @@ foreach inst [lrange $divider_cells 0 end-1] {
 
 # Balance the top's tree to the engines' flops, trim its early leaves, and balance the clk_cfg
 # tree to the top, at SS
+# The trim's delay buffers are legalized before the far sinks are measured from them.
 balance_top_tree $top_root SS
 trim_early_leaves SS
+detailed_placement
 split_far_leaf_sinks
 balance_cfg_tree [[[find_inst $trunk_cfg_mux] findITerm Y] getNet] SS
 detailed_placement

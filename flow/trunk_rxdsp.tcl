@@ -676,6 +676,10 @@ proc cfg_offset {corner} {
 # Every leaf net whose registers all arrive more than the skew target less a margin ahead of the
 # latest clk_core sink gets a delay buffer, one round at a time, so the spread over all sinks
 # closes from below without moving the latest sink.
+# The delay buffer stands at the centre of the leaf's sinks, and so drives the leaf from where its
+# sinks are. Put at the leaf driver's place instead, one of run T14 landed at that driver's site in
+# the channel at the north row's edge, which takes no cell, and legalization moved it 86 um east,
+# 65 um from its sinks' centre: their clock slew read 126 ps at SS.
 proc trim_early_leaves {corner} {
   global core_skew_max leaf_trim_margin
   for {set round 1} {$round <= 3} {incr round} {
@@ -702,9 +706,7 @@ proc trim_early_leaves {corner} {
       if {[tcl::mathfunc::max {*}$arrivals] >= $floor} {
         continue
       }
-      set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-      lassign [box_centre [[find_inst [get_full_name [get_cells -of_objects $driver]]] getBBox]] x y
-      insert_delay_buffer clk_leaf_delay_$round [list $x $y] -net $net
+      insert_delay_buffer clk_leaf_delay_$round [sink_centre $net] -net $net
       incr trimmed
     }
     puts [format "trim: clk_core sinks %.1f to %.1f ps, %d leaf nets below %.1f ps delayed" \
@@ -715,13 +717,31 @@ proc trim_early_leaves {corner} {
   }
 }
 
-# Give the far sinks of a clock leaf a buffer of their own
+# Centre of the pins on a net other than its driver, in um
+proc sink_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set pins [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  foreach pin $pins {
+    lassign [box_centre [[sta::sta_to_db_pin $pin] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+# Give the far sinks of a clock leaf a driver of their own
 # A leaf net of the tree can reach a register far from the rest of its cluster: in run T7 such a
 # leaf drove u_collector.odd_cycle_reg about 100 um from its driver, and the clock slew there was
-# 72 ps at TT against 60 ps. Sinks further than leaf_sink_reach from the leaf's driver get one
-# buffer at their centre, so the long wire is driven from a buffer beside them.
+# 72 ps at TT against 60 ps. Sinks further than leaf_sink_reach from the leaf's driver get a copy of
+# that driver at their centre, fed from the driver's own inputs, so the long wire is driven from
+# beside them at the same depth of the tree. A buffer after the driver, as before, put those sinks
+# a stage deeper: on run T14's and this flow's clock tree database the latest clk_core sinks were
+# four such sinks, up to 646 ps at SS against 566 ps for the rest. A driver that is fixed (a trunk
+# cell) gets such a buffer still.
 proc split_far_leaf_sinks {} {
   global leaf_sink_reach leaf_split_cell
+  set block [ord::get_db_block]
   set leaves [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -752,11 +772,42 @@ proc split_far_leaf_sinks {} {
       continue
     }
     set location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
-    insert_buffer -load_pins $far -buffer_cell $leaf_split_cell -location $location \
-      -buffer_name clk_leaf_split -net_name clk_leaf_split
+    set source [[sta::sta_to_db_pin $driver] getInst]
+    if {[$source isFixed] || [$source getPlacementStatus] eq "FIRM"} {
+      insert_buffer -load_pins $far -buffer_cell $leaf_split_cell -location $location \
+        -buffer_name clk_leaf_split -net_name clk_leaf_split
+      set how "a buffer"
+    } else {
+      clone_leaf_driver $source [sta::sta_to_db_pin $driver] $far clk_leaf_clone_$split $location
+      set how "a copy of [$source getName]"
+    }
     incr split
-    puts [format "trunk: %s: %d of %d sinks beyond %.0f um get a buffer at %.1f %.1f" \
-      $net [llength $far] [llength $pins] $leaf_sink_reach {*}$location]
+    puts [format "trunk: %s: %d of %d sinks beyond %.0f um get %s at %.1f %.1f" \
+      $net [llength $far] [llength $pins] $leaf_sink_reach $how {*}$location]
   }
   puts "trunk: $split leaf nets split"
+}
+
+# A copy of a clock leaf's driver, on the same input nets, that drives the given sink pins
+proc clone_leaf_driver {source output pins name location} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$source getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType [[$output getNet] getSigType]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$clone findITerm [[$output getMTerm] getName]] connect $net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign $location x y
+  set master [$source getMaster]
+  $clone setLocation [expr {[to_dbu $x] - [$master getWidth] / 2}] [expr {[to_dbu $y] - [$master getHeight] / 2}]
+  $clone setPlacementStatus PLACED
+  return $clone
 }
