@@ -56,6 +56,17 @@ detailed routing left 1,001 violations over the input memories, where T13
 left 21 from nearly the same placement. T14 has no finished database and no
 sign-off run.
 
+Run T15 (a scratch build of `make gds-top` with the scripts of fa4bcf5,
+`runs/runs.rst`) builds the top's clock tree with two changes: the leaf
+trim's delay buffers stand at their sinks' centre, and the far sinks of a
+leaf get a copy of the leaf's driver rather than a buffer one stage deeper.
+On its clock tree database the arrival check meets every clock target at
+both corners (`clk_core` insertion 554.3 ps and skew 73.9 ps at SS, with
+placement parasitics; T14's clock tree, same check: 608.0 ps and
+127.5 ps). Three trials that held back part of M6 over the input memories
+from the global router lengthened the wire by 29 to 42% and missed setup
+by up to 169.8 ps, so they are not kept.
+
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
 ![Top level after routing with violations carried (run T10)](runs/rxdsp_routed_T10.png)
@@ -143,7 +154,9 @@ sign-off run in a build on an earlier machine, unless another run is named):
   back from the global router. The M5 strap ends at the engines' pin edges
   are now cut back, and T14 carried no violation there, but T14's detailed
   routing left 1,001 over the input memories: their read buses remain at the
-  router's limit.
+  router's limit. Holding back part of M6 there from the global router
+  (T15a, T15b and a third trial) lengthened the wire by 29 to 42% and is
+  not kept.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
@@ -171,7 +184,10 @@ sign-off run in a build on an earlier machine, unless another run is named):
   117.8 ps at SS there (600 ps and 100 ps allowed); FF passes. The slew
   miss is one gate's leaf of 9 sinks over 86 um, whose driver, a delay
   buffer of the leaf trim, was legalized into a channel 55 um from seven of
-  them (T14's clock tree).
+  them (T14's clock tree). Since T15 the trim's buffers stand at their
+  sinks' centre and far sinks get a copy of their leaf's driver; T15's clock
+  tree meets every target at both corners with placement parasitics
+  (554.3 ps and 73.9 ps at SS), not yet on a routed top.
 - Electrical: slew up to 447 ps on 44 data pins (320 ps allowed), the worst
   at output port buffers, whose nets now run further round the held-back
   band. The
