@@ -65,7 +65,9 @@ both corners (`clk_core` insertion 554.3 ps and skew 73.9 ps at SS, with
 placement parasitics; T14's clock tree, same check: 608.0 ps and
 127.5 ps). Three trials that held back part of M6 over the input memories
 from the global router lengthened the wire by 29 to 42% and missed setup
-by up to 169.8 ps, so they are not kept.
+by up to 169.8 ps, so they are not kept. T15's detailed routing left 740
+violations, 642 of them over the input memories below y = 132 um, where
+their read-data pins leave them (`runs/rxdsp_routed_T15.png`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
