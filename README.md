@@ -63,7 +63,7 @@ leaf get a copy of the leaf's driver rather than a buffer one stage deeper.
 On its clock tree database the arrival check meets every clock target at
 both corners (`clk_core` insertion 554.3 ps and skew 73.9 ps at SS, with
 placement parasitics; T14's clock tree, same check: 608.0 ps and
-127.5 ps). Three trials that held back part of M6 over the input memories
+127.5 ps). Four trials that held back part of M6 over the input memories
 from the global router lengthened the wire by 29 to 42% and missed setup
 by up to 169.8 ps, so they are not kept. T15's detailed routing left 740
 violations, 642 of them over the input memories below y = 132 um, where
@@ -157,8 +157,9 @@ sign-off run in a build on an earlier machine, unless another run is named):
   are now cut back, and T14 carried no violation there, but T14's detailed
   routing left 1,001 over the input memories: their read buses remain at the
   router's limit. Holding back part of M6 there from the global router
-  (T15a, T15b and a third trial) lengthened the wire by 29 to 42% and is
-  not kept.
+  (T15a, T15b, T16 and a fourth trial) lengthened the wire by 29 to 42%
+  and is not kept; T15 left 740 violations, 642 of them over the
+  memories' lower part.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
