@@ -789,10 +789,12 @@ proc split_far_leaf_sinks {} {
 }
 
 # A copy of a clock leaf's driver, on the same input nets, that drives the given sink pins
+# Its output net is not named as the copy: a net and an instance of one name make the SPEF's node
+# names read as pins of the instance (STA-1652), which stopped run T15's ECO.
 proc clone_leaf_driver {source output pins name location} {
   set block [ord::get_db_block]
   set clone [odb::dbInst_create $block [$source getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType [[$output getNet] getSigType]
   foreach iterm [$source getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

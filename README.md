@@ -67,7 +67,9 @@ placement parasitics; T14's clock tree, same check: 608.0 ps and
 from the global router lengthened the wire by 29 to 42% and missed setup
 by up to 169.8 ps, so they are not kept. T15's detailed routing left 740
 violations, 642 of them over the input memories below y = 132 um, where
-their read-data pins leave them (`runs/rxdsp_routed_T15.png`).
+their read-data pins leave them (`runs/rxdsp_routed_T15.png`). Its ECO
+stopped after the shift round on a parasitics warning that the copies'
+net names caused, since fixed; T15 has no finished database or sign-off.
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
