@@ -41,10 +41,12 @@ set engine_master rxdsp_engine
 set engine_columns 4
 
 # Memories in the spine by role, west to east, left edges as offsets from the die centre in um
-# Input memories face east to the dealer, the coefficient pair faces the store between them,
+# The input memories stand in two pairs, each pair the two memories that one lane of the dealer
+# reads (0 and 2, 1 and 3), west pair facing east and east pair facing west, across a gap for the
+# dealer's lane muxes and staging registers; the coefficient pair faces the store between them,
 # and the reorder memories face west to the collector.
 set memory_roles {
-  input       fakeregfile_64x64 {*input*}   {-100.0 MY -84.0 MY -68.0 MY -52.0 MY}
+  input       fakeregfile_64x64 {*input*}   {-110.0 MY -55.64 R0 -94.0 MY -39.64 R0}
   coefficient fakeregfile_32x46 {*coef*}    {-16.08 MY 10.0 R0}
   output      fakeregfile_64x64 {*output*}  {40.0 R0 56.0 R0}
 }
