@@ -773,16 +773,24 @@ proc split_far_leaf_sinks {} {
     }
     set location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
     set source [[sta::sta_to_db_pin $driver] getInst]
-    if {[$source isFixed] || [$source getPlacementStatus] eq "FIRM"} {
+    set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+    if {[llength $far] == [llength $loads] && !([$source isFixed] || [$source getPlacementStatus] eq "FIRM")} {
+      # Every load is far: the driver itself moves to them, since a copy would leave it without loads
+      set master [$source getMaster]
+      lassign $location x y
+      $source setLocation [expr {[to_dbu $x] - [$master getWidth] / 2}] [expr {[to_dbu $y] - [$master getHeight] / 2}]
+      $source setPlacementStatus PLACED
+      set how "have their driver moved"
+    } elseif {[$source isFixed] || [$source getPlacementStatus] eq "FIRM"} {
       insert_buffer -load_pins $far -buffer_cell $leaf_split_cell -location $location \
         -buffer_name clk_leaf_split -net_name clk_leaf_split
-      set how "a buffer"
+      set how "get a buffer"
     } else {
       clone_leaf_driver $source [sta::sta_to_db_pin $driver] $far clk_leaf_clone_$split $location
-      set how "a copy of [$source getName]"
+      set how "get a copy of [$source getName]"
     }
     incr split
-    puts [format "trunk: %s: %d of %d sinks beyond %.0f um get %s at %.1f %.1f" \
+    puts [format "trunk: %s: %d of %d sinks beyond %.0f um %s at %.1f %.1f" \
       $net [llength $far] [llength $pins] $leaf_sink_reach $how {*}$location]
   }
   puts "trunk: $split leaf nets split"
