@@ -794,6 +794,18 @@ The band's M2 and M4 tracks under the input memories are held back from the
 global router, so that it takes the read nets up to M6 beside each memory;
 the detailed router may still use them to reach pins.
 
+The dealer's even lane reads input memories 0 and 2 and its odd lane
+memories 1 and 3. The input memories therefore stand in two pairs by lane,
+memories 0 and 2 west of centre facing east (MY) and memories 1 and 3
+facing west (R0), across a 30 um gap of the spine that holds the lanes'
+muxes and staging registers: the read buses of memories 1 and 2 reach
+them without crossing a memory, and those of memories 0 and 3 cross only
+their lane partner. Over a memory M6 is the only horizontal
+signal layer; with all four memories facing east, 192 bus bits crossed
+each of memories 0 to 2, and the routed tops left hundreds of violations
+over their lower part (runs T14, T15 and T17 in the run record); with the
+pairs, run T18's detailed routing left 9.
+
 Clock trunk
 -----------
 

@@ -69,11 +69,26 @@ by up to 169.8 ps, so they are not kept. T15's detailed routing left 740
 violations, 642 of them over the input memories below y = 132 um, where
 their read-data pins leave them (`runs/rxdsp_routed_T15.png`). Its ECO
 stopped after the shift round on a parasitics warning that the copies'
-net names caused, since fixed; T15 has no finished database or sign-off.
+net names caused, since fixed (61ea559); T15 has no finished database or
+sign-off. Run T17, the same scripts with that fix, repeated T15's clock tree
+exactly and left 621 violations after detailed routing, 480 of them on M6
+over the input memories; it was stopped in its ECO for run T18.
+
+Run T18 (a scratch build with the scripts of d73195a, `runs/runs.rst`)
+places the input memories in two facing pairs by dealer lane: memories 0
+and 2, which the dealer's even lane reads, face east, and memories 1 and 3
+face west, across a 30 um gap that holds the lanes' muxes and staging
+(b26a200). Its detailed routing left **9 violations** (T17: 621), all on M6
+at `input_memory[2]`'s pin edge, with 384,548 um of wire after 37 extra
+global-routing iterations (T17: 378,309 um after 20). Its global route reads
+setup -180.8 ps at SS on the `scan_in` ports into engine 3, and hold -102.6 ps
+at FF, since the clock tree stage's hold repair stopped after 649 buffers
+(T15: 4,857); the ECO repairs both. T18's ECO, finishing and sign-off had
+not ended when this was written (`runs/rxdsp_routed_T18.png`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
-![Top level after routing with violations carried (run T10)](runs/rxdsp_routed_T10.png)
+![Top level after detailed routing with the input memories in facing pairs (run T18, 9 violations)](runs/rxdsp_routed_T18.png)
 
 **RTL freeze** is declared at commit 17eddce: the RTL of both levels has not
 changed since. The die outline that the engines at 60% utilization give
@@ -161,7 +176,9 @@ sign-off run in a build on an earlier machine, unless another run is named):
   router's limit. Holding back part of M6 there from the global router
   (T15a, T15b, T16 and a fourth trial) lengthened the wire by 29 to 42%
   and is not kept; T15 left 740 violations, 642 of them over the
-  memories' lower part.
+  memories' lower part, and T17 621. With the input memories in facing
+  pairs by dealer lane (T18) detailed routing leaves 9, all on M6 at
+  `input_memory[2]`'s pin edge; not yet through the ECO or signed off.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
