@@ -157,7 +157,7 @@ set clk_scan_port [[ord::get_db_block] findBTerm clk_scan]
 set clk_scan_loads [[$clk_scan_port getNet] getITerms]
 if {[llength $clk_scan_loads] != 1 || ![string match BUF* [[[[lindex $clk_scan_loads 0] getInst] getMaster] getName]]} {
   insert_buffer -net [[$clk_scan_port getNet] getName] -buffer_cell $port_driver \
-    -location [box_centre [$clk_scan_port getBBox]] -buffer_name clk_scan_input -net_name clk_scan_input
+    -location [box_centre [$clk_scan_port getBBox]] -buffer_name clk_scan_input -net_name clk_scan_input_out
   puts "cts: clk_scan buffered beside its pin"
 }
 
@@ -197,7 +197,7 @@ foreach name $divider_scan_pins {
   set pin [get_pins $name]
   for {set count 1} {$count <= 24 && [get_property $pin slack_min] < $tree_hold_margin} {incr count} {
     insert_buffer -load_pins $pin -buffer_cell $trunk_delay_cell -buffer_name clk_cfg_divider_scan_delay \
-      -net_name clk_cfg_divider_scan_delay
+      -net_name clk_cfg_divider_scan_delay_out
     estimate_parasitics -placement
   }
   puts [format "cts: %s hold slack %.1f ps after %d delay buffers" $name [get_property $pin slack_min] [expr {$count - 1}]]
@@ -212,5 +212,6 @@ estimate_parasitics -placement
 source scripts/report_timing.tcl
 write_timing_reports cts
 report_clock_skew -digits 1 > $out_dir/reports/cts_clock_skew.txt
+check_net_names
 write_db $out_dir/5_cts.odb
 puts "cts: wrote $out_dir/5_cts.odb"

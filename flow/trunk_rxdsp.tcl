@@ -598,7 +598,7 @@ proc clock_balance {corner} {
 proc insert_delay_buffer {name location args} {
   global trunk_delay_cell
   set before [get_cells -quiet ${name}*]
-  insert_buffer {*}$args -buffer_cell $trunk_delay_cell -location $location -buffer_name $name -net_name $name
+  insert_buffer {*}$args -buffer_cell $trunk_delay_cell -location $location -buffer_name $name -net_name ${name}_out
   foreach cell [get_cells ${name}*] {
     if {[lsearch -exact $before $cell] < 0} {
       return [find_inst [get_full_name $cell]]
@@ -783,7 +783,7 @@ proc split_far_leaf_sinks {} {
       set how "have their driver moved"
     } elseif {[$source isFixed] || [$source getPlacementStatus] eq "FIRM"} {
       insert_buffer -load_pins $far -buffer_cell $leaf_split_cell -location $location \
-        -buffer_name clk_leaf_split -net_name clk_leaf_split
+        -buffer_name clk_leaf_split -net_name clk_leaf_split_out
       set how "get a buffer"
     } else {
       clone_leaf_driver $source [sta::sta_to_db_pin $driver] $far clk_leaf_clone_$split $location
@@ -820,4 +820,20 @@ proc clone_leaf_driver {source output pins name location} {
   $clone setLocation [expr {[to_dbu $x] - [$master getWidth] / 2}] [expr {[to_dbu $y] - [$master getHeight] / 2}]
   $clone setPlacementStatus PLACED
   return $clone
+}
+
+# Fail when a net has the name of an instance: the SPEF's node names of such a net read as pins of
+# the instance (STA-1652), and timing on the extracted parasitics stops (runs T15 and T18).
+proc check_net_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "trunk: [llength $clashes] nets named as instances, the first [lindex $clashes 0]"
+  }
+  puts "trunk: no net is named as an instance"
 }
