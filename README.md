@@ -83,8 +83,15 @@ at `input_memory[2]`'s pin edge, with 384,548 um of wire after 37 extra
 global-routing iterations (T17: 378,309 um after 20). Its global route reads
 setup -180.8 ps at SS on the `scan_in` ports into engine 3, and hold -102.6 ps
 at FF, since the clock tree stage's hold repair stopped after 649 buffers
-(T15: 4,857); the ECO repairs both. T18's ECO, finishing and sign-off had
-not ended when this was written (`runs/rxdsp_routed_T18.png`).
+(T15: 4,857); the ECO repairs both. Its ECO first failed on the same
+parasitics warning as T15's, this time from the leaf trim's delay buffers,
+whose nets had their own names; the clock tree stage now names every net it
+adds with `_out` and fails when a net has an instance's name (13149dd).
+T18's routed database was taken on by hand with those 64 nets renamed: the
+ECO's shift round put in 592 hold buffers and carried 8 violations, and the
+first functional round read setup -16.3 ps at SS and hold -72.0 ps at FF on
+the extracted parasitics before its repair. T18's ECO, finishing and
+sign-off had not ended when this was written (`runs/rxdsp_routed_T18.png`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
