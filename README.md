@@ -40,8 +40,8 @@ sign-off run, in a build on an earlier machine (`make gds-top` was up to date
 there at 8aed81d), gives **SIGNOFF OPEN**, recorded in `runs/signoff.csv` in
 place of T10's: 21 checks pass, and routing, LVS (2 shorts), DRC (11
 markers), static drop, slack, clocks, electrical and mutants stay open
-(`runs/runs.rst`, `runs/rxdsp_routed_T13.png`). It is the latest top with a
-sign-off run. On the present machine `build/` holds run E8 and the top's
+(`runs/runs.rst`, `runs/rxdsp_routed_T13.png`); its figures are the ones
+in `runs/signoff.csv`. On the present machine `build/` holds run E8 and the top's
 synthesis; `make gds-top` has not yet run through here.
 
 Run T14 (a scratch build with the scripts of e8b93c4, `runs/runs.rst`) took the top from synthesis
@@ -90,8 +90,16 @@ adds with `_out` and fails when a net has an instance's name (13149dd).
 T18's routed database was taken on by hand with those 64 nets renamed: the
 ECO's shift round put in 592 hold buffers and carried 8 violations, and the
 first functional round read setup -16.3 ps at SS and hold -72.0 ps at FF on
-the extracted parasitics before its repair. T18's ECO, finishing and
-sign-off had not ended when this was written (`runs/rxdsp_routed_T18.png`).
+the extracted parasitics before its repair; the ECO carried 8 violations,
+and finishing read setup -5.4 ps at SS and hold +11.2 ps at FF. On T18's
+final database the arrival check meets every clock target at both corners
+(`clk_core` insertion 536.6 ps and skew 58.2 ps at SS). Its whole sign-off
+run (`runs/rxdsp_signoff_T18.txt`) passes the clocks, electrical rules and
+every shift-mode timing check, all three open on T13;
+open are routing and LVS at the 8 carried violations, static drop (2.25% on
+VDD), one function-mode output setup miss (-22.7 ps on `scan_out[31]`) and
+the items listed under Status. T18 is the latest top with a sign-off run
+(`runs/rxdsp_routed_T18.png`).
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
@@ -141,13 +149,13 @@ coverage figures come from the test command and T7's sign-off run.
 | top setup slack after placement, SS with OCV | no worse than -50 ps | -1.2 ps | same placement |
 | regional gates' arrival spread | 30 ps | 1.2 ps (SS), 0.8 ps (FF) | trunk run C1, placement estimates (runs/clock_trunk.rst) |
 | `clk_core` insertion, all sinks | 600 ps | 491 ps (SS) | trunk run C1 |
-| regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF); 3.9 ps (SS), 3.0 ps (FF) | run T7, extracted (`make clock-arrival-top`); run T10 without its ECO |
-| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS); 616.0 ps (SS, open), 406.7 ps (FF); 607.9 ps (SS, open), 398.0 ps (FF) | run T7, extracted; run T10 without its ECO; run T13 |
-| `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it | run T7, extracted; flat timing; run T10 without its ECO |
-| `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS) | run T7, extracted |
+| regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF); 3.9 ps (SS), 3.0 ps (FF); 17.7 ps (SS), 14.8 ps (FF) | run T7, extracted (`make clock-arrival-top`); run T10 without its ECO; run T18, extracted (`scripts/check_clock_arrival.tcl`) |
+| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS); 616.0 ps (SS, open), 406.7 ps (FF); 607.9 ps (SS, open), 398.0 ps (FF); 536.6 ps (SS), 359.3 ps (FF) | run T7, extracted; run T10 without its ECO; run T13; run T18, extracted |
+| `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it; 58.2 ps (SS), 58.3 ps (FF) without it | run T7, extracted; flat timing; run T10 without its ECO; run T18, extracted |
+| `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS); 494.0 ps (SS) | run T7, extracted; run T18, extracted |
 | top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
-| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off |
-| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13 |
+| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open); function output setup -22.7 ps (SS) (open), every other check of both modes met | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off |
+| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open); 2.25% (VDD, open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13; run T18, whole sign-off |
 | top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open); 15 carried, LVS 2 shorts, 11 deck markers (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off |
 | flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open); function setup -81.5 ps (SS), hold met; shift hold -151.6 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO; `make flat-timing` on run T13 |
 | SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90%; 1.91% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO; on E7 and T13 |
@@ -169,58 +177,28 @@ every clock target met on the extracted top; the crossings of the top listed
 and passing; the own checks of the targets that the sign-off command does
 not measure, each with a self-test on a bad input.
 
-Open, each listed in `signoff/pending` with its figure (run T13, whole
-sign-off run in a build on an earlier machine, unless another run is named):
+Open, each listed in `signoff/pending` with its figure (run T18, whole
+sign-off run in a scratch build, `runs/rxdsp_signoff_T18.txt`, unless
+another run is named):
 
-- Routing, LVS and DRC at the top: 15 router violations carried through
-  the ECO (T10: 105), every one beside a supply shape: M5 beside VDD at the
-  south engine row's edge, and M6 and M7 beside the supply over
-  `input_memory[0]`. LVS reads 2 shorts there and the kit deck 11 markers.
-  The band under the input memories, where T10's violations lay, is held
-  back from the global router. The M5 strap ends at the engines' pin edges
-  are now cut back, and T14 carried no violation there, but T14's detailed
-  routing left 1,001 over the input memories: their read buses remain at the
-  router's limit. Holding back part of M6 there from the global router
-  (T15a, T15b, T16 and a fourth trial) lengthened the wire by 29 to 42%
-  and is not kept; T15 left 740 violations, 642 of them over the
-  memories' lower part, and T17 621. With the input memories in facing
-  pairs by dealer lane (T18) detailed routing leaves 9, all on M6 at
-  `input_memory[2]`'s pin edge; not yet through the ECO or signed off.
+- Routing, LVS and DRC at the top: 8 router violations carried through the
+  ECO, all on M6 at `input_memory[2]`'s pin edge (5 shorts, 3 spacing);
+  LVS reads 4 shorts there. With the input memories in facing pairs by
+  dealer lane, detailed routing left 9 where the old order left 621 to
+  1,001 (T14, T15, T17) over the memories' lower part.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
   them again at each gate site. Kept apart by `keep_registers` in the T11
   trials (`runs/runs.rst`), not yet in the committed settings, because no
   top with them has been routed.
-- Static drop at the top: 2.47% on VDD at the input memories against 2.0%;
-  VSS is within the limit. The grid that meets the limit on both nets
-  (every stack over all memories) waits for the dealer's placement.
-- Slack: in function mode setup -5.4 ps on one carrier endpoint and
-  -5.8 ps on one scan output, hold met; in shift mode hold -112.9 ps at FF
-  on 4 endpoints (a clock gate's enable), output hold -123.6 ps on 39
-  output ports and recovery -53.1 ps on `rst_core_n`. The shift hold
-  misses come from `clk_scan` reaching the `clk_cfg` mux straight from its
-  pin, about 210 ps ahead of the `clk_core` sinks at FF (`runs/runs.rst`).
-  Since T13 the gate enables are under the shift exception (proved by
-  `make shift-crossings`), the `clk_core` mux's scan input has a driver of
-  its own and the ECO repairs shift hold in a round of its own. On T14's
-  routed database before the ECO, recovery reads +200.5 ps and output hold
-  -18.1 ps at SS, but the AXI write-data registers miss input hold by
-  145.0 ps at FF, which the shift round took to +12.0 ps with 657 hold
-  buffers before rerouting; none of this is signed off.
-- Clocks: clock slew 117 ps at TT on 8 clock pins at the dealer's far west
-  end; the arrival check reads `clk_core` insertion 607.9 ps and skew
-  117.8 ps at SS there (600 ps and 100 ps allowed); FF passes. The slew
-  miss is one gate's leaf of 9 sinks over 86 um, whose driver, a delay
-  buffer of the leaf trim, was legalized into a channel 55 um from seven of
-  them (T14's clock tree). Since T15 the trim's buffers stand at their
-  sinks' centre and far sinks get a copy of their leaf's driver; T15's clock
-  tree meets every target at both corners with placement parasitics
-  (554.3 ps and 73.9 ps at SS), not yet on a routed top.
-- Electrical: slew up to 447 ps on 44 data pins (320 ps allowed), the worst
-  at output port buffers, whose nets now run further round the held-back
-  band. The
-  scan-enable misses of T7 are gone.
+- Static drop at the top: 2.25% on VDD at `input_memory[1]` against 2.0%
+  (T13: 2.47%); VSS is within the limit. Keeping every stack over the input
+  memories too read 1.67% on an earlier database but routed worse with the
+  old memory order; not yet tried with the facing pairs.
+- Slack: function mode output setup -22.7 ps at SS on `scan_out[31]` from
+  engine 7 (3 of 92 output endpoints); every shift-mode check passes (T13
+  missed shift hold, output hold and recovery by up to 123.6 ps).
 - Flat timing (`make flat-timing` on T13): function mode setup -81.5 ps at
   SS on `scan_in[15]` into engine 3 (8 scan inputs into the engines), hold
   met; shift mode hold -151.6 ps at SS on 40 endpoints.
