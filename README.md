@@ -94,8 +94,12 @@ the extracted parasitics before its repair; the ECO carried 8 violations,
 and finishing read setup -5.4 ps at SS and hold +11.2 ps at FF. On T18's
 final database the arrival check meets every clock target at both corners
 (`clk_core` insertion 536.6 ps and skew 58.2 ps at SS). Its whole sign-off
-run (`runs/rxdsp_signoff_T18.txt`) passes the clocks, electrical rules and
-every shift-mode timing check, all three open on T13;
+run (`runs/rxdsp_signoff_T18.txt`) gives **SIGNOFF FAIL** with 21 checks
+passed: clocks and electrical fail only because their pending rows no
+longer match a miss (both are met; the rows are now removed), and the record
+check because the run, made without `--record`, differs from T13's figures
+in `runs/signoff.csv`. It meets the clocks, electrical rules and every
+shift-mode timing check, all three open on T13;
 open are routing and LVS at the 8 carried violations, static drop (2.25% on
 VDD), one function-mode output setup miss (-22.7 ps on `scan_out[31]`) and
 the items listed under Status. T18 is the latest top with a sign-off run
@@ -156,7 +160,7 @@ coverage figures come from the test command and T7's sign-off run.
 | top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
 | top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open); function output setup -22.7 ps (SS) (open), every other check of both modes met | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off |
 | top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open); 2.25% (VDD, open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13; run T18, whole sign-off |
-| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open); 15 carried, LVS 2 shorts, 11 deck markers (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off |
+| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open); 15 carried, LVS 2 shorts, 11 deck markers (open); 8 carried, LVS 4 shorts, 4 deck markers (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off |
 | flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open); function setup -81.5 ps (SS), hold met; shift hold -151.6 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO; `make flat-timing` on run T13 |
 | SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90%; 1.91% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO; on E7 and T13 |
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
@@ -183,7 +187,7 @@ another run is named):
 
 - Routing, LVS and DRC at the top: 8 router violations carried through the
   ECO, all on M6 at `input_memory[2]`'s pin edge (5 shorts, 3 spacing);
-  LVS reads 4 shorts there. With the input memories in facing pairs by
+  LVS reads 4 shorts there and the kit deck 4 markers. With the input memories in facing pairs by
   dealer lane, detailed routing left 9 where the old order left 621 to
   1,001 (T14, T15, T17) over the memories' lower part.
 - The broadcast registers of the four engine columns (`coef_data`,
