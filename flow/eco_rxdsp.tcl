@@ -14,6 +14,8 @@
 #   timing repair: run T13's sign-off read up to 447 ps of slew on 44 pins, the inputs of output
 #   ports' buffers whose nets run round the band held back from the global router.
 # - Sourced by flow/eco_shift_rxdsp.tcl, it runs a shift round ahead of the functional ones.
+# - The constraints are read on the extracted parasitics (flow/timing_rxdsp.tcl).
+source flow/timing_rxdsp.tcl
 rename global_route global_route_unwrapped
 rename repair_timing repair_timing_unwrapped
 rename detailed_route detailed_route_unwrapped

@@ -25,4 +25,6 @@ proc read_db {args} {
   }
 }
 
+# The constraints are read on the extracted parasitics (flow/timing_rxdsp.tcl).
+source flow/timing_rxdsp.tcl
 source flow/finish.tcl

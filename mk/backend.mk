@@ -5,7 +5,8 @@
 # A level with a flow/eco_<level>.tcl runs each round through flow/eco_run.sh, which starts it again,
 # ECO_ATTEMPTS times in all at most, while its routing stops on a pin without an access point.
 # A level with a flow/global_route_<level>.tcl, flow/detail_route_<level>.tcl, flow/eco_<level>.tcl or
-# flow/finish_<level>.tcl runs that script, which wraps the common one, in place of it.
+# flow/finish_<level>.tcl runs that script, which wraps the common one, in place of it; a
+# flow/timing_<level>.tcl, which those wrappers source, is an input of the ECO and finish.
 
 CELL_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -46,7 +47,7 @@ $(2)/5_2_route.odb: $(2)/route.sha
 	LEVEL=$(1) OUT_DIR=$(2) $(OPENROAD) $(if $(wildcard flow/detail_route_$(1).tcl),flow/detail_route_$(1).tcl,flow/detail_route.tcl) $(2)/logs/detail_route.log
 
 $(2)/eco.sha: FORCE | $(2)/5_2_route.odb
-	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(wildcard flow/eco_$(1).tcl) $(wildcard flow/eco_shift_$(1).tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/eco_run.sh) flow/corners.tcl \
+	@$(STAMP) $$@ $(2)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(wildcard flow/eco_$(1).tcl) $(wildcard flow/timing_$(1).tcl) $(wildcard flow/eco_shift_$(1).tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/eco_run.sh) flow/corners.tcl \
 		$(FLOW_COMMON) $(3) $(4) $(5)
 
 $(2)/5_3_eco.odb: $(2)/eco.sha
@@ -62,7 +63,7 @@ $(2)/5_3_eco.odb: $(2)/eco.sha
 	LEVEL=$(1) OUT_DIR=$(2) ECO_INPUT=5_3_eco_1 ECO_ROUND=2 $(if $(wildcard flow/eco_$(1).tcl),ECO_ATTEMPTS=$(ECO_ATTEMPTS) flow/eco_run.sh flow/eco_$(1).tcl,$(OPENROAD) flow/eco.tcl) $(2)/logs/eco_2.log
 
 $(2)/finish.sha: FORCE | $(2)/5_3_eco.odb
-	@$(STAMP) $$@ $(2)/5_3_eco.odb flow/finish.tcl $(wildcard flow/finish_$(1).tcl) flow/corners.tcl $(FLOW_COMMON) \
+	@$(STAMP) $$@ $(2)/5_3_eco.odb flow/finish.tcl $(wildcard flow/finish_$(1).tcl) $(wildcard flow/timing_$(1).tcl) flow/corners.tcl $(FLOW_COMMON) \
 		$(3) $(4) $(5) $(REPORTS)
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/finish.sha
