@@ -102,8 +102,30 @@ in `runs/signoff.csv`. It meets the clocks, electrical rules and every
 shift-mode timing check, all three open on T13;
 open are routing and LVS at the 8 carried violations, static drop (2.25% on
 VDD), one function-mode output setup miss (-22.7 ps on `scan_out[31]`) and
-the items listed under Status. T18 is the latest top with a sign-off run
-(`runs/rxdsp_routed_T18.png`).
+the items listed under Status (`runs/rxdsp_routed_T18.png`).
+
+Run T19 is the top of the clean build in `build/`, taken by `make gds-top`
+from synthesis to GDS with the scripts of c023856 and, from the ECO on, of
+b985176, with no step by hand (`runs/runs.rst`). Its detailed routing left
+**2 violations** (M6 spacing at a VDD stack pad over `input_memory[2]`),
+carried through the ECO. From T19 on, the top's ECO and finishing read the
+constraints on the extracted parasitics, as sign-off does
+(`flow/timing_rxdsp.tcl`, b985176): the port budgets count from the register
+nearest the mean clock arrival, picked when the constraints are read, and
+the common scripts had read them before the parasitics, so that T18's
+finishing read -5.2 ps on `scan_out[31]` where sign-off read -22.7 ps. The
+ECO now sees that path and repaired 57 of 58 setup endpoints, but not it:
+finishing reads **setup -84.5 ps** at SS on `scan_out[31]` (385 ps of wire
+and repeaters from engine 7 to the test pins at the die's south-west corner;
+every other endpoint -1.7 ps or better) and hold +11.4 ps at FF. Every clock
+target is met on its final database (`clk_core` insertion 531.4 ps and skew
+58.2 ps at SS). Run T20, a scratch trial from the power grid on, kept the
+via stacks at the input memories' centres: the sign-off drop check on its
+routed database reads 1.76% on VDD (T19: 2.25%), within the limit, but its
+detailed routing left 12 violations, four of them at those stacks, so the
+change is not committed.
+
+![Top level after the ECO and finishing (run T19, 2 violations)](runs/rxdsp_routed_T19.png)
 
 ![Top level after routing (run T7)](runs/rxdsp_routed.png)
 
@@ -153,10 +175,10 @@ coverage figures come from the test command and T7's sign-off run.
 | top setup slack after placement, SS with OCV | no worse than -50 ps | -1.2 ps | same placement |
 | regional gates' arrival spread | 30 ps | 1.2 ps (SS), 0.8 ps (FF) | trunk run C1, placement estimates (runs/clock_trunk.rst) |
 | `clk_core` insertion, all sinks | 600 ps | 491 ps (SS) | trunk run C1 |
-| regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF); 3.9 ps (SS), 3.0 ps (FF); 17.7 ps (SS), 14.8 ps (FF) | run T7, extracted (`make clock-arrival-top`); run T10 without its ECO; run T18, extracted (`scripts/check_clock_arrival.tcl`) |
-| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS); 616.0 ps (SS, open), 406.7 ps (FF); 607.9 ps (SS, open), 398.0 ps (FF); 536.6 ps (SS), 359.3 ps (FF) | run T7, extracted; run T10 without its ECO; run T13; run T18, extracted |
-| `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it; 58.2 ps (SS), 58.3 ps (FF) without it | run T7, extracted; flat timing; run T10 without its ECO; run T18, extracted |
-| `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS); 494.0 ps (SS) | run T7, extracted; run T18, extracted |
+| regional gates' arrival spread, routed | 30 ps | 11.4 ps (SS), 8.7 ps (FF); 3.9 ps (SS), 3.0 ps (FF); 17.7 ps (SS), 14.8 ps (FF); 7.8 ps (SS), 5.5 ps (FF) | run T7, extracted (`make clock-arrival-top`); run T10 without its ECO; run T18, extracted (`scripts/check_clock_arrival.tcl`); run T19, extracted (the same) |
+| `clk_core` insertion, routed | 600 ps | 547.2 ps (SS); 616.0 ps (SS, open), 406.7 ps (FF); 607.9 ps (SS, open), 398.0 ps (FF); 536.6 ps (SS), 359.3 ps (FF); 531.4 ps (SS), 353.6 ps (FF) | run T7, extracted; run T10 without its ECO; run T13; run T18, extracted; run T19, extracted |
+| `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it; 58.2 ps (SS), 58.3 ps (FF) without it; 58.2 ps (SS), 55.6 ps (FF) without it | run T7, extracted; flat timing; run T10 without its ECO; run T18, extracted; run T19, extracted |
+| `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS); 494.0 ps (SS); 496.4 ps (SS) | run T7, extracted; run T18, extracted; run T19, extracted |
 | top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
 | top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open); function output setup -22.7 ps (SS) (open), every other check of both modes met | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off |
 | top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open); 2.25% (VDD, open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13; run T18, whole sign-off |
@@ -185,11 +207,12 @@ Open, each listed in `signoff/pending` with its figure (run T18, whole
 sign-off run in a scratch build, `runs/rxdsp_signoff_T18.txt`, unless
 another run is named):
 
-- Routing, LVS and DRC at the top: 8 router violations carried through the
-  ECO, all on M6 at `input_memory[2]`'s pin edge (5 shorts, 3 spacing);
-  LVS reads 4 shorts there and the kit deck 4 markers. With the input memories in facing pairs by
-  dealer lane, detailed routing left 9 where the old order left 621 to
-  1,001 (T14, T15, T17) over the memories' lower part.
+- Routing and DRC at the top: run T19 carries 2 router violations through
+  the ECO, both M6 spacing between a VDD stack pad over `input_memory[2]`
+  and two signal nets (T18: 8, with 4 LVS shorts and 4 deck markers). With
+  the input memories in facing pairs by dealer lane, detailed routing left 2
+  to 9 where the old order left 621 to 1,001 (T14, T15, T17) over the
+  memories' lower part.
 - The broadcast registers of the four engine columns (`coef_data`,
   `ctl_start`, `ctl_offset`, `site_rst_n`) are merged by synthesis into one
   copy, which drives the pins of all eight engines, where the plan registers
@@ -197,18 +220,23 @@ another run is named):
   trials (`runs/runs.rst`), not yet in the committed settings, because no
   top with them has been routed.
 - Static drop at the top: 2.25% on VDD at `input_memory[1]` against 2.0%
-  (T13: 2.47%); VSS is within the limit. Keeping every stack over the input
-  memories too read 1.67% on an earlier database but routed worse with the
-  old memory order; not yet tried with the facing pairs.
-- Slack: function mode output setup -22.7 ps at SS on `scan_out[31]` from
-  engine 7 (3 of 92 output endpoints); every shift-mode check passes (T13
-  missed shift hold, output hold and recovery by up to 123.6 ps).
+  on T19 and T18; VSS is within the limit. Keeping the stacks under every M8
+  strap near each input memory's centre reads 1.76% (run T20) but left 12
+  router violations, four at those stacks; keeping every stack over the
+  input memories read 1.67% on an earlier database and routed worse.
+- Slack: function mode output setup at SS on `scan_out[31]` from engine 7,
+  -84.5 ps in T19's finishing (T18's sign-off: -22.7 ps, read then with the
+  ECO's constraints taken before the parasitics); the long run from the
+  die's east end to the test pins needs repeaters closer than the clock tree
+  stage's 150 um or a higher layer. Every shift-mode check passed on T18.
 - Flat timing (`make flat-timing` on T13): function mode setup -81.5 ps at
   SS on `scan_in[15]` into engine 3 (8 scan inputs into the engines), hold
   met; shift mode hold -151.6 ps at SS on 40 endpoints.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
   The five survivors sit on the engines' odd-sample path, which no top
-  output uses (`runs/function.rst`).
+  output uses (`runs/function.rst`); with the configuration's patience
+  raised from 4 to 16 in a scratch copy, the command's proofs still decided
+  none of them.
 - The frequency loop takes 15 cycles from the last output-buffer read to the
   engines' splitter registers, against 12 in the plan.
 - Both levels are well over the plan's instance estimates, within the
