@@ -119,7 +119,12 @@ finishing reads **setup -84.5 ps** at SS on `scan_out[31]` (385 ps of wire
 and repeaters from engine 7 to the test pins at the die's south-west corner;
 every other endpoint -1.7 ps or better) and hold +11.4 ps at FF. Every clock
 target is met on its final database (`clk_core` insertion 531.4 ps and skew
-58.2 ps at SS). Run T20, a scratch trial from the power grid on, kept the
+58.2 ps at SS). Its whole sign-off run, with `--record`
+(`runs/rxdsp_signoff_T19.txt`, figures in `runs/signoff.csv`), gives
+**SIGNOFF FAIL** with 23 checks passed: LVS passes, and open are the
+output setup miss (-81.9 ps), the 2 violations, the drop and the mutants;
+electrical fails on one pin's slew (341.1 ps against 320 ps), which had no
+pending row when the run started. Run T20, a scratch trial from the power grid on, kept the
 via stacks at the input memories' centres: the sign-off drop check on its
 routed database reads 1.76% on VDD (T19: 2.25%), within the limit, but its
 detailed routing left 12 violations, four of them at those stacks, so the
@@ -180,9 +185,9 @@ coverage figures come from the test command and T7's sign-off run.
 | `clk_core` skew, all sinks, routed | 100 ps | 77.2 ps (SS), 60.3 ps (FF) with the divider left out as a clock source; 343 ps with it (open); 125.3 ps (SS, open) and 94.2 ps (FF) without it, 408.2 ps (SS) with it; 58.2 ps (SS), 58.3 ps (FF) without it; 58.2 ps (SS), 55.6 ps (FF) without it | run T7, extracted; flat timing; run T10 without its ECO; run T18, extracted; run T19, extracted |
 | `clk_cfg` insertion, routed | 715 ps | 493.9 ps (SS); 494.0 ps (SS); 496.4 ps (SS) | run T7, extracted; run T18, extracted; run T19, extracted |
 | top after routing and ECO, flow's timing | no violation, slack 0 | 0 router violations, setup +7.4 ps (SS), hold +3.3 ps (FF) | run T7 |
-| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open); function output setup -22.7 ps (SS) (open), every other check of both modes met | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off |
-| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open); 2.25% (VDD, open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13; run T18, whole sign-off |
-| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open); 15 carried, LVS 2 shorts, 11 deck markers (open); 8 carried, LVS 4 shorts, 4 deck markers (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off |
+| top slack, sign-off | 0 | function: setup -9.5 ps (SS), hold -5.1 ps (FF); shift: hold -270 ps (SS) (open); with the ECO of d47aebf: function setup -9.2 ps (SS), hold met; shift: hold -123.9 ps (FF), output hold -139 ps (SS), recovery -62.9 ps (SS) (open); function setup -5.8 ps (SS), hold met; shift: hold -112.9 ps (FF), output hold -123.6 ps (SS), recovery -53.1 ps (SS) (open); function output setup -22.7 ps (SS) (open), every other check of both modes met; function output setup -81.9 ps (SS) (open), every other check of both modes met | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off; run T19, whole sign-off |
+| top static drop | 2.0% | 5.24% (VSS), 3.75% (VDD) (open); 2.47% (VDD, open), VSS within the limit; 2.47% (VDD, open); 2.25% (VDD, open); 2.25% (VDD, open); 1.76% (VDD), 1.55% (VSS) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13; run T18, whole sign-off; run T19, whole sign-off; run T20, routed, `--only ir` |
+| top DRC, LVS | clean | LVS pass; 1,203 M6.W.2 markers (open); 105 router violations carried, LVS 12 shorts, 19 deck markers at them (open); 15 carried, LVS 2 shorts, 11 deck markers (open); 8 carried, LVS 4 shorts, 4 deck markers (open); 2 carried, LVS pass, 2 deck markers (open) | run T7, whole sign-off; run T10 with its ECO, whole sign-off; run T13, whole sign-off; run T18, whole sign-off; run T19, whole sign-off |
 | flat timing | no violation | function: setup -51.0 ps (SS), hold -6.4 ps (FF); shift: hold -270 ps (open); function setup -121.7 ps (SS), hold -11.2 ps (FF); shift hold -163.9 ps (SS) (open); function setup -81.5 ps (SS), hold met; shift hold -151.6 ps (SS) (open) | `make flat-timing` on run T7; `scripts/flat_timing.sh` on run T10 without its ECO; `make flat-timing` on run T13 |
 | SLVT share, all instances | at most 25% | 1.86% over the top and eight engine copies; 1.90%; 1.91% | `make vt-share` on runs E6 and T7; on E7 and T10 without its ECO; on E7 and T13 |
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | run T7, whole sign-off |
@@ -203,13 +208,21 @@ every clock target met on the extracted top; the crossings of the top listed
 and passing; the own checks of the targets that the sign-off command does
 not measure, each with a self-test on a bad input.
 
-Open, each listed in `signoff/pending` with its figure (run T18, whole
-sign-off run in a scratch build, `runs/rxdsp_signoff_T18.txt`, unless
-another run is named):
+Open, each listed in `signoff/pending` with its figure (run T19, whole
+sign-off run in `build/` with `--record`, `runs/rxdsp_signoff_T19.txt`:
+**SIGNOFF FAIL**, 23 checks passed, unless another run is named):
+
+- Electrical rules at the top: one pin of T19 over the slew limit, 341.1 ps
+  at SS against 320 ps, on an inverter that drives an engine's
+  `deal_data[3]` pin alone; the ECO repairs slew in its first round only,
+  before that round's rerouting. It had no pending row when the run
+  started, hence FAIL rather than OPEN. T18 passed.
 
 - Routing and DRC at the top: run T19 carries 2 router violations through
   the ECO, both M6 spacing between a VDD stack pad over `input_memory[2]`
-  and two signal nets (T18: 8, with 4 LVS shorts and 4 deck markers). With
+  and two signal nets; sign-off's routing check and the kit deck (2 markers
+  of M6.S.1) flag them, and LVS passes (T18: 8, with 4 LVS shorts and 4
+  deck markers). With
   the input memories in facing pairs by dealer lane, detailed routing left 2
   to 9 where the old order left 621 to 1,001 (T14, T15, T17) over the
   memories' lower part.
@@ -225,7 +238,7 @@ another run is named):
   router violations, four at those stacks; keeping every stack over the
   input memories read 1.67% on an earlier database and routed worse.
 - Slack: function mode output setup at SS on `scan_out[31]` from engine 7,
-  -84.5 ps in T19's finishing (T18's sign-off: -22.7 ps, read then with the
+  -81.9 ps at sign-off (-3.4 ps at TT; -84.5 ps in T19's finishing) (T18's sign-off: -22.7 ps, read then with the
   ECO's constraints taken before the parasitics); the long run from the
   die's east end to the test pins needs repeaters closer than the clock tree
   stage's 150 um or a higher layer. Every shift-mode check passed on T18.
