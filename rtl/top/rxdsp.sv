@@ -55,10 +55,10 @@ module rxdsp
   logic [4:0]  kd_shift;
   logic [2:0]  sb_shift;
   logic [OFFSET_BITS-1:0] offset_value;
-  logic        offset_load_toggle;
+  logic        offset_write;
   logic [19:0] freq_init;
   logic [19:0] track_threshold;
-  logic        limit_clear_toggle;
+  logic        limit_clear;
   logic        coef_req;
   logic        coef_write;
   logic [BIN_BITS+1:0] coef_addr;
@@ -99,6 +99,7 @@ module rxdsp
   logic [127:0]      deal_source;
   logic              ctl_start_source;
   logic [OFFSET_BITS-1:0] ctl_offset_source;
+  logic              offset_take;
 
   // Engines
   logic [7:0]        gclk_engine;
@@ -183,10 +184,10 @@ module rxdsp
     .kd_shift          (kd_shift),
     .sb_shift          (sb_shift),
     .offset_value      (offset_value),
-    .offset_load_toggle(offset_load_toggle),
+    .offset_write      (offset_write),
     .freq_init         (freq_init),
     .track_threshold   (track_threshold),
-    .limit_clear_toggle(limit_clear_toggle),
+    .limit_clear       (limit_clear),
     .asleep            (sleep_ack),
     .offset_limit      (offset_limit),
     .step_lockout      (step_lockout),
@@ -289,7 +290,8 @@ module rxdsp
     .read_data        (input_read_data),
     .deal_source      (deal_source),
     .ctl_start_source (ctl_start_source),
-    .ctl_offset_source(ctl_offset_source)
+    .ctl_offset_source(ctl_offset_source),
+    .offset_take      (offset_take)
   );
 
   // Engine columns: engine c in the south row, engine c + 4 in the north row
@@ -435,8 +437,9 @@ module rxdsp
     .sym_tag           (sym_tag),
     .track_threshold   (track_threshold),
     .offset_value      (offset_value),
-    .offset_load_toggle(offset_load_toggle),
-    .limit_clear_toggle(limit_clear_toggle),
+    .offset_write      (offset_write),
+    .limit_clear       (limit_clear),
+    .offset_take       (offset_take),
     .offset_next       (offset_next),
     .offset_current    (offset_current),
     .step_lockout      (step_lockout),

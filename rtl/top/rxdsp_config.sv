@@ -28,10 +28,10 @@ module rxdsp_config
   output logic [4:0]             kd_shift,
   output logic [2:0]             sb_shift,
   output logic [OFFSET_BITS-1:0] offset_value,
-  output logic                   offset_load_toggle,
+  output logic                   offset_write,
   output logic [19:0]            freq_init,
   output logic [19:0]            track_threshold,
-  output logic                   limit_clear_toggle,
+  output logic                   limit_clear,
   input  logic                   asleep,
   input  logic                   offset_limit,
   input  logic                   step_lockout,
@@ -83,6 +83,8 @@ module rxdsp_config
   logic          bvalid;
   logic          rvalid;
   logic          write_pending;
+  logic          write_completing;
+  logic          write_older;
   logic          write_coef;
   logic          read_coef;
   logic          start_write;
@@ -98,12 +100,21 @@ module rxdsp_config
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
-  // One access at a time; a pending write goes before a pending read
+  // One access at a time, in the order of acceptance; a write counts as accepted with its last channel
   assign write_pending = aw_full && w_full;
+  assign write_completing = !write_pending && (aw_full || (s_axi_awvalid && s_axi_awready)) &&
+                            (w_full || (s_axi_wvalid && s_axi_wready));
   assign write_coef = aw_word[9:CoefBits] == CoefBase[9:CoefBits];
   assign read_coef = ar_word[9:CoefBits] == CoefBase[9:CoefBits];
-  assign start_write = state == Idle && write_pending && !bvalid;
-  assign start_read = state == Idle && !write_pending && ar_full && !rvalid;
+  assign start_write = state == Idle && write_pending && !bvalid && (write_older || !ar_full);
+  assign start_read = state == Idle && ar_full && !rvalid && !(write_pending && write_older);
+
+  // Order a write ahead of a read accepted in the same cycle or later
+  always_ff @(posedge clk_cfg) begin
+    if (write_completing) begin
+      write_older <= !ar_full;
+    end
+  end
 
   // Register read mux
   always_comb begin
@@ -245,29 +256,34 @@ module rxdsp_config
       kd_shift <= 5'd6;
       sb_shift <= 3'd4;
       offset_value <= '0;
-      offset_load_toggle <= 1'b0;
       freq_init <= 20'd0;
       track_threshold <= TRACK_THRESHOLD_RESET;
-      limit_clear_toggle <= 1'b0;
     end else if (start_write && !write_coef) begin
       case (aw_word)
         AddressControl: enable <= w_data[0];
-        AddressStatus: limit_clear_toggle <= limit_clear_toggle ^ w_data[1];
         AddressCmaRadius: cma_radius <= w_data[15:0];
         AddressMuShift: mu_shift <= w_data[2:0];
         AddressKpShift: kp_shift <= w_data[4:0];
         AddressKiShift: ki_shift <= w_data[4:0];
         AddressKdShift: kd_shift <= w_data[4:0];
         AddressSbShift: sb_shift <= w_data[2:0];
-        AddressOffset: begin
-          offset_value <= w_data[OFFSET_BITS-1:0];
-          offset_load_toggle <= !offset_load_toggle;
-        end
+        AddressOffset: offset_value <= w_data[OFFSET_BITS-1:0];
         AddressFreqInit: freq_init <= w_data[19:0];
         AddressTrackThreshold: track_threshold <= w_data[19:0];
         default: begin
         end
       endcase
+    end
+  end
+
+  // Pass offset writes and limit clears to the tracker as one-cycle pulses, which a reset can only end
+  always_ff @(posedge clk_cfg) begin
+    if (!rst_n) begin
+      offset_write <= 1'b0;
+      limit_clear <= 1'b0;
+    end else begin
+      offset_write <= start_write && !write_coef && aw_word == AddressOffset;
+      limit_clear <= start_write && !write_coef && aw_word == AddressStatus && w_data[1];
     end
   end
 

@@ -18,7 +18,8 @@ module rxdsp_dealer
   input  logic [255:0]           read_data,
   output logic [127:0]           deal_source,
   output logic                   ctl_start_source,
-  output logic [OFFSET_BITS-1:0] ctl_offset_source
+  output logic [OFFSET_BITS-1:0] ctl_offset_source,
+  output logic                   offset_take
 );
 
   // Words of a block: a chunk of overlap, then a chunk of new samples
@@ -157,8 +158,10 @@ module rxdsp_dealer
     end
   end
 
+  assign offset_take = (round_cycle == StartCycle && deal_next) || never_dealt;
+
   always_ff @(posedge clk) begin
-    if ((round_cycle == StartCycle && deal_next) || never_dealt) begin
+    if (offset_take) begin
       ctl_offset_source <= offset_next;
     end
   end

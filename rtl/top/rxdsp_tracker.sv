@@ -10,8 +10,9 @@ module rxdsp_tracker
   input  logic [OFFSET_BITS-1:0] sym_tag,
   input  logic [19:0]            track_threshold,
   input  logic [OFFSET_BITS-1:0] offset_value,
-  input  logic                   offset_load_toggle,
-  input  logic                   limit_clear_toggle,
+  input  logic                   offset_write,
+  input  logic                   limit_clear,
+  input  logic                   offset_take,
   output logic [OFFSET_BITS-1:0] offset_next,
   output logic [OFFSET_BITS-1:0] offset_current,
   output logic                   step_lockout,
@@ -25,10 +26,11 @@ module rxdsp_tracker
   logic               decide_up;
   logic               decide_down;
   logic        [OFFSET_BITS-1:0] decide_tag;
-  logic               load_seen;
+  logic               write_seen;
   logic               clear_seen;
   logic               load_request;
   logic               clear_request;
+  logic               write_hold;
   logic               step_allowed;
   logic               at_top;
   logic               at_bottom;
@@ -64,17 +66,29 @@ module rxdsp_tracker
     end
   end
 
-  // Detect register writes by their toggles
-  assign load_request = offset_load_toggle ^ load_seen;
-  assign clear_request = limit_clear_toggle ^ clear_seen;
+  // Take each clk_cfg pulse once, in its first clk_core cycle
+  assign load_request = offset_write & ~write_seen;
+  assign clear_request = limit_clear & ~clear_seen;
 
   always_ff @(posedge clk) begin
-    load_seen <= offset_load_toggle;
-    clear_seen <= limit_clear_toggle;
+    write_seen <= offset_write;
+    clear_seen <= limit_clear;
+  end
+
+  // Drop decisions from an offset write until the dealer has taken the written value, since they
+  // measured rounds split with the old offset and a step would replace the value before it is dealt
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_hold <= 1'b0;
+    end else if (load_request) begin
+      write_hold <= 1'b1;
+    end else if (offset_take) begin
+      write_hold <= 1'b0;
+    end
   end
 
   // Step unless a step is still on its way, and stop at the offset limit either way
-  assign step_allowed = decide & (~step_lockout | (decide_tag == offset));
+  assign step_allowed = decide & ~load_request & ~write_hold & (~step_lockout | (decide_tag == offset));
   assign at_top = offset == OFFSET_BITS'(OFFSET_LIMIT);
   assign at_bottom = offset == OFFSET_BITS'(-OFFSET_LIMIT);
   assign step_up = step_allowed & decide_up & ~at_top;
