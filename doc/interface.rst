@@ -268,7 +268,9 @@ outside the map reads 0 and ignores writes. Every response is OKAY.
      - ``idle_rounds``
      - RO
      - 0
-     - 31:0 idle rounds since ``rst_core_n``
+     - 31:0 round boundaries without a deal since ``rst_core_n``, counted
+       while ``enable`` is 1 and the block is neither asleep nor entering
+       sleep
    * - 0x400 to 0x4FC
      - ``coef``
      - RW
@@ -277,10 +279,18 @@ outside the map reads 0 and ignores writes. Every response is OKAY.
        steps of 4; 10:0 re, 26:16 im (both signed), 31 hold
 
 The loop shift reset values are those the reference model was tuned with.
-Registers reset with ``s_axi_aresetn``; ``dealt_rounds``, ``idle_rounds``, the
-current offset and ``step_lockout`` are core-side values and reset with
-``rst_core_n``. The coefficient memory is not reset and must be written before
-``enable`` is set.
+Registers reset with ``s_axi_aresetn``; ``dealt_rounds``, ``idle_rounds`` and
+the status bits (``asleep``, ``offset_limit``, ``step_lockout`` and the
+current offset) are core-side values that only ``rst_core_n`` resets. The
+coefficient memory is not reset and must be written before ``enable`` is set.
+
+A new value of ``mu_shift``, ``kp_shift``, ``ki_shift``, ``kd_shift``,
+``sb_shift`` or ``track_threshold``, written or returned to its reset value by
+``s_axi_aresetn`` while rounds are dealt, is not aligned to a round. The loop
+shifts and ``sb_shift`` take effect from a later symbol, so ``sb_shift`` can
+change between ``b1`` and ``b2`` of one word; ``mu_shift`` takes effect from a
+later update and ``track_threshold`` from a later decision. The engines read
+``cma_radius`` throughout each block, so write it only while ``enable`` is 0.
 
 Where requests meet
 -------------------
@@ -290,9 +300,10 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - AXI read and write pending in the same cycle
+   * - AXI read and write accepted in the same cycle
      - the write is done first, so a read of the same address returns the new
-       value
+       value. Otherwise accesses are done in the order they are accepted; a
+       read accepted before a write returns the old value
    * - AXI write of a coefficient and the update of the same bin in one round
      - the written value stands; if the update had not yet read the bin in
        this round, that coefficient is left out of this update only
@@ -313,9 +324,12 @@ Where requests meet
    * - ``sleep_req`` falling before ``sleep_ack`` rises
      - the sleep completes, ``sleep_ack`` pulses for at least one cycle, then
        the block restarts
-   * - offset written over AXI while a tracker step is pending
-     - the written value wins at the next round boundary and the lockout
-       clears
+   * - offset written over AXI while a tracker step is pending or a decision
+       is due
+     - the lockout clears at once, a decision taken before the dealer has
+       taken the written value is dropped, and the written value is dealt
+       from the next round boundary (the one after if the write reaches the
+       tracker in the last two cycles before it)
    * - tracker step while blocks with the old offset are in flight
      - those blocks keep their tag, and the derotator switches at the first
        symbol with the new tag

@@ -342,8 +342,9 @@ Converter FIFO
 
 The FIFO holds eight 128-bit entries with Gray-coded pointers and
 two-register synchronizers in each direction. The write side takes
-``adc_data`` on every ``clk_adc`` rising edge unless the FIFO is full or a
-reset is asserted on either side. The read side pops one 64-bit word per
+``adc_data`` on every ``clk_adc`` rising edge while the read side accepts
+converter data, unless the FIFO is full or a reset is asserted on either
+side. The read side pops one 64-bit word per
 ``clk_core`` cycle whenever one is present, the low half of an entry first,
 so the FIFO never fills in operation. Sample ``i`` of an entry is
 ``adc_data[8i+7:8i]``, and sample 0 is the earliest.
@@ -351,10 +352,14 @@ so the FIFO never fills in operation. Sample ``i`` of an entry is
 Whether a converter word is used is decided on the read side, in the
 ``clk_core`` domain: the input writer drops popped words while ``enable`` is
 low, while the block is asleep or waking, and when the input memories hold
-four rounds that have not been dealt. The first word written after a restart
-is therefore the first word that the converter delivers once the restart has
-taken effect in the ``clk_core`` domain, and the write side needs no state
-from the core domain beyond the reset.
+four rounds that have not been dealt. This accept level reaches the write
+side through a two-register synchronizer. The first word used after a
+restart is the next 64-bit word that the read side pops once the restart has
+taken effect in the ``clk_core`` domain, and it can be either half of an
+entry. It comes 4 to 15 ns after the end of sleep or of ``rst_adc_n``, 7 to
+26 ns after ``enable`` is set (longer while the dealer still fetches the
+round of the stream before), and 23 to 28 ns after ``rst_core_n`` ends,
+which includes the 16-cycle gate hold.
 
 Input memories
 ~~~~~~~~~~~~~~
@@ -594,11 +599,14 @@ the round just before each dealt round.
 After a step the tracker takes no further step until a complete round tagged
 with the new offset has been read and measured, so the first decision that
 can step again is the one at the end of that round. The tag change of step 1
-above then corrects ``nu`` and ``phi``. An offset written over AXI takes
-effect the same way and clears the lockout at once. The dealer takes it with
-the next block start, so it is carried from the next round boundary, or from
-the one after that if the write reaches the tracker in the last two cycles
-before the boundary.
+above then corrects ``nu`` and ``phi``. An offset written over AXI is loaded
+into the tracker's offset register and clears the lockout at once. The dealer
+takes it with the next block start, so it is carried from the next round
+boundary, or from the one after that if the write reaches the tracker in the
+last two cycles before the boundary. A decision taken after the write and
+before the dealer has taken the written value is dropped: it neither steps
+nor sets ``offset_limit``, and the lockout stays clear, so the decisions
+after that may step from the written value.
 
 Restart and discard
 ~~~~~~~~~~~~~~~~~~~
@@ -610,11 +618,16 @@ overlap data, so outputs and gradients of blocks dealt before round 1 are
 discarded: they produce no symbols, change no carrier or tracker state and
 add nothing to the coefficients. The frozen datapath is not reset by a wake,
 only by ``rst_core_n``; it resumes where it stopped. On ``rst_core_n`` the
-offset is loaded from ``offset_init``, ``nu`` from ``freq_init``, and
+offset is loaded from the ``offset`` register, ``nu`` from ``freq_init``, and
 ``phi``, ``psi``, the pair state, the lockout and the pending loop
-corrections are cleared. At any other restart the pending loop corrections
-are dropped, the pairing starts again with a starting symbol and the stream
-index starts again at 0.
+corrections are cleared. At any other restart the carrier state is kept.
+When the datapath froze, the readout of the round after the last dealt one had begun:
+symbols ``t = 0`` to 9 of it change ``phi``, ``nu`` and ``psi`` (those still
+in the carrier pipeline once it runs again), and the rest of that round is
+dropped. The loop corrections still in the carrier pipeline are made after
+the restart, with the loop shifts in force when they are made. The pairing
+starts again with a starting symbol, ``M_cur`` and ``M_alt`` start again at
+zero, and the stream index starts again at 0.
 
 Latency in dealt rounds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -731,9 +744,11 @@ placement (``runs/scan.rst``).
 Sleep
 ~~~~~
 
-Sleep is entered at a round boundary after ``sleep_req`` rises. The dealer
-then stops dealing, closes all eight gates and drops converter data, the
-top's datapath gates close, and ``sleep_ack`` rises. When ``sleep_req``
+Sleep is entered at a round boundary after ``sleep_req`` rises: at the next
+boundary if ``sleep_req`` is sampled high at least 10 ``clk_core`` cycles
+before it, else at the one after. The dealer then stops dealing, closes all
+eight gates and drops converter data, the top's datapath gates close, and
+``sleep_ack`` rises 2 cycles after the boundary. When ``sleep_req``
 falls, ``sleep_ack`` falls and the block restarts (see Restart and discard):
 the input memories begin empty, converter data is accepted again, and the
 frozen datapath resumes where it stopped, keeping the coefficients, the bin
