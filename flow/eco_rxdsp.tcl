@@ -10,9 +10,10 @@
 # - Detailed routing stops after route_end_iteration iterations, and with route_carry_violations
 #   set, violations that remain go on to finishing and sign-off, as after the detailed routing
 #   stage (flow/detail_route_rxdsp.tcl).
-# - The first round repairs slew, capacitance and fanout on the extracted parasitics ahead of its
-#   timing repair: run T13's sign-off read up to 447 ps of slew on 44 pins, the inputs of output
-#   ports' buffers whose nets run round the band held back from the global router.
+# - Each functional round repairs slew, capacitance and fanout on the extracted parasitics ahead of
+#   its timing repair: run T13's sign-off read up to 447 ps of slew on 44 pins, the inputs of output
+#   ports' buffers whose nets run round the band held back from the global router, and run T19's
+#   341 ps on an inverter whose net the first round had rerouted.
 # - Sourced by flow/eco_shift_rxdsp.tcl, it runs a shift round ahead of the functional ones.
 # - The constraints are read on the extracted parasitics (flow/timing_rxdsp.tcl).
 source flow/timing_rxdsp.tcl
@@ -94,14 +95,14 @@ proc worst_slack {args} {
   worst_slack_unwrapped {*}$args
 }
 
-# Repair the design rules once, in the first round, before the first timing repair
+# Repair the design rules once in each functional round, before its first timing repair
 proc repair_timing {args} {
   global eco_rules_repaired eco_mode
   if {$eco_mode eq "shift" && "-hold" ni $args} {
     puts "eco: shift round, no setup repair"
     return
   }
-  if {$eco_mode eq "func" && $::env(ECO_ROUND) == 1 && ![info exists eco_rules_repaired]} {
+  if {$eco_mode eq "func" && ![info exists eco_rules_repaired]} {
     set eco_rules_repaired 1
     # scan_en and scan_mode free, as in the clock tree stage: both modes hold them by case analysis,
     # so repair would pass their nets by (352 ps of slew at TT on the clk_cfg mux's scan_mode pin
