@@ -236,8 +236,11 @@ check stays open in ``signoff/pending``.
 Checks added
 ------------
 
-Every check below was seen to fail once, on the mutant named or on a wrong
-expected value in a scratch copy of the bench.
+Every check below was seen to fail once, on the mutant named, on a wrong
+expected value in a scratch copy of the bench, or on the RTL before the
+commit that mends the fault it covers: ``signoff run --only design,bench``
+with the bench of this table on the RTL before 5ca74b0 fails in exactly
+these four runs, and so do seeds 2, 3, 11 and 29 of the same runs.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +282,27 @@ expected value in a scratch copy of the bench.
    * - a case that asks for the margin of 2048 reaches it (generator)
      - ``offset_down_odd``
      - the case at ``cma_radius`` 2048
+   * - status unchanged over ``s_axi_aresetn`` with offsets 3 and -2
+       written once since the last ``s_axi_aresetn``
+     - ``reset_axi``
+     - the RTL before 5ca74b0 (status 0x00000000 after the reset,
+       0x00000300 before)
+   * - status unchanged over ``s_axi_aresetn`` with the tracker at the
+       limit, before and after one write that clears ``offset_limit``
+     - ``offset_limit``
+     - the RTL before 5ca74b0 (0x00000000 after, 0x00000302 before)
+   * - a written offset reads back, with ``step_lockout`` clear, in every
+       status read whose data leaves within 26 cycles of the write, over 32
+       writes swept across the round with every decision beyond the
+       threshold
+     - ``offset_write``
+     - the RTL before 5ca74b0 (22 of 32 writes replaced by a step, 5 of
+       them before the first status read)
+   * - a coefficient read queued between 20 writes and 20 more, two
+       outstanding, returns the last write before it within 40 cycles
+     - ``axi_coef``
+     - the RTL before 5ca74b0 (the value of the write after it, 128 cycles
+       after acceptance)
 
 Reset values
 ------------

@@ -78,6 +78,21 @@ module rxdsp_tb;
   localparam int STATUS_READ_MARGIN = 8;
   localparam int SWEEP_WRITES = 14;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int AXI_RESET_CYCLES = 8;
+  localparam int RESET_OFFSETS [2] = '{OFFSET_LIMIT, -2};
+
+  // A written offset stays until the first decision after the dealer takes it in cycle ROUND_CYCLES - 2, and
+  // that decision is in cycle ROUND_CYCLES - 9 of the next dealt round. The write reaches the tracker at least
+  // a cycle after it is accepted and a read samples at least a cycle before its data leaves, so a read whose
+  // data leaves within this many cycles of the write's acceptance must still show the written offset.
+  localparam int OFFSET_HOLD_CYCLES = ROUND_CYCLES - 6;
+  localparam int OFFSET_SWEEP_WRITES = 32;
+  localparam int OFFSET_SWEEP_PERIOD = 3 * ROUND_CYCLES + 2;
+
+  // Writes queued ahead of and behind one coefficient read. The read may wait about a round for its slot, and
+  // 8 cycles more cover the write accepted ahead of it, which takes about that long with every slot free.
+  localparam int QUEUE_WRITES = 20;
+  localparam int QUEUE_READ_LIMIT = ROUND_CYCLES + 8;
 
   // Capacity of the case files
   localparam int ADC_WORDS_MAX = 32768;
@@ -732,6 +747,118 @@ module rxdsp_tb;
     request_lead = 0;
   endtask
 
+  // Cycles begun by the clk_cfg edges of the last transfers
+  int write_address_cycle = 0;
+  int write_data_cycle = 0;
+  int read_address_cycle = 0;
+  int read_data_cycle = 0;
+
+  // Record each transfer from the cycle before its edge, since inputs and ready outputs hold from the end of
+  // a cfg_phase cycle to the next clk_cfg edge
+  always @(negedge clk_core) begin
+    if (cfg_phase === 1'b0) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1) write_address_cycle = cycle + 1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) write_data_cycle = cycle + 1;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) read_address_cycle = cycle + 1;
+    end else if (cfg_phase === 1'b1 && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+      read_data_cycle = cycle;
+    end
+  end
+
+  // Queue writes with up to two outstanding, and present one read once the first read_after writes are
+  // taken. The write after them waits until the read address is taken, so the read is accepted between them.
+  task automatic axi_queue(input logic [11:0] write_address [$], input logic [31:0] write_value [$], input int read_after,
+                           input logic [11:0] read_address, output logic [31:0] read_data);
+    axi_view_t view;
+    int total;
+    int presented = 0;
+    int addresses_taken = 0;
+    int data_taken = 0;
+    int responses = 0;
+    bit address_shown = 0;
+    bit data_shown = 0;
+    bit read_shown = 0;
+    bit read_taken = 0;
+    bit read_answered = 0;
+    bit address_fire = 0;
+    bit data_fire = 0;
+    bit read_fire = 0;
+    int start;
+    total = write_address.size();
+    while (write_busy || read_busy) @(posedge clk_core);
+    write_busy = 1;
+    read_busy = 1;
+    write_outstanding = 1;
+    read_outstanding = 1;
+    start = cycle;
+
+    while (responses < total || !read_answered) begin
+      cfg_step(view);
+
+      // Retire the transfers of the edge that began this cycle
+      if (address_fire) begin
+        addresses_taken++;
+        address_shown = 0;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (data_fire) begin
+        data_taken++;
+        data_shown = 0;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (read_fire) begin
+        read_taken = 1;
+        read_shown = 0;
+        s_axi_arvalid <= 1'b0;
+      end
+
+      // Count responses; bready and rready stay high, so every cycle with a valid is one transfer
+      if (view.bvalid) begin
+        responses++;
+        if (responses > minimum(addresses_taken, data_taken))
+          fail($sformatf("write response %0d before its address and data were taken", responses));
+        if (view.bresp !== 2'b00) fail($sformatf("write response %0d is %b, not OKAY", responses, view.bresp));
+      end
+      if (view.rvalid) begin
+        if (!read_taken || read_answered) fail("read data without a read in the queue");
+        if (view.rresp !== 2'b00) fail($sformatf("read response from 0x%03h is %b, not OKAY", read_address, view.rresp));
+        read_data = view.rdata;
+        read_answered = 1;
+      end
+
+      // Present the read behind the first read_after writes
+      if (!read_shown && !read_taken && addresses_taken >= read_after && data_taken >= read_after) begin
+        s_axi_araddr <= read_address;
+        s_axi_arvalid <= 1'b1;
+        s_axi_rready <= 1'b1;
+        read_shown = 1;
+      end
+
+      // Present the next write once the last is taken, with at most two unanswered
+      if (!address_shown && !data_shown && presented < total && presented - responses < 2 &&
+          (presented != read_after || read_taken)) begin
+        s_axi_awaddr <= write_address[presented];
+        s_axi_awvalid <= 1'b1;
+        s_axi_wdata <= write_value[presented];
+        s_axi_wstrb <= 4'hF;
+        s_axi_wvalid <= 1'b1;
+        s_axi_bready <= 1'b1;
+        address_shown = 1;
+        data_shown = 1;
+        presented++;
+      end
+
+      address_fire = address_shown && view.awready;
+      data_fire = data_shown && view.wready;
+      read_fire = read_shown && view.arready;
+      if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("queue of %0d writes and a read does not complete", total));
+    end
+    write_outstanding = 0;
+    read_outstanding = 0;
+    write_busy = 0;
+    read_busy = 0;
+  endtask
+
   function automatic logic [31:0] register_fields(logic [11:0] address);
     case (address)
       REG_ID:              return 32'hFFFF_FFFF;
@@ -1303,6 +1430,27 @@ module rxdsp_tb;
     rst_core_n = 1'b1;
   endtask
 
+  task automatic pulse_axi_reset(int length);
+    @(posedge clk_core);
+    #(core_period_ps * 0.37);
+    s_axi_aresetn = 1'b0;
+    wait_cycles(length);
+    #(core_period_ps * 0.21);
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // Pulse s_axi_aresetn, which leaves the core-side status
+  task automatic check_status_over_axi_reset();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    read_register(REG_STATUS, status_before);
+    note($sformatf("s_axi_aresetn pulse with status 0x%08h", status_before));
+    pulse_axi_reset(AXI_RESET_CYCLES);
+    read_register(REG_STATUS, status_after);
+    if (status_after !== status_before) fail($sformatf("status reads 0x%08h after s_axi_aresetn, 0x%08h before",
+                                                 status_after, status_before));
+  endtask
+
   task automatic apply_reset();
     rst_core_n = 1'b0;
     rst_adc_n = 1'b0;
@@ -1433,6 +1581,17 @@ module rxdsp_tb;
                       word_count, fec_count - word_count, fec_count), "the last readouts do not end within dealt round r + 5"});
     if (word_count > fec_count + WORDS_PER_ROUND)
       fail($sformatf("%0d soft words, more than one partial round beyond the %0d expected", word_count, fec_count));
+  endtask
+
+  // Play the case's converter words again from the first, so that rounds go on being dealt. The output is
+  // no longer compared with the case.
+  task automatic replay_stream();
+    exact_limit = minimum(exact_limit, word_count);
+    decode_state = DECODE_IDLE;
+    round_check_from = RECEIVED_MAX;
+    adc_index = -1;
+    adc_exhausted = 1'b0;
+    adc_hold = 1'b0;
   endtask
 
   function automatic int coefficient_re(logic [31:0] value);
@@ -1789,6 +1948,27 @@ module rxdsp_tb;
 
     wait_lock();
     wait_rounds_of_words(4);
+
+    // Write each offset once after an s_axi_aresetn, deal rounds with it, then pulse s_axi_aresetn again
+    note("bin offset over s_axi_aresetn");
+    exact_limit = word_count;
+    decode_state = DECODE_IDLE;
+    round_check_from = RECEIVED_MAX;
+    check_status_over_axi_reset();
+    foreach (RESET_OFFSETS[n]) begin
+      axi_write(REG_TRACK_THRESHOLD, 32'h000F_FFFF);
+      axi_write(REG_OFFSET, 32'(RESET_OFFSETS[n]) & OFFSET_MASK);
+      axi_write(REG_CONTROL, 32'd1);
+      read_register(REG_DEALT_ROUNDS, dealt_first);
+      wait_cycles(6 * ROUND_CYCLES);
+      read_register(REG_DEALT_ROUNDS, dealt_second);
+      if (dealt_second == dealt_first) fail("no round dealt with the written offset");
+      read_register(REG_STATUS, status);
+      if (status !== 32'(RESET_OFFSETS[n] & 'hF) << 8)
+        fail($sformatf("status reads 0x%08h with offset %0d written and the threshold out of reach", status,
+                       RESET_OFFSETS[n]));
+      check_status_over_axi_reset();
+    end
   endtask
 
   // Wait for sleep_ack; past the limit, wait on to report when it came
@@ -2024,6 +2204,31 @@ module rxdsp_tb;
     if (magnitude(offset_previous) != OFFSET_LIMIT) fail($sformatf("bin offset ends at %0d, not at the limit", offset_previous));
     if (offset_steps != info_steps.size()) fail($sformatf("%0d tracker steps, the model makes %0d", offset_steps, info_steps.size()));
     check_stream_end();
+
+    // Pulse s_axi_aresetn with the tracker at the limit and no round dealt
+    note("tracker state over s_axi_aresetn at the offset limit");
+    check_status_over_axi_reset();
+
+    // Clear offset_limit once and let the tracker set it again
+    replay_stream();
+    axi_write(REG_CONTROL, 32'd1);
+    axi_write(REG_STATUS, 32'h2);
+    read_register(REG_STATUS, status);
+    if (status[STATUS_LIMIT]) fail("offset_limit still set after the write to clear it, before any decision");
+    start = cycle;
+    while (!status[STATUS_LIMIT]) begin
+      read_register(REG_STATUS, status);
+      if (cycle - start > 16 * ROUND_CYCLES) fail("offset_limit does not set again with the tracker at the limit");
+    end
+    note("offset_limit set again after one write to clear it");
+
+    // Stop dealing, so that no decision follows, then pulse s_axi_aresetn
+    axi_write(REG_CONTROL, 32'd0);
+    wait_cycles(8 * ROUND_CYCLES);
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_LIMIT] || magnitude(status_offset(status)) != OFFSET_LIMIT)
+      fail($sformatf("status reads 0x%08h with dealing stopped at the limit", status));
+    check_status_over_axi_reset();
   endtask
 
   task automatic run_axi_coef();
@@ -2040,6 +2245,10 @@ module rxdsp_tb;
     int moved = 0;
     int first;
     int judged = 0;
+    logic [31:0] original [$];
+    logic [11:0] queue_address [$];
+    logic [31:0] queue_value [$];
+    int waited;
     find_adapting();
     bring_up("workload", 0, 1);
 
@@ -2130,6 +2339,39 @@ module rxdsp_tb;
     note($sformatf("%0d soft values saturated with sb_shift 0", judged));
     if (judged < 4 * WORDS_PER_ROUND) fail("too few soft values to judge sb_shift 0");
     axi_write(REG_SB_SHIFT, data);
+
+    // Clear enable, so that every memory slot is free once the round in progress ends
+    note($sformatf("coefficient read queued between %0d writes and %0d more, enable low", QUEUE_WRITES, QUEUE_WRITES));
+    exact_limit = minimum(exact_limit, word_count);
+    decode_state = DECODE_IDLE;
+    round_check_from = RECEIVED_MAX;
+    axi_write(REG_CONTROL, 32'd0);
+    wait_cycles(RESTART_TAIL_CYCLES);
+
+    // Write changed values, then the old ones in reverse order, so that the write after the read rewrites its address
+    for (int i = 0; i < QUEUE_WRITES; i++) begin
+      read_coefficient(3 * i, value);
+      original.push_back(value);
+      queue_address.push_back(REG_COEF + 12'(12 * i));
+      queue_value.push_back(value ^ 32'h0155_02AA);
+    end
+    for (int i = QUEUE_WRITES - 1; i >= 0; i--) begin
+      queue_address.push_back(REG_COEF + 12'(12 * i));
+      queue_value.push_back(original[i]);
+    end
+    axi_queue(queue_address, queue_value, QUEUE_WRITES, queue_address[QUEUE_WRITES - 1], data);
+    waited = read_data_cycle - read_address_cycle;
+    note($sformatf("read of 0x%03h accepted in cycle %0d returns 0x%08h %0d cycles later", queue_address[QUEUE_WRITES - 1],
+                   read_address_cycle, data, waited));
+    if (waited > QUEUE_READ_LIMIT || data !== queue_value[QUEUE_WRITES - 1])
+      fail($sformatf("coefficient read of 0x%03h returns 0x%08h %0d cycles after it was accepted; expected 0x%08h from the last write accepted before it, within %0d cycles",
+                     queue_address[QUEUE_WRITES - 1], data, waited, queue_value[QUEUE_WRITES - 1], QUEUE_READ_LIMIT));
+
+    // Check that every coefficient holds its old value again
+    for (int i = 0; i < QUEUE_WRITES; i++) begin
+      read_coefficient(3 * i, data);
+      if (data !== original[i]) fail($sformatf("coefficient %0d reads 0x%08h after the queue, last written 0x%08h", 3 * i, data, original[i]));
+    end
   endtask
 
   task automatic run_phase();
@@ -2144,6 +2386,9 @@ module rxdsp_tb;
     int written;
     int start;
     bit applied = 0;
+    int replaced = 0;
+    int replaced_first = 0;
+    int steps_after = 0;
     bring_up("offset_edge", 0, 0);
     if (info_steps.size() != 1) fail("the offset_edge case does not make exactly one tracker step");
     start_event_polling();
@@ -2178,6 +2423,49 @@ module rxdsp_tb;
     poll_enabled = 1;
     wait_rounds_of_words(12);
     stop_polling();
+
+    // Sweep offset writes over the phases of the round with every decision beyond the threshold, and read
+    // the status back to back after each
+    note($sformatf("%0d offset writes swept over the round, track_threshold 0", OFFSET_SWEEP_WRITES));
+    replay_stream();
+    axi_write(REG_TRACK_THRESHOLD, 32'd0);
+    start = cycle;
+    for (int n = 0; n < OFFSET_SWEEP_WRITES; n++) begin
+      int accepted;
+      int elapsed;
+      bit first;
+      bit stepped;
+      while (cycle < start + n * OFFSET_SWEEP_PERIOD) @(posedge clk_core);
+      written = n % 3 - 1;
+      axi_write(REG_OFFSET, 32'(written) & OFFSET_MASK);
+      accepted = maximum(write_address_cycle, write_data_cycle);
+      first = 1;
+      stepped = 0;
+
+      // Judge the reads whose data leaves within OFFSET_HOLD_CYCLES of the acceptance
+      while (cycle < start + (n + 1) * OFFSET_SWEEP_PERIOD - 2 * ROUND_CYCLES / 3) begin
+        read_register(REG_STATUS, status);
+        elapsed = read_data_cycle - accepted;
+        if (elapsed <= OFFSET_HOLD_CYCLES && (status_offset(status) != written || status[STATUS_LOCKOUT])) begin
+          note($sformatf("offset %0d accepted in cycle %0d: status reads 0x%08h %0d cycles later", written, accepted,
+                         status, elapsed));
+          if (first) replaced_first++;
+          replaced++;
+          break;
+        end
+        if (status_offset(status) != written && !stepped) begin
+          stepped = 1;
+          steps_after++;
+        end
+        first = 0;
+      end
+    end
+    note($sformatf("%0d of %0d written offsets stepped from later", steps_after, OFFSET_SWEEP_WRITES));
+    if (replaced > 0)
+      fail($sformatf("%0d of %0d written offsets changed within %0d cycles of acceptance, %0d of them in the first status read after the write",
+                     replaced, OFFSET_SWEEP_WRITES, OFFSET_HOLD_CYCLES, replaced_first));
+    if (steps_after < OFFSET_SWEEP_WRITES / 2)
+      fail($sformatf("the tracker stepped from only %0d of %0d written offsets", steps_after, OFFSET_SWEEP_WRITES));
   endtask
 
   // Top-level sequence
