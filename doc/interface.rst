@@ -99,7 +99,9 @@ The AXI ports are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``,
 ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
 ``s_axi_rvalid`` and ``s_axi_rready``. ``clk_cfg`` is made on the block, so
 a master clocked by ``clk_core`` changes these inputs only at the end of a
-cycle in which ``cfg_phase`` was high, and samples the outputs there.
+cycle in which ``cfg_phase`` was high, and samples the outputs there. The
+constraints time the AXI ports on ``clk_core`` in that relation, so each
+direction has one ``clk_core`` period, 800 ps of it outside the block.
 
 Engine ports
 ------------
