@@ -55,6 +55,25 @@ run at both levels (``build/bench/top_bench`` and ``build/bench/engine_bench``,
 ``bench_cycles`` 14,098). The twelve runs take 6.8 s of simulation together
 (``rtl_simulation_s``), against the limit of 40 s.
 
+The run ``reset_core`` failed with 7 of 20 Verilator seeds (6, 7, 8, 13,
+14, 15 and 19; sign-off runs seed 1), on the RTL before and after 5ca74b0
+alike: ``soft word 876 (0x10f1) decodes to 0010``, 15 words after the bench
+had locked following the core reset in an idle round. The seed sets only the
+bench's random wait before the mid-traffic reset, and so the converter word
+at which the later restart begins; the initial values of unreset registers
+play no part (``+verilator+rand+reset`` 0, 1 and 2 fail alike). The case's
+``freq_init`` is 0 while its carrier sits 0.02 bin away, so after each
+``rst_core_n`` the common loop pulls ``nu`` in again, and for some restart
+words four clean rounds are followed by rounds in which the residual phase
+makes combining cancel. The words after the reset, fed with the memories'
+coefficients to the reference model started as on ``rst_core_n``, matched
+the RTL's output word for word in all 32 reset phases, and the model's
+first wrong word after lock was the bench's. The fault was the bench's: it
+tried lock 58 words after the restart, a length taken from the case's
+initial acquisition. After a core reset it now tries lock only from the word
+at which the case's own acquisition converges; all twenty seeds then pass,
+and every other run passes with seeds 2 to 5.
+
 Mutants
 -------
 

@@ -937,6 +937,8 @@ module rxdsp_tb;
   int decode_budget = 0;
   int lock_index = 0;
   int lock_count = 0;
+  int acquire_from = 0;
+  int decode_from = 0;
   bit restart_pending = 0;
   bit restart_ends_exact = 0;
   int restart_cycle = 0;
@@ -965,6 +967,7 @@ module rxdsp_tb;
     if (restart_ends_exact) exact_limit = minimum(exact_limit, index);
     decode_state = DECODE_ACQUIRE;
     decode_base = index;
+    decode_from = acquire_from;
     decode_budget = model_converged + lock_length + 16 * WORDS_PER_ROUND;
   endfunction
 
@@ -1040,7 +1043,7 @@ module rxdsp_tb;
         position = index - decode_base;
         if (position > decode_budget)
           fail($sformatf("no decodable output within %0d soft words of the restart", decode_budget));
-        if (position + 1 >= lock_length) try_lock(index, position);
+        if (position + 1 >= lock_length && position >= decode_from) try_lock(index, position);
       end
       default: ;
     endcase
@@ -1785,6 +1788,10 @@ module rxdsp_tb;
     if (coefficient_done >= 0) fail("coefficient read answered during rst_core_n");
 
     // Release and access in the first cycle after
+    // After rst_core_n the carrier pulls nu in from freq_init again, and the words of that pull-in can
+    // decode for longer than a lock before some cancel, so lock is tried only where the case's own
+    // acquisition has converged.
+    acquire_from = model_converged;
     #(core_period_ps * 0.47);
     rst_core_n = 1'b1;
     release_cycle = cycle;
