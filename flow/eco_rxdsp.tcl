@@ -112,6 +112,11 @@ proc repair_timing {args} {
     repair_design
     set_case_analysis 0 $test_ports
   }
+  # Setup repair leaves buffers in place: OpenROAD crashed while estimating a buffer's removal
+  # (rsz::Resizer::stitchTrees, segmentation fault) in the second round of run T22.
+  if {"-setup" in $args} {
+    lappend args -skip_buffer_removal
+  }
   repair_timing_unwrapped {*}$args
 }
 
