@@ -112,10 +112,12 @@ proc repair_timing {args} {
     repair_design
     set_case_analysis 0 $test_ports
   }
-  # Setup repair leaves buffers in place: OpenROAD crashed while estimating a buffer's removal
-  # (rsz::Resizer::stitchTrees, segmentation fault) in the second round of run T22.
+  # Setup repair sizes and swaps cells but neither adds nor removes buffers: in the second round of
+  # run T22 OpenROAD crashed while estimating a buffer's removal (rsz::Resizer::stitchTrees,
+  # segmentation fault), and without that move stopped on rebuffering a net from its global route
+  # (RSZ-0074).
   if {"-setup" in $args} {
-    lappend args -skip_buffer_removal
+    lappend args -skip_buffer_removal -skip_buffering
   }
   repair_timing_unwrapped {*}$args
 }
