@@ -73,7 +73,7 @@ a clean build of the top on the RTL before it. The placement of
 | flat timing | no violation | function setup -340.1 ps (SS) on the AXI inputs and -93.0 ps on `scan_in[13]` into engine 3, hold met; shift mode met (open) | `make flat-timing` on run T22 |
 | SLVT share, all instances | at most 25% | 2.04% over the top and eight engine copies | `make vt-share` on runs E9 and T22 |
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | runs T22 and E9, whole sign-off |
-| scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` (runs/scan.rst) |
+| scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` on runs E9 and T22 (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh` at 5ca74b0 |
 | idle power, standard cells asleep against full load | at most 15% | 5.31 mW against 220.2 mW, 2.4% | `make idle-power`'s runs on E6 and T7 |
 
