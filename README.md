@@ -75,7 +75,7 @@ a clean build of the top on the RTL before it. The placement of
 | power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | runs T22 and E9, whole sign-off |
 | scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` on runs E9 and T22 (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh` at 5ca74b0 |
-| idle power, standard cells asleep against full load | at most 15% | 5.31 mW against 220.2 mW, 2.4% | `make idle-power`'s runs on E6 and T7 |
+| idle power, standard cells asleep against full load | at most 15% | 5.17 mW against 220.3 mW, 2.3% | `make idle-power`'s runs on E9 and T22 |
 
 ## Status
 
