@@ -40,9 +40,8 @@ Each figure names the run that gave it; the runs are described in
 `runs/runs.rst`. E5 to E9 are clean builds of the engine with the same
 figures (E9 at 4554ac8, with the engine's inputs as at c01120a). T22 is the
 clean build of the top on the RTL of 5ca74b0, with the scripts of d924bb9
-up to the ECO's first round and of 2a0a079 from its second round on; T7 is
-a clean build of the top on the RTL before it. The placement of
-`build/lead64` is the one at 24ee93c.
+up to the ECO's first round and of 2a0a079 from its second round on. The
+placement of `build/lead64` is the one at 24ee93c.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
