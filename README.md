@@ -91,7 +91,8 @@ does not measure, each with a self-test on a bad input.
 Open, each listed in `signoff/pending` with its figure and cause:
 
 - The AXI4-Lite budgets of 800 ps, timed on `clk_core` since 5ca74b0, are
-  missed by up to 305.1 ps of setup at SS (T22). The slave sits in the spine
+  missed by up to 305.1 ps of setup at SS, and by 30.7 ps of hold in shift
+  mode on one data input (T22). The slave sits in the spine
   120 um below the north pins, its ready outputs are gated by the `clk_cfg`
   reset synchronizer's high-fanout net, and one valid input enables 28
   capture registers through a clock gate clocked ahead of them. The flow
