@@ -97,8 +97,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   reset synchronizer's high-fanout net, and one valid input enables 28
   capture registers through a clock gate clocked ahead of them. The flow
   also times SS and FF in one session, where `clk_cfg` takes the other
-  corner's latency up to its divider, so its hold repair put about 6,000
-  buffers on the AXI inputs that sign-off does not ask for. A trial of a
+  corner's latency up to its divider, so its hold repair put chains of
+  about a dozen buffers on the AXI inputs, which sign-off does not ask for
+  and which lengthen their setup paths. A trial of a
   registered front end for the slave (T22b) meets every AXI input path after
   placement.
 - Output setup on `scan_out[31]`, -47.7 ps at SS (T22): the long run from
