@@ -94,6 +94,13 @@ module rxdsp_tb;
   localparam int QUEUE_WRITES = 20;
   localparam int QUEUE_READ_LIMIT = ROUND_CYCLES + 8;
 
+  // Coefficient reads on each side of one write. Accesses are done in the order they are taken, and with enable
+  // low each takes a free slot, so the write waits only for the reads still open ahead of it and is held to the
+  // bound of a single coefficient access.
+  localparam int ORDER_READS = 20;
+  localparam int ORDER_WRITE_LIMIT = COEF_ACCESS_LIMIT;
+  localparam int ORDER_HOLD_CYCLES = 6;
+
   // Capacity of the case files
   localparam int ADC_WORDS_MAX = 32768;
   localparam int FEC_WORDS_MAX = 32768;
@@ -852,6 +859,121 @@ module rxdsp_tb;
       data_fire = data_shown && view.wready;
       read_fire = read_shown && view.arready;
       if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("queue of %0d writes and a read does not complete", total));
+    end
+    write_outstanding = 0;
+    read_outstanding = 0;
+    write_busy = 0;
+    read_busy = 0;
+  endtask
+
+  // One access of a scripted sequence, with the value written or read back
+  typedef struct packed {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int          accepted;
+    int          answered;
+  } axi_access_t;
+
+  // Present the accesses in list order, each once the one before it is taken, with at most two reads and two
+  // writes unanswered. A transfer is stamped with the cycle before its clk_cfg edge, for requests and responses
+  // alike. rready stays low until hold_cycles clk_cfg cycles after the first read is taken.
+  task automatic axi_sequence(inout axi_access_t accesses [$], input int hold_cycles);
+    axi_view_t view;
+    int current = -1;
+    int next = 0;
+    int reads [$];
+    int writes [$];
+    int index;
+    bit address_shown = 0;
+    bit data_shown = 0;
+    bit read_shown = 0;
+    bit address_fire = 0;
+    bit data_fire = 0;
+    bit read_fire = 0;
+    bit ready;
+    int hold = -1;
+    int fire_cycle = 0;
+    int start;
+    while (write_busy || read_busy) @(posedge clk_core);
+    write_busy = 1;
+    read_busy = 1;
+    write_outstanding = 1;
+    read_outstanding = 1;
+    start = cycle;
+
+    while (next < accesses.size() || current >= 0 || reads.size() > 0 || writes.size() > 0) begin
+      cfg_step(view);
+
+      // Retire the transfers of the edge that began this cycle
+      if (address_fire) begin
+        address_shown = 0;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (data_fire) begin
+        data_shown = 0;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (read_fire) begin
+        read_shown = 0;
+        s_axi_arvalid <= 1'b0;
+        if (hold < 0) hold = hold_cycles;
+      end
+      if (current >= 0 && !address_shown && !data_shown && !read_shown) begin
+        accesses[current].accepted = fire_cycle;
+        if (accesses[current].write) writes.push_back(current);
+        else reads.push_back(current);
+        current = -1;
+      end
+
+      // Release rready once the hold has run out. Drive it only from here, since the data of the read before
+      // the sequence may still be taken at the first edge.
+      ready = (hold_cycles == 0 || hold == 0);
+      if (hold > 0) hold--;
+      s_axi_bready <= 1'b1;
+      s_axi_rready <= ready;
+
+      // Match responses to accesses in the order they were taken; bready stays high
+      if (view.bvalid) begin
+        if (writes.size() == 0) fail("write response without a write in the sequence");
+        index = writes.pop_front();
+        accesses[index].answered = cycle;
+        if (view.bresp !== 2'b00) fail($sformatf("write response to 0x%03h is %b, not OKAY", accesses[index].address, view.bresp));
+      end
+      if (view.rvalid && ready) begin
+        if (reads.size() == 0) fail("read data without a read in the sequence");
+        index = reads.pop_front();
+        accesses[index].data = view.rdata;
+        accesses[index].answered = cycle;
+        if (view.rresp !== 2'b00) fail($sformatf("read response from 0x%03h is %b, not OKAY", accesses[index].address, view.rresp));
+      end
+
+      // Present the next access once the one before is taken
+      if (current < 0 && next < accesses.size()) begin
+        if (accesses[next].write && writes.size() < 2) begin
+          s_axi_awaddr <= accesses[next].address;
+          s_axi_awvalid <= 1'b1;
+          s_axi_wdata <= accesses[next].data;
+          s_axi_wstrb <= 4'hF;
+          s_axi_wvalid <= 1'b1;
+          address_shown = 1;
+          data_shown = 1;
+          current = next;
+          next++;
+        end else if (!accesses[next].write && reads.size() < 2) begin
+          s_axi_araddr <= accesses[next].address;
+          s_axi_arvalid <= 1'b1;
+          read_shown = 1;
+          current = next;
+          next++;
+        end
+      end
+
+      address_fire = address_shown && view.awready;
+      data_fire = data_shown && view.wready;
+      read_fire = read_shown && view.arready;
+      if (address_fire || data_fire || read_fire) fire_cycle = cycle;
+      if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("sequence of %0d accesses does not complete", accesses.size()));
     end
     write_outstanding = 0;
     read_outstanding = 0;
@@ -2238,6 +2360,113 @@ module rxdsp_tb;
     check_status_over_axi_reset();
   endtask
 
+  // Read, write and read again, each presented once the access before it is taken. The first read is taken
+  // before the write and returns the old value, the second after it and returns the new one.
+  task automatic check_read_after_write(input logic [11:0] first_address, input logic [11:0] address,
+                                        input logic [31:0] value, input int hold_cycles);
+    axi_access_t accesses [$];
+    axi_access_t access;
+    logic [31:0] first_old;
+    logic [31:0] old;
+    logic [31:0] written;
+    read_register(first_address, first_old);
+    read_register(address, old);
+    written = value & register_fields(address);
+
+    // Build the three accesses
+    access = '0;
+    access.address = first_address;
+    accesses.push_back(access);
+    access.write = 1;
+    access.address = address;
+    access.data = value;
+    accesses.push_back(access);
+    access.write = 0;
+    access.data = '0;
+    accesses.push_back(access);
+
+    axi_sequence(accesses, hold_cycles);
+    note($sformatf("read of 0x%03h taken in cycle %0d, write of 0x%03h taken in cycle %0d and answered in cycle %0d, read of 0x%03h taken in cycle %0d and answered in cycle %0d",
+                   first_address, accesses[0].accepted, address, accesses[1].accepted, accesses[1].answered,
+                   address, accesses[2].accepted, accesses[2].answered));
+    if (accesses[0].data !== first_old)
+      fail($sformatf("read of 0x%03h taken before a write of 0x%03h returns 0x%08h, expected 0x%08h",
+                     first_address, address, accesses[0].data, first_old));
+    if (accesses[2].data !== written)
+      fail($sformatf("read of 0x%03h taken in cycle %0d, after its write in cycle %0d, returns 0x%08h, expected the written 0x%08h (write answered in cycle %0d, read in cycle %0d)",
+                     address, accesses[2].accepted, accesses[1].accepted, accesses[2].data, written,
+                     accesses[1].answered, accesses[2].answered));
+
+    // Restore the register
+    axi_write(address, old);
+    expect_register(address, old);
+  endtask
+
+  // Coefficient reads queued back to back on each side of one coefficient write. Reads taken before the write
+  // return the old value and reads taken after it the new one, and the write is not held back by the later reads.
+  task automatic check_write_among_reads();
+    int coefficient [4];
+    logic [31:0] original [4];
+    logic [31:0] written;
+    logic [31:0] expected [$];
+    axi_access_t accesses [$];
+    axi_access_t access;
+    int overtaken = 0;
+    int waited;
+    string side;
+    coefficient = '{1, COEF_COUNT / 4 + 2, COEF_COUNT / 2 + 5, COEF_COUNT - 3};
+    for (int i = 0; i < 4; i++) read_coefficient(coefficient[i], original[i]);
+    written = original[3] ^ 32'h0155_02AA;
+    note($sformatf("coefficient write between %0d reads and %0d more, enable low", ORDER_READS, ORDER_READS));
+
+    // Read the written coefficient last before the write and first after it
+    access = '0;
+    for (int n = 0; n < ORDER_READS; n++) begin
+      access.address = REG_COEF + 12'(4 * coefficient[(ORDER_READS + 2 - n) % 4]);
+      accesses.push_back(access);
+      expected.push_back(original[(ORDER_READS + 2 - n) % 4]);
+    end
+    access.write = 1;
+    access.address = REG_COEF + 12'(4 * coefficient[3]);
+    access.data = written;
+    accesses.push_back(access);
+    expected.push_back(written);
+    access.write = 0;
+    access.data = '0;
+    for (int n = 0; n < ORDER_READS; n++) begin
+      access.address = REG_COEF + 12'(4 * coefficient[(n + 3) % 4]);
+      accesses.push_back(access);
+      expected.push_back(((n + 3) % 4 == 3) ? written : original[(n + 3) % 4]);
+    end
+
+    axi_sequence(accesses, 0);
+    waited = accesses[ORDER_READS].answered - accesses[ORDER_READS].accepted;
+    for (int n = ORDER_READS + 1; n < accesses.size(); n++)
+      if (accesses[n].answered < accesses[ORDER_READS].answered) overtaken++;
+    note($sformatf("write of 0x%03h taken in cycle %0d is answered %0d cycles later, after %0d of the %0d reads taken after it",
+                   accesses[ORDER_READS].address, accesses[ORDER_READS].accepted, waited, overtaken, ORDER_READS));
+
+    // Check the write's response, then every read against the write's place in the order
+    if (waited > ORDER_WRITE_LIMIT)
+      fail($sformatf("coefficient write of 0x%03h taken in cycle %0d is answered %0d cycles later, after %0d of the %0d reads taken after it; expected within %0d cycles",
+                     accesses[ORDER_READS].address, accesses[ORDER_READS].accepted, waited, overtaken, ORDER_READS,
+                     ORDER_WRITE_LIMIT));
+    for (int n = 0; n < accesses.size(); n++) begin
+      if (n == ORDER_READS) continue;
+      side = (n < ORDER_READS) ? "before" : "after";
+      if (accesses[n].data !== expected[n])
+        fail($sformatf("coefficient read %0d of 0x%03h, taken in cycle %0d %s the write taken in cycle %0d, returns 0x%08h, expected 0x%08h",
+                       n, accesses[n].address, accesses[n].accepted, side, accesses[ORDER_READS].accepted,
+                       accesses[n].data, expected[n]));
+    end
+
+    // Restore the coefficient
+    write_coefficient(coefficient[3], original[3]);
+    read_coefficient(coefficient[3], written);
+    if (written !== original[3])
+      fail($sformatf("coefficient %0d reads 0x%08h after the sequence, last written 0x%08h", coefficient[3], written, original[3]));
+  endtask
+
   task automatic run_axi_coef();
     logic [31:0] value;
     logic [31:0] data;
@@ -2379,6 +2608,17 @@ module rxdsp_tb;
       read_coefficient(3 * i, data);
       if (data !== original[i]) fail($sformatf("coefficient %0d reads 0x%08h after the queue, last written 0x%08h", 3 * i, data, original[i]));
     end
+
+    // Reads taken after a write that waits behind an open read
+    note("register reads after a write taken during a coefficient read, enable low");
+    check_read_after_write(REG_COEF, REG_KP_SHIFT, 32'h0000_0010, 0);
+    check_read_after_write(REG_COEF + 12'(4 * (COEF_COUNT / 4 + 1)), REG_KI_SHIFT, 32'h0000_0011, 0);
+    check_read_after_write(REG_COEF + 12'(4 * (COEF_COUNT / 2 + 2)), REG_KD_SHIFT, 32'h0000_0010, 0);
+    note($sformatf("reads around a write, first read held by rready low for %0d clk_cfg cycles", ORDER_HOLD_CYCLES));
+    check_read_after_write(REG_KD_SHIFT, REG_KD_SHIFT, 32'h0000_0013, ORDER_HOLD_CYCLES);
+    check_read_after_write(REG_KP_SHIFT, REG_KI_SHIFT, 32'h0000_0015, ORDER_HOLD_CYCLES);
+    check_read_after_write(REG_COEF + 12'(4 * (COEF_COUNT - 1)), REG_KD_SHIFT, 32'h0000_0017, ORDER_HOLD_CYCLES);
+    check_write_among_reads();
   endtask
 
   task automatic run_phase();
