@@ -113,6 +113,8 @@ module rxdsp_config
   always_ff @(posedge clk_cfg) begin
     if (write_completing) begin
       write_older <= !ar_full;
+    end else if (write_pending && s_axi_arvalid && s_axi_arready) begin
+      write_older <= 1'b1;
     end
   end
 
