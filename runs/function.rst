@@ -45,7 +45,9 @@ Later phases added to existing runs, with no new run:
   words while the input memories keep their usual fill: in the run the
   output skips 161 converter words where the converter ran 168 words ahead
   of the rounds dealt.
-* ``axi_coef`` ends with ``sb_shift`` 0, where every soft value saturates.
+* ``axi_coef`` ends with ``sb_shift`` 0, where every soft value saturates,
+  and then checks the order of accesses with ``enable`` low (see the last
+  two rows of Checks added).
 * The tracker runs read the status after every readout round (see below).
 * ``offset_down`` brings up a second case, ``offset_down_odd``, once its
   own case has ended (see Survivors of the draw at 64).
@@ -260,6 +262,8 @@ expected value in a scratch copy of the bench, or on the RTL before the
 commit that mends the fault it covers: ``signoff run --only design,bench``
 with the bench of this table on the RTL before 5ca74b0 fails in exactly
 these four runs, and so do seeds 2, 3, 11 and 29 of the same runs.
+The last two rows were seen to fail in ``axi_coef`` run alone (seed 1) on
+the RTL of a44f36a with the bench of 76bf672, and to pass on 08cbdad.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +326,22 @@ these four runs, and so do seeds 2, 3, 11 and 29 of the same runs.
      - ``axi_coef``
      - the RTL before 5ca74b0 (the value of the write after it, 128 cycles
        after acceptance)
+   * - a register read taken after a write of the same register that
+       waits behind an open coefficient read, or behind a coefficient read
+       held by ``rready`` low, returns the written value (``kp_shift``,
+       ``ki_shift``, ``kd_shift``); a read taken before the write returns the
+       old value
+     - ``axi_coef``
+     - the RTL before 08cbdad (``kp_shift`` read back as 0x0000000c after
+       its write of 0x00000010; 4 of 6 cases fail)
+   * - a coefficient write queued between 20 back-to-back coefficient reads
+       and 20 more is answered within 64 cycles of its acceptance, reads
+       taken before it return the old value and reads taken after it the
+       new one
+     - ``axi_coef``
+     - the RTL before 08cbdad (answered 130 cycles after acceptance, after
+       all 20 later reads; the five later reads of the written coefficient
+       returned the old value)
 
 Reset values
 ------------
