@@ -95,6 +95,55 @@ proc worst_slack {args} {
   worst_slack_unwrapped {*}$args
 }
 
+# Size up each driver whose slew on the extracted wires passes the given share of the limit
+# repair_design sizes from wire-load estimates (EST-0027), so it counts such a net as repaired and
+# leaves it as it was: in run T23 an inverter driving 45 um of the deal bus kept 321.5 ps against
+# the limit of 320 ps through both functional rounds.
+proc size_up_slow_drivers {share} {
+  global dont_use_cells
+  set limit [expr {$share * [sta::max_slew_check_limit]}]
+  set sized 0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.+x)(p?)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> base point drive suffix vt]} {
+      puts "eco: $master of [get_full_name $cell] has no drive strength in its name, left at [get_property $pin slew_max] ps"
+      continue
+    }
+    set strength [expr {$point eq "p" ? "0.$drive" : $drive}]
+    set best ""
+    foreach lib_cell [get_lib_cells */${base}*${suffix}${vt}] {
+      set name [get_name $lib_cell]
+      if {![regexp "^[string map {. \\.} $base](p?)(\\d+)${suffix}${vt}\$" $name -> other_point other_drive]} {
+        continue
+      }
+      set allowed [expr {$other_point eq ""}]
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set allowed 0
+        }
+      }
+      if {!$allowed} {
+        continue
+      }
+      if {$other_drive > $strength && ($best eq "" || $other_drive < [lindex $best 0])} {
+        set best [list $other_drive $name]
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: no stronger twin of $master for [get_full_name $cell], left at [get_property $pin slew_max] ps"
+      continue
+    }
+    puts [format "eco: %s from %s to %s, slew %.1f ps" [get_full_name $cell] $master [lindex $best 1] [get_property $pin slew_max]]
+    replace_cell $cell [lindex $best 1]
+    incr sized
+  }
+  puts "eco: $sized drivers sized up for slew"
+}
+
 # Repair the design rules once in each functional round, before its first timing repair
 proc repair_timing {args} {
   global eco_rules_repaired eco_mode
@@ -109,7 +158,8 @@ proc repair_timing {args} {
     # in run T13's sign-off)
     set test_ports [get_ports {scan_en scan_mode}]
     unset_case_analysis $test_ports
-    repair_design
+    repair_design -slew_margin 5
+    size_up_slow_drivers 0.95
     set_case_analysis 0 $test_ports
   }
   # Setup repair sizes and swaps cells but neither adds nor removes buffers: in the second round of
