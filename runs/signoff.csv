@@ -6,19 +6,19 @@ rxdsp,bench_load_from_ns,3300
 rxdsp,bench_load_to_ns,7392
 rxdsp,bench_sleep_from_ns,2412
 rxdsp,bench_sleep_to_ns,3436
-rxdsp,cell_area_um2,4958.64
+rxdsp,cell_area_um2,4949.53
 rxdsp,core_area_um2,99798.1
 rxdsp,die_area_um2,101187
 rxdsp,excepted_endpoints,697
 rxdsp,exceptions,14
-rxdsp,hold_slack_ns,-0.030723
+rxdsp,hold_slack_ns,-0.013958
 rxdsp,max_delays_ns,1
 rxdsp,period_ns,1
-rxdsp,power_mw,233.397
-rxdsp,setup_slack_ns,-0.305132
-rxdsp,synth_cells,23188
+rxdsp,power_mw,233.408
+rxdsp,setup_slack_ns,-0.227438
+rxdsp,synth_cells,23276
 rxdsp,timed_endpoints,22143
-rxdsp,wire_length_um,311143
+rxdsp,wire_length_um,322233
 rxdsp_engine,bench_block_cycles,32
 rxdsp_engine,bench_cycles,7666
 rxdsp_engine,bench_input_msps,7500
