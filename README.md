@@ -10,50 +10,52 @@ pairs and streams 4-bit soft bits to the FEC decoder. Eight identical engines
 a central spine that holds the top's logic and eight SRAMs. The FFT block
 length `FFT_LENGTH` is 64.
 
-![Top level after the ECO and finishing (run T22)](runs/rxdsp_routed_T22.png)
+![Top level after the ECO and finishing (run T23b)](runs/rxdsp_routed_T23b.png)
 
 The design is **not signed off**. The engine signs off: its whole sign-off
 run gives **SIGNOFF PASS** with 27 checks passed (run E9, the engine of the
-clean build in `build/`, with the bench of d924bb9; E5 to E8 gave the same
-figures). The top does not.
+build in `build/`, signed off again with the bench and RTL of 08cbdad; E5
+to E8 gave the same figures). The top does not.
 
-The RTL of the top has changed once since its freeze at 17eddce, at
-5ca74b0, which also times the AXI4-Lite ports on `clk_core`, the master's
-clock; the bench's checks for that change are listed in `runs/function.rst`.
+The RTL of the top has changed twice since its freeze at 17eddce. At
+5ca74b0 the AXI4-Lite ports are timed on `clk_core`, the master's clock,
+and at 08cbdad the AXI slave orders a read taken while a complete write
+waits after that write. The bench's checks for each change are listed in
+`runs/function.rst`.
 
-Run T22 is the top of the clean build in `build/` on that RTL, from
-synthesis to GDS (`runs/runs.rst`; `make gds-top THREADS=12` through the
-ECO's first round, its second round and finishing by hand with the commands
-of the make rules and the scripts of 2a0a079, after two tool failures in
-that round). Detailed routing and the ECO end with no violation. Its whole
-sign-off run gives **SIGNOFF OPEN** with 26 checks passed
-(`runs/rxdsp_signoff_T22.txt`, figures in `runs/signoff.csv`): LVS, DRC,
+Run T23b is the top of the build in `build/` on the RTL of 08cbdad, made by
+`make gds-top THREADS=12` with the scripts of 561df6f (`runs/runs.rst`: T23
+from synthesis, T23b its ECO and finishing again with the ECO of 561df6f,
+which sizes up drivers near the slew limit). Detailed routing and the ECO
+end with no violation. Its whole sign-off run gives **SIGNOFF OPEN** with 26 checks passed
+(`runs/rxdsp_signoff_T23b.txt`, figures in `runs/signoff.csv`): LVS, DRC,
 routing, electrical rules, clocks, gate-level simulation and power pass, and
 slack, static drop and mutants stay open on their rows in `signoff/pending`.
-Every timing miss but one is on the AXI4-Lite ports, which miss the 800 ps
-budgets timed on `clk_core` (setup -305.1 ps at SS); the other is output
-setup on `scan_out[31]` (-47.7 ps at SS).
+Every timing miss but four is on the AXI4-Lite ports, which miss the 800 ps
+budgets timed on `clk_core` (setup -227.4 ps at SS). The others are output
+setup on `scan_out[30]` and `scan_out[26]` (up to -29.2 ps at SS) and input
+setup on `scan_in[13]` and `scan_in[12]` into engine 3 (up to -27.4 ps).
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are described in
 `runs/runs.rst`. E5 to E9 are clean builds of the engine with the same
-figures (E9 at 4554ac8, with the engine's inputs as at c01120a). T22 is the
-clean build of the top on the RTL of 5ca74b0, with the scripts of d924bb9
-up to the ECO's first round and of 2a0a079 from its second round on. The
+figures (E9 at 4554ac8, with the engine's inputs as at c01120a; its whole
+sign-off again at 08cbdad). T23b is the top on the RTL of 08cbdad, built
+with the scripts of 561df6f. The
 placement of `build/lead64` is the one at 24ee93c.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, the test command at d924bb9 |
+| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, the test command at 08cbdad |
 | cycles between block starts | at most 64 | 32 | same run |
-| bench runs (both levels) | all pass | 12 of 12 | the test command at d924bb9, both levels |
-| line and branch coverage | 90% | top 99.8% (2 of 1,296 points not reached), engine 100% | the test command at d924bb9 (runs/coverage.rst) |
+| bench runs (both levels) | all pass | 12 of 12 | the test command at 08cbdad, both levels |
+| line and branch coverage | 90% | top 99.8% of lines (1,736 of 1,739) and branches (1,089 of 1,091), engine 100% | the test command at 08cbdad (runs/coverage.rst) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off run E5 |
-| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, open), 20 of 20 | the test command at d924bb9 (runs/function.rst) |
+| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, open), 20 of 20 | the test command at 08cbdad (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
 | engine size (plan) | about 26,000 instances | 34,464 placed (31,367 synthesized) | run E5 |
-| top's own logic (plan) | about 17,000 instances | 23,188 logic cells synthesized; 35,103 placed with clock trees, repair and ECO | run T22 |
+| top's own logic (plan) | about 17,000 instances | 23,276 logic cells synthesized; 34,799 placed with clock trees, repair and ECO | run T23b |
 | engine setup slack, routed, SS with OCV | 0 | +24.4 ps | run E5, whole sign-off |
 | engine hold slack, routed, FF | 0 | +4.9 ps | run E5, whole sign-off |
 | engine static drop | 0.5% | 0.10% | run E5, whole sign-off |
@@ -61,19 +63,19 @@ placement of `build/lead64` is the one at 24ee93c.
 | engine utilization at the floorplan | 60% | 60.0% with scan cells (64.7% routed) | run E5 |
 | die outline | about 1.4:1 | 376.3 x 268.9 um (1.40:1) | placement at 24ee93c (`build/lead64`) |
 | channels between engines | at most 12 um | 11.66 um | same placement |
-| regional gates' arrival spread, routed | 30 ps | 11.9 ps (SS), 11.7 ps (FF) | run T22, extracted (`scripts/check_clock_arrival.tcl`) |
-| `clk_core` insertion, routed | 600 ps | 534.8 ps (SS), 360.8 ps (FF) | run T22, extracted |
-| `clk_core` skew, all sinks, routed | 100 ps | 83.3 ps (SS), 71.2 ps (FF), the `clk_cfg` divider left out as a clock source | run T22, extracted |
-| `clk_cfg` insertion, routed | 715 ps | 515.7 ps (SS), 312.1 ps (FF) | run T22, extracted |
-| top slack, sign-off | 0 | AXI4-Lite ports: setup -305.1 ps (SS), output setup -77.5 ps (SS), hold -9.4 ps (SS), shift-mode hold -30.7 ps (SS); output setup -47.7 ps (SS) on `scan_out[31]`; every other path met (open) | run T22, whole sign-off |
-| top static drop | 2.0% | 2.26% (VDD, open), VSS within the limit | run T22, whole sign-off |
-| top DRC, LVS | clean | no router violation, DRC and LVS pass | run T22, whole sign-off |
-| top electrical rules | none over | pass | run T22, whole sign-off |
-| flat timing | no violation | function setup -340.1 ps (SS) on the AXI inputs and -93.0 ps on `scan_in[13]` into engine 3, hold met; shift mode met (open) | `make flat-timing` on run T22 |
-| SLVT share, all instances | at most 25% | 2.04% over the top and eight engine copies | `make vt-share` on runs E9 and T22 |
-| power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | runs T22 and E9, whole sign-off |
-| scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine`, `scan-flush-top` on runs E9 and T22 (runs/scan.rst) |
-| four-state reset check | no control output unknown | passes | `scripts/fourstate.sh` at 5ca74b0 |
+| regional gates' arrival spread, routed | 30 ps | 6.9 ps (SS), 5.4 ps (FF) | run T23b, extracted (`scripts/check_clock_arrival.tcl`) |
+| `clk_core` insertion, routed | 600 ps | 551.7 ps (SS), 365.8 ps (FF) | run T23b, extracted |
+| `clk_core` skew, all sinks, routed | 100 ps | 81.4 ps (SS), 58.4 ps (FF), the `clk_cfg` divider left out as a clock source | run T23b, extracted |
+| `clk_cfg` insertion, routed | 715 ps | 535.8 ps (SS), 328.2 ps (FF) | run T23b, extracted |
+| top slack, sign-off | 0 | AXI4-Lite ports: setup -227.4 ps (SS), output setup -87.8 ps (SS), hold -14.0 ps (SS); output setup -29.2 ps (SS) on `scan_out[30]` and -6.4 ps on `scan_out[26]`, input setup -27.4 ps on `scan_in[13]` and -11.6 ps on `scan_in[12]`; shift mode met; every other path met (open) | run T23b, whole sign-off |
+| top static drop | 2.0% | 2.26% (VDD, open), VSS within the limit | run T23b, whole sign-off |
+| top DRC, LVS | clean | no router violation, DRC and LVS pass | run T23b, whole sign-off |
+| top electrical rules | none over | pass | run T23b, whole sign-off |
+| flat timing | no violation | function setup -257.5 ps (SS) on the AXI inputs and -171.7 ps on `scan_in[13]` into engine 3, hold met; shift mode hold -5.5 ps (FF) on `scan_out[35]` (open) | `make flat-timing` on run T23b |
+| SLVT share, all instances | at most 25% | 2.02% over the top and eight engine copies | `make vt-share` on runs E9 and T23b |
+| power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | runs T23b and E9, whole sign-off |
+| scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine` on run E9, `scan-flush-top` on run T23b (runs/scan.rst) |
+| four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, the test command at 08cbdad |
 | idle power, standard cells asleep against full load | at most 15% | 5.17 mW against 220.3 mW, 2.3% | `make idle-power`'s runs on E9 and T22 |
 
 ## Status
@@ -83,7 +85,7 @@ reference model; the RTL of both levels at a block length of 64; the
 self-checking bench (twelve runs) with coverage above 90% at both levels; the
 four-state reset check; constraints of both levels in both modes; scan
 insertion with a flush check of every chain; the engine to GDS with SIGNOFF
-PASS; the top to GDS (run T22) with its clock trunk and tree to the plan,
+PASS; the top to GDS (run T23b) with its clock trunk and tree to the plan,
 every clock target met on the extracted top, and no routing, DRC, LVS or
 electrical fault; the own checks of the targets that the sign-off command
 does not measure, each with a self-test on a bad input.
@@ -91,8 +93,8 @@ does not measure, each with a self-test on a bad input.
 Open, each listed in `signoff/pending` with its figure and cause:
 
 - The AXI4-Lite budgets of 800 ps, timed on `clk_core` since 5ca74b0, are
-  missed by up to 305.1 ps of setup at SS, and by 30.7 ps of hold in shift
-  mode on one data input (T22). The slave sits in the spine
+  missed by up to 227.4 ps of setup at SS and 87.8 ps of output setup, and
+  by 14.0 ps of hold on two data inputs (T23b). The slave sits in the spine
   120 um below the north pins, its ready outputs are gated by the `clk_cfg`
   reset synchronizer's high-fanout net, and one valid input enables 28
   capture registers through a clock gate clocked ahead of them. The flow
@@ -102,10 +104,12 @@ Open, each listed in `signoff/pending` with its figure and cause:
   and which lengthen their setup paths. A trial of a
   registered front end for the slave (T22b) meets every AXI input path after
   placement.
-- Output setup on `scan_out[31]`, -47.7 ps at SS (T22): the long run from
-  engine 7 at the die's east end to the test pins at its south-west corner.
-  The flat timing of the scan inputs into engine 3 has the same cause.
-- Static drop: 2.26% on VDD at `input_memory[1]` against 2.0% (T22).
+- Output setup on `scan_out[30]`, -29.2 ps at SS, and `scan_out[26]`, and
+  input setup on `scan_in[13]` and `scan_in[12]` into engine 3, -27.4 ps at
+  worst (T23b): the long runs
+  between the engines at the die's ends and the test pins at its south-west
+  corner.
+- Static drop: 2.26% on VDD at `input_memory[1]` against 2.0% (T23b).
   Keeping the stacks under every M8 strap near each input memory's centre
   reads 1.76% (run T20) but left 12 router violations.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
@@ -116,9 +120,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Both levels are over the plan's instance estimates, within the locked
   limits.
 
-`make gds-top` in a build that holds T22 runs the ECO again, since its
-scripts changed after the first round. The top's feed points for the drop
-analysis model the chip grid landing on the M9 straps as points spread over
+The top's feed points for the drop analysis model the chip grid landing on the M9 straps as points spread over
 each landing site (sites every 50 um for each net, 16 um square, a point
 every 4 um along each M9 strap that crosses the site;
 `scripts/power_sources.tcl` writes `signoff/rxdsp.sources.toml`).
