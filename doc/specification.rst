@@ -357,9 +357,15 @@ side through a two-register synchronizer. The first word used after a
 restart is the next 64-bit word that the read side pops once the restart has
 taken effect in the ``clk_core`` domain, and it can be either half of an
 entry. It comes 4 to 15 ns after the end of sleep or of ``rst_adc_n``, 7 to
-26 ns after ``enable`` is set (longer while the dealer still fetches the
-round of the stream before), and 23 to 28 ns after ``rst_core_n`` ends,
-which includes the 16-cycle gate hold.
+26 ns after ``enable`` is set, and 23 to 28 ns after ``rst_core_n`` ends,
+which includes the 16-cycle gate hold. When ``rst_adc_n`` falls or
+``enable`` is cleared, the dealer first finishes the round that it is
+fetching, for up to 34 ``clk_core`` cycles, and the read side accepts
+converter data again only after that. After a short ``rst_adc_n`` pulse or a
+short clear of ``enable``, the first word can therefore come up to 41.4 ns
+after ``rst_adc_n`` falls, or up to 43.4 ns after the write that clears
+``enable`` is accepted when no earlier access is still open in the AXI4-Lite
+slave.
 
 Input memories
 ~~~~~~~~~~~~~~
