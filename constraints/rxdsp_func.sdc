@@ -50,9 +50,10 @@ set_input_delay {*}$core -min 0 [get_ports sleep_req]
 set_output_delay {*}$core -max 500 [get_ports {sleep_ack cfg_phase}]
 set_output_delay {*}$core -min 0 [get_ports {sleep_ack cfg_phase}]
 
-# AXI4-Lite on the master's clock, clk_core, its reset aside
-# The master changes the inputs and samples the outputs at the clk_core edge in the middle of a
-# clk_cfg cycle, so the timer's one-period relation between clk_core and clk_cfg is the real one.
+# AXI4-Lite on clk_cfg, its reset aside
+# A master on clk_core changes the inputs and samples the outputs only at the clk_core edges that
+# are clk_cfg rising edges, so each direction has one clk_cfg period.
+set cfg [at_mean_arrival clk_cfg]
 set axi_inputs {}
 foreach port [get_ports -filter "direction == input" s_axi_*] {
   if {[get_full_name $port] ne "s_axi_aresetn"} {
@@ -60,14 +61,13 @@ foreach port [get_ports -filter "direction == input" s_axi_*] {
   }
 }
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay {*}$core -max 800 $axi_inputs
-set_input_delay {*}$core -min 0 $axi_inputs
-set_output_delay {*}$core -max 800 $axi_outputs
-set_output_delay {*}$core -min 0 $axi_outputs
+set_input_delay {*}$cfg -max 800 $axi_inputs
+set_input_delay {*}$cfg -min 0 $axi_inputs
+set_output_delay {*}$cfg -max 800 $axi_outputs
+set_output_delay {*}$cfg -min 0 $axi_outputs
 
 # Scan data ports carry no function here but keep half a cycle of the clock of their chain's
 # flops: chains 0 to 33 on clk_core (through the engines and the top), 34 on clk_cfg, 35 on clk_adc
-set cfg [at_mean_arrival clk_cfg]
 set adc [at_mean_arrival clk_adc]
 set scan_core_in {}
 set scan_core_out {}
