@@ -97,11 +97,13 @@ The AXI ports are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``,
 ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
 ``s_axi_bready``, ``s_axi_araddr[11:0]``, ``s_axi_arvalid``,
 ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
-``s_axi_rvalid`` and ``s_axi_rready``. ``clk_cfg`` is made on the block, so
-a master clocked by ``clk_core`` changes these inputs only at the end of a
-cycle in which ``cfg_phase`` was high, and samples the outputs there. The
-constraints time the AXI ports on ``clk_core`` in that relation, so each
-direction has one ``clk_core`` period, 800 ps of it outside the block.
+``s_axi_rvalid`` and ``s_axi_rready``. They are synchronous to ``clk_cfg``,
+which is made on the block. A master clocked by ``clk_core`` must therefore
+sample the outputs and change the inputs only at the end of a cycle in which
+``cfg_phase`` was low, which is a ``clk_cfg`` rising edge, and the transfers
+happen at those edges. The constraints time the AXI ports on ``clk_cfg``, so
+each direction has one ``clk_cfg`` period (2 ns), 800 ps of it outside the
+block, and the hold side counts from the same edge.
 
 Engine ports
 ------------

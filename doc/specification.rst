@@ -691,7 +691,7 @@ Clocks, resets and modes
 ``clk_cfg`` is timed both ways against ``clk_core``; ``clk_adc`` is
 asynchronous to both. ``cfg_phase`` is a ``clk_core`` output that is high in
 the ``clk_core`` cycle that starts with a ``clk_cfg`` rising edge, so that an
-AXI master on ``clk_core`` can align its transfers.
+AXI master on ``clk_core`` can act at the ``clk_cfg`` rising edges.
 
 Resets
 ~~~~~~

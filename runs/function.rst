@@ -76,6 +76,18 @@ initial acquisition. After a core reset it now tries lock only from the word
 at which the case's own acquisition converges; all twenty seeds then pass,
 and every other run passes with seeds 2 to 5.
 
+The bench's AXI4-Lite master acts at the ``clk_cfg`` rising edges, as the
+interface description asks of a master on ``clk_core``: it takes the
+slave's outputs in the cycle that ends with the edge, counts the transfers
+of that edge, and changes its inputs one ``clk_core`` cycle later. Until
+then it took the outputs in the cycle after the edge and changed its inputs
+one cycle ahead of the next edge, a master in the older relation. The
+slave's order and latency checks of ``axi_coef`` read the same cycle
+differences in both (a register write between two reads answered 8
+cycles after its acceptance, a coefficient write among 40 reads 10 cycles
+after), and ``signoff run --only design,bench`` passes every run at both
+levels.
+
 Mutants
 -------
 

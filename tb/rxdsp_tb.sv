@@ -509,7 +509,7 @@ module rxdsp_tb;
     end
   end
 
-  // AXI4-Lite master on the edges that follow cfg_phase
+  // AXI4-Lite master on the clk_cfg edges, as a master on clk_core that acts only where cfg_phase is low
   typedef struct packed {
     logic        awready;
     logic        wready;
@@ -519,6 +519,7 @@ module rxdsp_tb;
     logic        rvalid;
     logic [1:0]  rresp;
     logic [31:0] rdata;
+    int          cycle;
   } axi_view_t;
 
   bit write_busy = 0;
@@ -528,14 +529,16 @@ module rxdsp_tb;
   int write_adc_index = 0;
   int core_reset_count = 0;
 
-  // Wait for the end of a clk_core cycle that began with a clk_cfg rising edge
+  // Take the outputs in the cycle that ends with a clk_cfg rising edge, where the slave takes the inputs, and
+  // return at the clk_core edge after it. The view says which transfers that edge made. The inputs change a
+  // clk_core cycle after the edge, which keeps them clear of the slave's hold at that edge in gate-level runs.
   task automatic cfg_step(output axi_view_t view);
     int waited = 0;
     do begin
       @(negedge clk_core);
       waited++;
-      if (waited > 256) fail("cfg_phase does not rise");
-    end while (cfg_phase !== 1'b1);
+      if (waited > 256) fail("cfg_phase does not fall");
+    end while (cfg_phase !== 1'b0);
     view.awready = s_axi_awready;
     view.wready = s_axi_wready;
     view.bvalid = s_axi_bvalid;
@@ -544,6 +547,8 @@ module rxdsp_tb;
     view.rvalid = s_axi_rvalid;
     view.rresp = s_axi_rresp;
     view.rdata = s_axi_rdata;
+    view.cycle = cycle;
+    @(posedge clk_core);
     @(posedge clk_core);
   endtask
 
@@ -598,11 +603,11 @@ module rxdsp_tb;
     write_outstanding = 1;
     write_adc_index = adc_index;
     start = cycle;
-    address_fire = address_shown && view.awready;
-    data_fire = data_shown && view.wready;
 
     while (response_pending) begin
       cfg_step(view);
+      address_fire = address_shown && address_pending && view.awready;
+      data_fire = data_shown && data_pending && view.wready;
       if (address_pending && address_fire) begin
         address_pending = 0;
         s_axi_awvalid <= 1'b0;
@@ -635,8 +640,6 @@ module rxdsp_tb;
           data_shown = 1;
         end
       end
-      address_fire = address_shown && address_pending && view.awready;
-      data_fire = data_shown && data_pending && view.wready;
       if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("AXI write to 0x%03h does not complete", request_write_address));
     end
     write_latency = cycle - start;
@@ -666,10 +669,10 @@ module rxdsp_tb;
     read_outstanding = 1;
     start = cycle;
     accepted = cycle;
-    address_fire = view.arready;
 
     while (response_pending) begin
       cfg_step(view);
+      address_fire = address_pending && view.arready;
       if (address_pending && address_fire) begin
         address_pending = 0;
         accepted = cycle;
@@ -681,7 +684,6 @@ module rxdsp_tb;
         read_result = view.rdata;
         response_pending = 0;
       end
-      address_fire = address_pending && view.arready;
       if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("AXI read from 0x%03h does not complete", request_read_address));
     end
     read_latency = cycle - accepted;
@@ -801,8 +803,11 @@ module rxdsp_tb;
 
     while (responses < total || !read_answered) begin
       cfg_step(view);
+      address_fire = address_shown && view.awready;
+      data_fire = data_shown && view.wready;
+      read_fire = read_shown && view.arready;
 
-      // Retire the transfers of the edge that began this cycle
+      // Retire the transfers of the edge just taken
       if (address_fire) begin
         addresses_taken++;
         address_shown = 0;
@@ -855,9 +860,6 @@ module rxdsp_tb;
         presented++;
       end
 
-      address_fire = address_shown && view.awready;
-      data_fire = data_shown && view.wready;
-      read_fire = read_shown && view.arready;
       if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("queue of %0d writes and a read does not complete", total));
     end
     write_outstanding = 0;
@@ -892,6 +894,7 @@ module rxdsp_tb;
     bit data_fire = 0;
     bit read_fire = 0;
     bit ready;
+    bit ready_shown;
     int hold = -1;
     int fire_cycle = 0;
     int start;
@@ -901,11 +904,16 @@ module rxdsp_tb;
     write_outstanding = 1;
     read_outstanding = 1;
     start = cycle;
+    ready_shown = s_axi_rready;
 
     while (next < accesses.size() || current >= 0 || reads.size() > 0 || writes.size() > 0) begin
       cfg_step(view);
+      address_fire = address_shown && view.awready;
+      data_fire = data_shown && view.wready;
+      read_fire = read_shown && view.arready;
+      if (address_fire || data_fire || read_fire) fire_cycle = view.cycle;
 
-      // Retire the transfers of the edge that began this cycle
+      // Retire the transfers of the edge just taken
       if (address_fire) begin
         address_shown = 0;
         s_axi_awvalid <= 1'b0;
@@ -926,27 +934,28 @@ module rxdsp_tb;
         current = -1;
       end
 
-      // Release rready once the hold has run out. Drive it only from here, since the data of the read before
-      // the sequence may still be taken at the first edge.
+      // Match the edge's responses to accesses in the order they were taken, with the rready that the edge saw;
+      // bready stays high
+      if (view.bvalid) begin
+        if (writes.size() == 0) fail("write response without a write in the sequence");
+        index = writes.pop_front();
+        accesses[index].answered = view.cycle;
+        if (view.bresp !== 2'b00) fail($sformatf("write response to 0x%03h is %b, not OKAY", accesses[index].address, view.bresp));
+      end
+      if (view.rvalid && ready_shown) begin
+        if (reads.size() == 0) fail("read data without a read in the sequence");
+        index = reads.pop_front();
+        accesses[index].data = view.rdata;
+        accesses[index].answered = view.cycle;
+        if (view.rresp !== 2'b00) fail($sformatf("read response from 0x%03h is %b, not OKAY", accesses[index].address, view.rresp));
+      end
+
+      // Release rready once the hold has run out
       ready = (hold_cycles == 0 || hold == 0);
       if (hold > 0) hold--;
       s_axi_bready <= 1'b1;
       s_axi_rready <= ready;
-
-      // Match responses to accesses in the order they were taken; bready stays high
-      if (view.bvalid) begin
-        if (writes.size() == 0) fail("write response without a write in the sequence");
-        index = writes.pop_front();
-        accesses[index].answered = cycle;
-        if (view.bresp !== 2'b00) fail($sformatf("write response to 0x%03h is %b, not OKAY", accesses[index].address, view.bresp));
-      end
-      if (view.rvalid && ready) begin
-        if (reads.size() == 0) fail("read data without a read in the sequence");
-        index = reads.pop_front();
-        accesses[index].data = view.rdata;
-        accesses[index].answered = cycle;
-        if (view.rresp !== 2'b00) fail($sformatf("read response from 0x%03h is %b, not OKAY", accesses[index].address, view.rresp));
-      end
+      ready_shown = ready;
 
       // Present the next access once the one before is taken
       if (current < 0 && next < accesses.size()) begin
@@ -969,10 +978,6 @@ module rxdsp_tb;
         end
       end
 
-      address_fire = address_shown && view.awready;
-      data_fire = data_shown && view.wready;
-      read_fire = read_shown && view.arready;
-      if (address_fire || data_fire || read_fire) fire_cycle = cycle;
       if (cycle - start > AXI_HANG_LIMIT) fail($sformatf("sequence of %0d accesses does not complete", accesses.size()));
     end
     write_outstanding = 0;
