@@ -35,6 +35,7 @@ proc global_route {args} {
   if {"-end_incremental" in $args} {
     lappend args -allow_congestion
     take_off_no_access_wires
+    take_off_violation_wires
   }
   global_route_unwrapped {*}$args
 }
@@ -70,6 +71,35 @@ proc take_off_no_access_wires {} {
     }
   }
   puts "eco: wires taken off $taken nets of [llength $names] cells that an earlier attempt found without pin access"
+}
+
+# Nets of the violations that the routing before this round carried on
+# Detailed routing in an ECO round reroutes only the nets that the round changed, so a violation
+# between an unchanged net and the supply stays: in run T24 an M6 spacing between a read-data net
+# of input_memory[2] and VDD went through all three rounds. Its nets are routed afresh instead.
+proc take_off_violation_wires {} {
+  global out_dir
+  set report [expr {$::env(ECO_ROUND) == 0 ? "$out_dir/reports/route_drc.rpt" : "$out_dir/reports/eco_drc.rpt"}]
+  if {![file exists $report]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set file [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set taken 0
+  foreach name $names {
+    set name [string range $name 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "eco: wires taken off $taken nets of the violations in [file tail $report]"
 }
 
 # Shift round (flow/eco_shift_rxdsp.tcl): the shift constraints in place of the functional ones,
