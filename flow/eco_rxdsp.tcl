@@ -74,9 +74,9 @@ proc take_off_no_access_wires {} {
 }
 
 # Nets of the violations that the routing before this round carried on
-# Detailed routing in an ECO round reroutes only the nets that the round changed, so a violation
-# between an unchanged net and the supply stays: in run T24 an M6 spacing between a read-data net
-# of input_memory[2] and VDD went through all three rounds. Its nets are routed afresh instead.
+# Detailed routing in an ECO round starts from the routed wires, and its iterations can keep such a
+# violation: in run T24 an M6 spacing between a read-data net of input_memory[2] and VDD went
+# through all three rounds. Its nets are routed afresh instead.
 proc take_off_violation_wires {} {
   global out_dir
   set report [expr {$::env(ECO_ROUND) == 0 ? "$out_dir/reports/route_drc.rpt" : "$out_dir/reports/eco_drc.rpt"}]
