@@ -10,52 +10,61 @@ pairs and streams 4-bit soft bits to the FEC decoder. Eight identical engines
 a central spine that holds the top's logic and eight SRAMs. The FFT block
 length `FFT_LENGTH` is 64.
 
-![Top level after the ECO and finishing (run T23b)](runs/rxdsp_routed_T23b.png)
+![Top level after the ECO and finishing (run T24a)](runs/rxdsp_routed_T24a.png)
 
 The design is **not signed off**. The engine signs off: its whole sign-off
 run gives **SIGNOFF PASS** with 27 checks passed (run E9, the engine of the
-build in `build/`, signed off again with the bench and RTL of 08cbdad; E5
-to E8 gave the same figures). The top does not.
+build in `build/`, signed off again with the bench of c52e04a; E5 to E8
+gave the same figures). The top does not.
 
 The RTL of the top has changed twice since its freeze at 17eddce. At
-5ca74b0 the AXI4-Lite ports are timed on `clk_core`, the master's clock,
-and at 08cbdad the AXI slave orders a read taken while a complete write
-waits after that write. The bench's checks for each change are listed in
-`runs/function.rst`.
+5ca74b0 the configuration block passes offset writes and limit clears as
+pulses, the tracker drops a decision until the dealer has taken a written
+offset, and the AXI slave serves accesses in the order of acceptance; at
+08cbdad it orders a read taken while a complete write waits after that
+write. The bench's checks for each change are listed in
+`runs/function.rst`. Since a9dfa47 the AXI4-Lite ports are timed on
+`clk_cfg`: a master on `clk_core` acts at the `clk_cfg` rising edges
+(interface description, Top ports), so each direction has one `clk_cfg`
+period with 800 ps of it outside the block. Before, the interface had the
+master act at the `clk_core` edge in the middle of a `clk_cfg` cycle,
+which left 200 ps inside the block and missed by up to 227 ps (T23b).
 
-Run T23b is the top of the build in `build/` on the RTL of 08cbdad, made by
-`make gds-top THREADS=12` with the scripts of 561df6f (`runs/runs.rst`: T23
-from synthesis, T23b its ECO and finishing again with the ECO of 561df6f,
-which sizes up drivers near the slew limit). Detailed routing and the ECO
-end with no violation. Its whole sign-off run gives **SIGNOFF OPEN** with 26 checks passed
-(`runs/rxdsp_signoff_T23b.txt`, figures in `runs/signoff.csv`): LVS, DRC,
-routing, electrical rules, clocks, gate-level simulation and power pass, and
-slack, static drop and mutants stay open on their rows in `signoff/pending`.
-Every timing miss but four is on the AXI4-Lite ports, which miss the 800 ps
-budgets timed on `clk_core` (setup -227.4 ps at SS). The others are output
-setup on `scan_out[30]` and `scan_out[26]` (up to -29.2 ps at SS) and input
-setup on `scan_in[13]` and `scan_in[12]` into engine 3 (up to -27.4 ps).
+Run T24a is the top of the build in `build/` on the RTL of 08cbdad with the
+constraints of a9dfa47, made by `make gds-top THREADS=12` (`runs/runs.rst`:
+T24 from the floorplan, T24a its ECO and finishing again with the ECO of
+c66a840, which routes afresh the nets of violations that the routing before
+an ECO round carried on; later commits change only a comment in
+`flow/eco_rxdsp.tcl`). Detailed routing and the ECO end with no violation.
+Its whole sign-off run gives **SIGNOFF OPEN** with 26 checks passed
+(`runs/rxdsp_signoff_T24a.txt`, figures in `runs/signoff.csv`): LVS, DRC,
+routing, electrical rules, clocks, gate-level simulation, power and levels
+pass, and slack, static drop and mutants stay open on their rows in
+`signoff/pending`. Every AXI4-Lite path and every hold check is met. Two
+endpoints miss, both scan ports in function mode: output setup on
+`scan_out[31]` from engine 7 (-59.9 ps at SS) and input setup on
+`scan_in[15]` into engine 3 (-27.5 ps).
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are described in
 `runs/runs.rst`. E5 to E9 are clean builds of the engine with the same
 figures (E9 at 4554ac8, with the engine's inputs as at c01120a; its whole
-sign-off again at 08cbdad). T23b is the top on the RTL of 08cbdad, built
-with the scripts of 561df6f. The
+sign-off again with the bench of c52e04a). T24a is the top on the RTL of
+08cbdad with the constraints of a9dfa47 and the ECO of c66a840. The
 placement of `build/lead64` is the one at 24ee93c.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, the test command at 08cbdad |
+| converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, whole sign-off runs E9 and T24a (bench of c52e04a) |
 | cycles between block starts | at most 64 | 32 | same run |
-| bench runs (both levels) | all pass | 12 of 12 | the test command at 08cbdad, both levels |
-| line and branch coverage | 90% | top 99.8% of lines (1,736 of 1,739) and branches (1,089 of 1,091), engine 100% | the test command at 08cbdad (runs/coverage.rst) |
-| mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off run E5 |
-| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, open), 20 of 20 | the test command at 08cbdad (runs/function.rst) |
+| bench runs (both levels) | all pass | 12 of 12 | whole sign-off runs E9 and T24a (bench of c52e04a) |
+| line and branch coverage | 90% | top 99.8% of lines (1,736 of 1,739) and branches (1,089 of 1,091), engine 100% | whole sign-off runs E9 and T24a (runs/coverage.rst) |
+| mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off runs E5 and E9 |
+| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, open), 20 of 20 | whole sign-off run T24a (runs/function.rst) |
 | frequency loop, read to splitter register | at most 12 cycles | 15 cycles | RTL assertion, checked in every bench run |
 | engine size (plan) | about 26,000 instances | 34,464 placed (31,367 synthesized) | run E5 |
-| top's own logic (plan) | about 17,000 instances | 23,276 logic cells synthesized; 34,799 placed with clock trees, repair and ECO | run T23b |
+| top's own logic (plan) | about 17,000 instances | 23,276 logic cells synthesized; 34,789 placed with clock trees, repair and ECO | run T24a |
 | engine setup slack, routed, SS with OCV | 0 | +24.4 ps | run E5, whole sign-off |
 | engine hold slack, routed, FF | 0 | +4.9 ps | run E5, whole sign-off |
 | engine static drop | 0.5% | 0.10% | run E5, whole sign-off |
@@ -63,18 +72,18 @@ placement of `build/lead64` is the one at 24ee93c.
 | engine utilization at the floorplan | 60% | 60.0% with scan cells (64.7% routed) | run E5 |
 | die outline | about 1.4:1 | 376.3 x 268.9 um (1.40:1) | placement at 24ee93c (`build/lead64`) |
 | channels between engines | at most 12 um | 11.66 um | same placement |
-| regional gates' arrival spread, routed | 30 ps | 6.9 ps (SS), 5.4 ps (FF) | run T23b, extracted (`scripts/check_clock_arrival.tcl`) |
-| `clk_core` insertion, routed | 600 ps | 551.7 ps (SS), 365.8 ps (FF) | run T23b, extracted |
-| `clk_core` skew, all sinks, routed | 100 ps | 81.4 ps (SS), 58.4 ps (FF), the `clk_cfg` divider left out as a clock source | run T23b, extracted |
-| `clk_cfg` insertion, routed | 715 ps | 535.8 ps (SS), 328.2 ps (FF) | run T23b, extracted |
-| top slack, sign-off | 0 | AXI4-Lite ports: setup -227.4 ps (SS), output setup -87.8 ps (SS), hold -14.0 ps (SS); output setup -29.2 ps (SS) on `scan_out[30]` and -6.4 ps on `scan_out[26]`, input setup -27.4 ps on `scan_in[13]` and -11.6 ps on `scan_in[12]`; shift mode met; every other path met (open) | run T23b, whole sign-off |
-| top static drop | 2.0% | 2.26% (VDD, open), VSS within the limit | run T23b, whole sign-off |
-| top DRC, LVS | clean | no router violation, DRC and LVS pass | run T23b, whole sign-off |
-| top electrical rules | none over | pass | run T23b, whole sign-off |
-| flat timing | no violation | function setup -257.5 ps (SS) on the AXI inputs and -171.7 ps on `scan_in[13]` into engine 3, hold met; shift mode hold -5.5 ps (FF) on `scan_out[35]` (open) | `make flat-timing` on run T23b |
-| SLVT share, all instances | at most 25% | 2.02% over the top and eight engine copies | `make vt-share` on runs E9 and T23b |
-| power on the workload | (no limit) | 233 mW at the top, engines at 18.8 mW each | runs T23b and E9, whole sign-off |
-| scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine` on run E9, `scan-flush-top` on run T23b (runs/scan.rst) |
+| regional gates' arrival spread, routed | 30 ps | 2.2 ps (SS), 2.2 ps (FF) | run T24a, extracted (`scripts/check_clock_arrival.tcl`) |
+| `clk_core` insertion, routed | 600 ps | 543.5 ps (SS), 354.4 ps (FF) | run T24a, extracted |
+| `clk_core` skew, all sinks, routed | 100 ps | 73.8 ps (SS), 54.5 ps (FF), the `clk_cfg` divider left out as a clock source | run T24a, extracted |
+| `clk_cfg` insertion, routed | 715 ps | 517.8 ps (SS), 314.4 ps (FF) | run T24a, extracted |
+| top slack, sign-off | 0 | output setup -59.9 ps (SS) on `scan_out[31]`, input setup -27.5 ps (SS) on `scan_in[15]` into engine 3; every AXI4-Lite path, every hold check and shift mode met (open) | run T24a, whole sign-off |
+| top static drop | 2.0% | 2.25% (VDD, open), VSS within the limit | run T24a, whole sign-off |
+| top DRC, LVS | clean | no router violation, DRC and LVS pass | run T24a, whole sign-off |
+| top electrical rules | none over | pass | run T24a, whole sign-off |
+| flat timing | no violation | function setup -160.0 ps (SS) and -12.1 ps (FF) on `scan_in[15]` into engine 3, with `scan_in[13]` and `scan_out[31]` also missing at SS, hold met; shift mode met (open) | `make flat-timing` on run T24a |
+| SLVT share, all instances | at most 25% | 1.87% over the top and eight engine copies | `make vt-share` on runs E9 and T24a |
+| power on the workload | (no limit) | 223 mW at the top, engines at 17.6 mW each | runs T24a and E9, whole sign-off |
+| scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine` on run E9, `scan-flush-top` on run T24a (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, the test command at 08cbdad |
 | idle power, standard cells asleep against full load | at most 15% | 5.17 mW against 220.3 mW, 2.3% | `make idle-power`'s runs on E9 and T22 |
 
@@ -85,31 +94,26 @@ reference model; the RTL of both levels at a block length of 64; the
 self-checking bench (twelve runs) with coverage above 90% at both levels; the
 four-state reset check; constraints of both levels in both modes; scan
 insertion with a flush check of every chain; the engine to GDS with SIGNOFF
-PASS; the top to GDS (run T23b) with its clock trunk and tree to the plan,
+PASS; the top to GDS (run T24a) with its clock trunk and tree to the plan,
 every clock target met on the extracted top, and no routing, DRC, LVS or
 electrical fault; the own checks of the targets that the sign-off command
-does not measure, each with a self-test on a bad input.
+does not measure, each with a self-test on a bad input; the AXI4-Lite
+budgets, met since the interface has the master act at the `clk_cfg` edges
+(T24a).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The AXI4-Lite budgets of 800 ps, timed on `clk_core` since 5ca74b0, are
-  missed by up to 227.4 ps of setup at SS and 87.8 ps of output setup, and
-  by 14.0 ps of hold on two data inputs (T23b). The slave sits in the spine
-  120 um below the north pins, its ready outputs are gated by the `clk_cfg`
-  reset synchronizer's high-fanout net, and one valid input enables 28
-  capture registers through a clock gate clocked ahead of them. The flow
-  also times SS and FF in one session, where `clk_cfg` takes the other
-  corner's latency up to its divider, so its hold repair put chains of
-  about a dozen buffers on the AXI inputs, which sign-off does not ask for
-  and which lengthen their setup paths. A trial of a
-  registered front end for the slave (T22b) meets every AXI input path after
-  placement.
-- Output setup on `scan_out[30]`, -29.2 ps at SS, and `scan_out[26]`, and
-  input setup on `scan_in[13]` and `scan_in[12]` into engine 3, -27.4 ps at
-  worst (T23b): the long runs
-  between the engines at the die's ends and the test pins at its south-west
-  corner.
-- Static drop: 2.26% on VDD at `input_memory[1]` against 2.0% (T23b).
+- Output setup on `scan_out[31]` from engine 7, -59.9 ps at SS, and input
+  setup on `scan_in[15]` into engine 3, -27.5 ps (T24a): the long runs
+  between the engines at the die's east end and the test pins at its
+  south-west corner. The output leaves engine 7 314 ps after its clock pin
+  and takes 368 ps to cross about 390 um of the top. The input path's last repeater
+  drives about 180 um over two engines, and the pin sees 650 ps of slew,
+  which the engine's timing view neither limits nor counts: flat timing
+  reads that input 132 ps worse than sign-off. A limit on the views'
+  inputs and fixed repeaters along the channel and spine (trials T25 to
+  T27) have not reached a sign-off run.
+- Static drop: 2.25% on VDD at `input_memory[1]` against 2.0% (T24a).
   Keeping the stacks under every M8 strap near each input memory's centre
   reads 1.76% (run T20) but left 12 router violations.
 - The top's mutants: 25 of 30 caught against 26 needed (control 20 of 20).
