@@ -341,15 +341,13 @@ Flat timing has also failed on real figures (run F1), and on estimated
 parasitics that leave the clock nets without parasitics
 (``flat: FAIL nets without parasitics``).
 
-Not run yet
------------
+Runs on final databases
+-----------------------
 
-No whole sign-off run exists, so flat timing has not read a final netlist,
-extracted SPEF or a built clock tree, and its skew and insertion figures
-have not been measured. The idle-power check has not run, for want of final
-databases and of the bench's window figures. The layout check has not seen a
-routed top, so the trunk's layers and the top's highest signal layer are
-unchecked.
+Since run T7 every check above has run on the final databases of both
+levels and their whole sign-off runs. The latest figures (run T24a with E9)
+are in the README's table, each with the run that gave it, and
+``runs/runs.rst`` gives those of every run.
 
 Shift-mode crossings
 --------------------

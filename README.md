@@ -85,7 +85,7 @@ placement of `build/lead64` is the one at 24ee93c.
 | power on the workload | (no limit) | 223 mW at the top, engines at 17.6 mW each | runs T24a and E9, whole sign-off |
 | scan chains | a flush through every chain | 4 engine chains of about 1,617 flops, 36 at the top: pass | `make scan-flush-engine` on run E9, `scan-flush-top` on run T24a (runs/scan.rst) |
 | four-state reset check | no control output unknown | passes | `scripts/fourstate.sh`, the test command at 08cbdad |
-| idle power, standard cells asleep against full load | at most 15% | 5.17 mW against 220.3 mW, 2.3% | `make idle-power`'s runs on E9 and T22 |
+| idle power, standard cells asleep against full load | at most 15% | 4.75 mW against 220.1 mW, 2.2% | `make idle-power`'s runs on E9 and T24a |
 
 ## Status
 
