@@ -622,7 +622,9 @@ or the setting of ``enable``. The input side then begins empty and the first
 dealt round after it is ``r = 0``. Engine 0's block of that round has no
 overlap data, so outputs and gradients of blocks dealt before round 1 are
 discarded: they produce no symbols, change no carrier or tracker state and
-add nothing to the coefficients. The frozen datapath is not reset by a wake,
+add nothing to the coefficients. These include the blocks of the last five
+rounds dealt before the restart, whose gradients the coefficient store had
+not yet added. The frozen datapath is not reset by a wake,
 only by ``rst_core_n``; it resumes where it stopped. On ``rst_core_n`` the
 offset is loaded from the ``offset`` register, ``nu`` from ``freq_init``, and
 ``phi``, ``psi``, the pair state, the lockout and the pending loop
@@ -630,8 +632,11 @@ corrections are cleared. At any other restart the carrier state is kept.
 When the datapath froze, the readout of the round after the last dealt one had begun:
 symbols ``t = 0`` to 9 of it change ``phi``, ``nu`` and ``psi`` (those still
 in the carrier pipeline once it runs again), and the rest of that round is
-dropped. The loop corrections still in the carrier pipeline are made after
-the restart, with the loop shifts in force when they are made. The pairing
+dropped. Of the loop corrections of the pairs that end among those symbols,
+those that fall due by symbol ``t = 9`` (pairs that end at ``t = 2`` or
+earlier) are made, some after the restart, with the loop shifts in force
+when they are made; those of the pairs that end at ``t = 3`` to 9 would fall
+due after symbols that are dropped, and are not made. The pairing
 starts again with a starting symbol, ``M_cur`` and ``M_alt`` start again at
 zero, and the stream index starts again at 0.
 

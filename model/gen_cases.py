@@ -32,6 +32,7 @@ class Case:
     clean_by: int = 40
     edge: bool = False
     exact_margin: int = 0
+    restart_after: int = 0
 
 
 def cases(sizes):
@@ -96,6 +97,14 @@ def cases(sizes):
              registers=Registers(sizes, cma_radius=7573, offset=-1,
                                  freq_init=round(-0.7 * sizes.bin_step)),
              steps=1, exact_margin=2048),
+        Case("restart",
+             "A carrier 0.3 bins off with the converter stopped after 40 rounds and enable cleared "
+             "and set again, so that the carrier state and the coefficients are carried across the "
+             "restart while the symbols in flight are dropped",
+             Channel(seed=117, leakage_degrees=20, offset_bins=0.3, phase_degrees=-20,
+                     linewidth_symbol=2e-4, snr_db=20, level=22),
+             rounds=64, registers=Registers(sizes, freq_init=round(0.3 * sizes.bin_step)),
+             perturbation=0.3, perturbation_seed=9, restart_after=40),
     ]
 
 
@@ -138,6 +147,8 @@ def build(case, sizes, nu_trace=None, registers=None):
 
         carrier.symbol = traced
     for r in range(case.rounds):
+        if case.restart_after and r == case.restart_after:
+            dsp.restart()
         dsp.run_round(signal["samples"][r * round_samples:(r + 1) * round_samples])
     return signal, dsp, initial_store
 
@@ -241,6 +252,26 @@ def write_case(case, sizes, cases_directory, command):
         margin_text = [f"Symbol centres at a margin R - I^2 - Q^2 of exactly {case.exact_margin}, with "
                        f"R = cma_radius {radius}, by readout round: {reached}."]
 
+    # Restart: the rounds of the run that are read, and the words before the restart
+    read_ranges = f"1 to {records[-1]['round']}"
+    restart_text = []
+    if case.restart_after:
+        before = [record for record in records if record["round"] < case.restart_after]
+        after = [record for record in records if record["round"] >= case.restart_after]
+        before_words = sum(len(record["words"]) for record in before)
+        restart_word = case.restart_after * sizes.round_samples // ADC_SAMPLES
+        assert before and after and after[0]["round"] == case.restart_after + 1
+        read_ranges = (f"1 to {before[-1]['round']} and, counted on from the first, "
+                       f"{after[0]['round']} to {after[-1]['round']}")
+        restart_text = [f"Restart: the bench stops the converter before word {restart_word}, the "
+                        f"first of dealt round {case.restart_after}, lets the block deal every "
+                        f"round before it and go idle, clears enable, lets the converter side see "
+                        f"it, sets enable again and starts the converter with word "
+                        f"{restart_word} after two edges that carry no data. Round "
+                        f"{case.restart_after} is then round 0 after the restart. Expected "
+                        f"soft-bit words before the restart: {before_words}."]
+        print(f"  restart before converter word {restart_word}, {before_words} words before it")
+
     directory = os.path.join(cases_directory, case.name)
     os.makedirs(directory, exist_ok=True)
 
@@ -280,11 +311,13 @@ def write_case(case, sizes, cases_directory, command):
         f"Converter words (adc.hex): {len(adc)}, {case.rounds} dealt rounds of "
         f"{sizes.round_samples // ADC_SAMPLES} words.",
         f"Expected soft-bit words (fec.hex): {len(words)}, the readouts of the blocks dealt in "
-        f"rounds 1 to {records[-1]['round']}, which end within the last dealt round.",
+        f"rounds {read_ranges}, which end within the last dealt round.",
         "The block stops part way through the readout of the next round when the converter "
         "data ends; the words it emits there are not listed.",
         "The stream assumes that the bench enables the block, starts the converter with the "
-        "first word and never stalls it. Idle rounds change only the timing of the words.",
+        "first word and never stalls it" + (" other than at the restart" if case.restart_after else "")
+        + ". Idle rounds change only the timing of the words.",
+        *restart_text,
         "",
         f"Tracker steps (readout round, new offset): {steps}; offset tags by first dealt "
         f"round: {first_tag}; offset_limit set at the end of the readout of round: "

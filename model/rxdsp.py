@@ -12,6 +12,14 @@ from sizes import ENGINES, PHASE_BITS, Sizes
 COEF_LAG = 3
 LOOP_DELAY = 8
 
+# At a restart other than rst_core_n the datapath froze at the boundary after the last dealt round
+# (specification, Restart and discard). The readout of the round after it had begun: its first
+# DRAINED_SYMBOLS symbols were taken by the carrier and the rest is dropped. The coefficient store
+# had added the gradients of rounds up to UPDATES_BEHIND rounds before the last dealt one; its
+# updates are made UPDATES_BEHIND - COEF_LAG rounds later than this model makes them.
+DRAINED_SYMBOLS = 10
+UPDATES_BEHIND = 5
+
 PSI_BITS = 16
 
 COS_TABLE = [round_nearest(127 * math.cos(2 * math.pi * k / 1024)) for k in range(1024)]
@@ -103,15 +111,7 @@ class Carrier:
         self.phi = 0
         self.nu = sat(registers.freq_init, PHASE_BITS)
         self.psi = 0
-        self.previous_tag = None
-        self.index = 0
-        self.previous = None
-        self.previous_started = False
-        self.next_role = "start"
-        self.drop_first = False
-        self.metric_current = 0
-        self.metric_alternate = 0
-        self.pending = {}
+        self.restart()
 
     def derotate(self, sample, k, direction):
         # Multiply by c - j s (direction -1) or c + j s (direction +1), rounded
@@ -200,6 +200,20 @@ class Carrier:
         record["role"] = role
         return record
 
+    def restart(self):
+        # Start the pairing, the pair metrics and the stream index, at the start and at a restart, where
+        # phi, nu and psi are kept. Corrections not yet due fall due while no symbol passes and are
+        # not made.
+        self.previous_tag = None
+        self.index = 0
+        self.previous = None
+        self.previous_started = False
+        self.next_role = "start"
+        self.drop_first = False
+        self.metric_current = 0
+        self.metric_alternate = 0
+        self.pending = {}
+
     def end_of_round(self):
         # Compare the pair phases and restart both sums
         dropped = self.metric_alternate > self.metric_current + (self.metric_current >> 2)
@@ -252,8 +266,10 @@ class Tracker:
 class RxDsp:
     """The block from rst_core_n and enable, one dealt round per call.
 
-    history[r] describes the blocks dealt in round r; their readout, carrier recovery and soft
-    bits are filled in when round r + sizes.readout_lag is dealt.
+    history[r] describes the blocks dealt in round r, counted over the whole run; their readout,
+    carrier recovery and soft bits are filled in when round r + sizes.readout_lag is dealt. A
+    restart (restart()) starts the rounds of the specification again at 0 from the next call;
+    self.first is the run's index of that round 0.
     """
 
     def __init__(self, sizes, registers=None, coefficients=None, hold=None):
@@ -264,6 +280,8 @@ class RxDsp:
         self.carrier = Carrier(self.registers, sizes)
         self.tracker = Tracker(self.registers, sizes)
         self.round = 0
+        self.first = 0
+        self.store_before = {}
         self.overlap = np.zeros(sizes.chunk, dtype=np.int64)
         self.offset_changes = {0: self.registers.offset}
         self.gradients = {}
@@ -299,6 +317,8 @@ class RxDsp:
         registers = self.registers
 
         # Update with the gradients of round r - 3, the last one this round's blocks see
+        self.store_before[r] = self.store.values.copy()
+        self.store_before.pop(r - UPDATES_BEHIND, None)
         total = self.gradients.pop(r - COEF_LAG, None)
         if total is not None:
             self.store.update(total, registers.mu_shift)
@@ -310,8 +330,8 @@ class RxDsp:
         self.history.append({"round": r, "tag": tag, "read": False, "words": [], "pairs": [],
                              "starts": []})
 
-        # Discard blocks dealt before round 1
-        if r >= 1:
+        # Discard blocks dealt before round 1 since the last restart
+        if r - self.first >= 1:
             self.gradients[r] = result["grad_signs"].sum(axis=0)
             self.outputs[r] = (result["y_x"], result["y_y"])
 
@@ -320,9 +340,35 @@ class RxDsp:
         if finished in self.outputs:
             self.history[finished].update(self.read_out(finished))
         self.round += 1
-        return self.history[finished] if finished >= 1 else None
+        return self.history[finished] if finished >= 0 and self.history[finished]["read"] else None
 
-    def read_out(self, r):
+    def restart(self):
+        # A restart by enable, rst_adc_n or a wake after the datapath froze at the boundary after
+        # the last dealt round; the next call deals round 0 of the specification
+        last = self.round - 1
+        assert all(r <= last for r in self.offset_changes), \
+            "a tracker step or offset write waits to be carried over the restart"
+
+        # The first symbols of the readout that had begun go through the carrier; their words
+        # and the rest of the round are dropped
+        begun = last + 1 - self.sizes.readout_lag
+        if begun in self.outputs:
+            self.read_out(begun, DRAINED_SYMBOLS)
+        self.carrier.restart()
+
+        # Return the store to the gradients that it had added by the last dealt round; no update
+        # is made for blocks dealt before the restart
+        behind = last - (UPDATES_BEHIND - COEF_LAG) + 1
+        if behind in self.store_before:
+            self.store.values = self.store_before[behind]
+        self.store_before = {}
+        self.gradients = {}
+        self.outputs = {}
+        self.overlap = np.zeros(self.sizes.chunk, dtype=np.int64)
+        self.first = self.round
+
+    def read_out(self, r, drained=None):
+        # drained: the number of symbols taken at a restart, which leave no words and no round end
         carrier = self.carrier
         tag = self.history[r]["tag"]
         (x_real, x_imag), (y_real, y_imag) = self.outputs.pop(r)
@@ -331,7 +377,7 @@ class RxDsp:
         starts = []
         roles = []
         symbols = self.sizes.symbols
-        for t in range(self.sizes.symbol_times):
+        for t in range(self.sizes.symbol_times if drained is None else drained):
             e = t // symbols
             m = t % symbols
             u = (int(x_real[e, 2 * m]), int(x_imag[e, 2 * m]))
@@ -342,6 +388,8 @@ class RxDsp:
                 words.append(symbol["word"])
                 pairs.append(symbol["pair"])
                 starts.append(self.sizes.symbol_times * r + t - 1)
+        if drained is not None:
+            return None
         self.words.extend(words)
         dropped = carrier.end_of_round()
         tracker = self.tracker

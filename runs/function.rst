@@ -51,6 +51,9 @@ Later phases added to existing runs, with no new run:
 * The tracker runs read the status after every readout round (see below).
 * ``offset_down`` brings up a second case, ``offset_down_odd``, once its
   own case has ended (see Survivors of the draw at 64).
+* ``phase`` brings up a second case, ``restart``, once its own case has
+  ended, and restarts the block by ``enable`` part way through it with the
+  output compared bit-exact on both sides (see A restart within a case).
 
 With the bench at 65db3bd, ``signoff run --only design,bench`` passes every
 run at both levels (``build/bench/top_bench`` and ``build/bench/engine_bench``,
@@ -266,6 +269,85 @@ not a proof: the command's proof did not finish on a design of this size. The
 top's all-modules bar therefore stays unmet at 25 of 30, and the top's mutant
 check stays open in ``signoff/pending``.
 
+A restart within a case
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run that restarts the block in traffic stops comparing words with the
+model at the restart, and after it only decodes the output against the
+transmitted bits at any quarter turn. The fault that removes the assignment
+of ``restart_start`` in ``rxdsp_round_control.sv`` then passed every run:
+``read_keep`` and ``sym_valid`` in the collector are no longer cleared at the
+first dealt round after a restart, so the two symbols that were in flight at
+the boundary after the last dealt round (``t = 10`` and 11 of the readout
+that had begun) go through the carrier after the restart. ``phi`` advances by
+two more symbols, and the carrier takes the loop corrections of two more
+pairs. The soft-bit output drops the words that they make, and the loops
+pull the phase in again, so the output still decodes.
+
+The reference model now makes a restart other than ``rst_core_n`` as the
+specification describes it (Restart and discard): ``RxDsp.restart()`` passes
+the first ten symbols of the readout that had begun through the carrier and
+drops the rest and their words, drops the loop corrections that would fall
+due after the dropped symbols, starts the pairing, the pair metrics and the
+stream index again with ``phi``, ``nu`` and ``psi`` kept, and returns the
+coefficient store to the gradients that it had added by the last dealt
+round (up to five rounds before it), discarding those still on their way. The
+generator's new case ``restart`` has a carrier 0.3 bins off, so that ``nu``
+is about 39,300 and two more symbols turn ``phi`` by about 27 degrees, and
+coefficients from a perturbed start that adapt on both sides of the restart.
+Its ``info.txt`` gives the restart: the bench stops the converter before word
+640, the first of dealt round 40, checks that the 40 rounds before it are
+dealt, clears ``enable``, runs the converter with zeros on the bus until its
+side has seen ``enable`` low, stops it, sets ``enable`` and starts the
+converter with word 640 after two edges that carry no data, as at the
+bring-up. All 800 words of the case, 528 before the restart and 272 after
+it, are compared bit-exact; the decoding against the bits is not used after
+the restart.
+
+The RTL as written matched the model's words on the first run. Results with
+the bench built by Verilator outside the sign-off command, on scratch copies
+of the repository outside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``phase``
+     - other eleven runs
+   * - as written
+     - pass
+     - pass
+   * - the assignment of ``restart_start`` removed
+     - soft word 528 is 0x3e2c, expected 0x4e3c (the first word after the
+       restart)
+     - pass
+   * - bench that reads ``dealt_rounds`` as soon as the converter stops
+     - 39 rounds dealt from the 40 complete rounds before the converter
+       stopped
+     - not run
+   * - case whose ``info.txt`` gives the restart word as ``many``
+     - unreadable restart word
+     - not run
+   * - case whose ``info.txt`` leaves out the words before the restart
+     - the restart without both its converter word and the words before it
+     - not run
+
+Two scratch copies of the model, each with one part of the restart made
+otherwise, give a case whose words differ from the committed case from word
+528 on: one that makes the loop corrections not yet due after the restart
+(each after as many further symbols as it still had to wait), and one that
+leaves the coefficient store with every update made by the last dealt round.
+The bit-exact comparison therefore also holds the RTL to both of these parts
+of the specification.
+
+``make test-function`` with this bench (``build/signoff/rxdsp.function`` and
+``build/signoff/rxdsp_engine.function``) passes lock, design, bench and
+coverage at both levels and the engine's mutants. The top's mutants stay at
+25 of 30 (control 20 of 20) with the same five survivors, and its coverage
+at 99.8% of lines and of branches. The ``phase`` run now takes 7,680 cycles,
+and the twelve runs take 2.4 s of simulation together (``rtl_simulation_s``
+2.355, limit 40 s).
+
 Checks added
 ------------
 
@@ -317,6 +399,18 @@ the RTL of a44f36a with the bench of 76bf672, and to pass on 08cbdad.
    * - a case that asks for the margin of 2048 reaches it (generator)
      - ``offset_down_odd``
      - the case at ``cma_radius`` 2048
+   * - second case ``restart``, bit-exact on both sides of a restart by
+       ``enable`` with the carrier state kept
+     - ``phase``
+     - the assignment of ``restart_start`` in ``rxdsp_round_control.sv``
+       removed
+   * - the rounds before the case's restart are dealt before ``enable`` is
+       cleared
+     - ``phase``
+     - a bench that reads ``dealt_rounds`` as soon as the converter stops
+   * - a case's restart is readable and complete in its ``info.txt``
+     - ``phase``
+     - a restart word of ``many``; the words before the restart left out
    * - status unchanged over ``s_axi_aresetn`` with offsets 3 and -2
        written once since the last ``s_axi_aresetn``
      - ``reset_axi``

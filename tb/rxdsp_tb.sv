@@ -278,6 +278,11 @@ module rxdsp_tb;
   int info_limit_round = -1;
   int info_round_ends [$];
 
+  // A restart within the case: the converter word before which the bench stops the converter, and the
+  // expected words before the restart (-1 where the case has no restart)
+  int info_restart_word = -1;
+  int info_restart_words = -1;
+
   function automatic int find_text(string text, string pattern);
     for (int i = 0; i + pattern.len() <= text.len(); i++)
       if (text.substr(i, i + pattern.len() - 1) == pattern) return i;
@@ -288,6 +293,8 @@ module rxdsp_tb;
     string steps_label = "Tracker steps (readout round, new offset): [";
     string limit_label = "offset_limit set at the end of the readout of round: ";
     string rounds_label = "Soft words by readout round, from round 1: [";
+    string restart_label = "Restart: the bench stops the converter before word ";
+    string restart_words_label = "Expected soft-bit words before the restart: ";
     int file;
     int position;
     int round;
@@ -303,6 +310,8 @@ module rxdsp_tb;
     info_step_offsets.delete();
     info_limit_round = -1;
     info_round_ends.delete();
+    info_restart_word = -1;
+    info_restart_words = -1;
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("case file %s is missing", path));
     while ($fgets(text, file) > 0) begin
@@ -326,6 +335,15 @@ module rxdsp_tb;
         if ($sscanf(rest, "%d", round) == 1) info_limit_round = round;
       end
 
+      // A restart within the case
+      position = find_text(text, restart_label);
+      if (position >= 0 && $sscanf(text.substr(position + restart_label.len(), text.len() - 1), "%d", info_restart_word) != 1)
+        fail($sformatf("%s: unreadable restart word", path));
+      position = find_text(text, restart_words_label);
+      if (position >= 0 && $sscanf(text.substr(position + restart_words_label.len(), text.len() - 1), "%d",
+                                   info_restart_words) != 1)
+        fail($sformatf("%s: unreadable count of words before the restart", path));
+
       // Words of each readout round, kept as the running total at its end
       position = find_text(text, rounds_label);
       if (position >= 0) begin
@@ -344,6 +362,8 @@ module rxdsp_tb;
     $fclose(file);
     if (!steps_found || !limit_found || !rounds_found)
       fail($sformatf("%s does not list the tracker steps, offset_limit and the soft words of each round", path));
+    if ((info_restart_word < 0) != (info_restart_words < 0))
+      fail($sformatf("%s gives the restart without both its converter word and the words before it", path));
   endfunction
 
   // The case must be written for the package's FFT_LENGTH
@@ -439,8 +459,12 @@ module rxdsp_tb;
     int index;
     int longest = 0;
     bit found = 0;
-    last = fec_count - 1;
-    if (fec_count < 4 * MODEL_WINDOW) fail($sformatf("fec.hex has only %0d words", fec_count));
+    int count;
+
+    // A case with a restart is analysed on the words before it, the only ones decoded against the bits
+    count = (info_restart_words >= 0) ? info_restart_words : fec_count;
+    last = count - 1;
+    if (count < 4 * MODEL_WINDOW) fail($sformatf("fec.hex has only %0d words before any restart", count));
 
     // Find the alignment of the last words
     for (int offset = MODEL_WINDOW - 1 - last; offset <= bits_count - 1 - last && !found; offset++) begin
@@ -472,7 +496,7 @@ module rxdsp_tb;
       end
     end
     lock_length = maximum(LOCK_LENGTH_MIN, longest + WORDS_PER_ROUND);
-    if (model_converged + lock_length > fec_count) fail("the expected stream converges too late to check");
+    if (model_converged + lock_length > count) fail("the expected stream converges too late to check");
     note($sformatf("expected stream decodes from word %0d at pair offset %0d, %0d quarter turns; lock needs %0d words",
                    model_converged, model_offset, model_turns, lock_length));
   endfunction
@@ -483,6 +507,9 @@ module rxdsp_tb;
   bit  adc_stream = 1'b0;
   bit  adc_exhausted = 1'b0;
   int  adc_index = 0;
+  int  adc_stop_at = -1;
+  bit  adc_blank = 1'b0;
+  int  adc_gap = 0;
 
   task automatic run_adc_clock();
     #(adc_period_ps * 0.147);
@@ -493,10 +520,21 @@ module rxdsp_tb;
     end
   endtask
 
-  // Present the next word after every edge; adc_index names the word on the bus
+  // Present the next word after every edge; adc_index names the word on the bus. The converter stops with
+  // word adc_stop_at on the bus. While adc_blank is set, and for adc_gap edges after it, the bus carries zeros
+  // and the word on the bus afterwards is still adc_index.
   always @(posedge clk_adc) begin
-    if (adc_stream) begin
+    if (adc_stream && adc_blank) begin
+      adc_data <= '0;
+    end else if (adc_stream && adc_gap > 0) begin
+      adc_gap = adc_gap - 1;
+      adc_data <= (adc_gap == 0) ? adc_words[adc_index] : '0;
+    end else if (adc_stream) begin
       adc_index = adc_index + 1;
+      if (adc_stop_at >= 0 && adc_index == adc_stop_at) begin
+        adc_hold = 1'b1;
+        adc_stop_at = -1;
+      end
       if (adc_index < 0) begin
         adc_data <= '0;
       end else if (adc_index < adc_count) begin
@@ -1754,6 +1792,9 @@ module rxdsp_tb;
     adc_exhausted = 1'b0;
     adc_speed = 1.0;
     adc_index = 0;
+    adc_stop_at = -1;
+    adc_blank = 1'b0;
+    adc_gap = 0;
     adc_data = '0;
 
     // Output stream and decoding
@@ -2626,8 +2667,57 @@ module rxdsp_tb;
     check_write_among_reads();
   endtask
 
+  // Stop the converter before the case's restart word, let every round before it be dealt, then clear
+  // enable and set it again (specification, Restart and discard). The carrier state and the coefficients
+  // are kept; the symbols in flight and the blocks dealt before round 1 are dropped, and the output stays
+  // bit-exact across the restart. The first word used after it follows the bring-up's rule: the converter
+  // side has seen enable cleared, so the first word follows two edges that carry no data.
+  task automatic restart_within_case();
+    logic [31:0] dealt;
+    int start;
+    int rounds_before;
+    if (info_restart_word < 0) fail($sformatf("case %s has no restart", case_name));
+    rounds_before = info_restart_word / ADC_WORDS_PER_ROUND;
+    adc_stop_at = info_restart_word;
+    start = cycle;
+    while (!adc_hold) begin
+      @(posedge clk_core);
+      if (adc_exhausted || cycle - start > WATCHDOG_CYCLES / 2)
+        fail($sformatf("the converter does not reach word %0d", info_restart_word));
+    end
+    note($sformatf("converter stopped before word %0d", adc_index));
+    wait_cycles(4 * ROUND_CYCLES);
+    read_register(REG_DEALT_ROUNDS, dealt);
+    if (dealt != rounds_before)
+      fail($sformatf("%0d rounds dealt from the %0d complete rounds before the converter stopped", dealt, rounds_before));
+
+    // The output is no longer decoded against the bits, whose alignment the restart moves; it stays bit-exact
+    decode_state = DECODE_IDLE;
+    round_check_from = RECEIVED_MAX;
+    note("enable cleared");
+    axi_write(REG_CONTROL, 32'd0);
+    adc_data = '0;
+    adc_blank = 1'b1;
+    adc_hold = 1'b0;
+    wait_cycles(2 * ROUND_CYCLES);
+    adc_hold = 1'b1;
+    wait_cycles(8);
+    note("enable set");
+    axi_write(REG_CONTROL, 32'd1);
+    wait_cycles(ROUND_CYCLES);
+    adc_blank = 1'b0;
+    adc_gap = SYNC_EDGES;
+    adc_hold = 1'b0;
+  endtask
+
+  // The phase case, then a restart by enable that keeps the carrier state, with a carrier 0.3 bins off
   task automatic run_phase();
     bring_up("phase", 0, 0);
+    finish_stream();
+    check_stream_end();
+    clear_case_state();
+    bring_up("restart", 0, 0);
+    restart_within_case();
     finish_stream();
     check_stream_end();
   endtask

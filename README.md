@@ -30,6 +30,15 @@ period with 800 ps of it outside the block. Before, the interface had the
 master act at the `clk_core` edge in the middle of a `clk_cfg` cycle,
 which left 200 ps inside the block and missed by up to 227 ps (T23b).
 
+The bench compares the output with the model across a restart: the
+`phase` run brings up a second case, `restart`, in which the converter
+stops, `enable` is cleared and set again, and every soft word before and
+after the restart is checked bit-exact against the reference model, which
+now makes that restart as the specification describes it (Restart and
+discard). `make test-function` with this bench passes at both levels; the
+whole sign-off runs E9 and T24a, and their gate-level simulation, ran with
+the bench before it (`runs/function.rst`, A restart within a case).
+
 Run T24a is the top of the build in `build/` on the RTL of 08cbdad with the
 constraints of a9dfa47, made by `make gds-top THREADS=12` (`runs/runs.rst`:
 T24 from the floorplan, T24a its ECO and finishing again with the ECO of
@@ -58,7 +67,7 @@ placement of `build/lead64` is the one at 24ee93c.
 | --- | --- | --- | --- |
 | converter samples accepted | at least 7,500 MS/s | 7,500 MS/s | bench `+test=workload`, whole sign-off runs E9 and T24a (bench of c52e04a) |
 | cycles between block starts | at most 64 | 32 | same run |
-| bench runs (both levels) | all pass | 12 of 12 | whole sign-off runs E9 and T24a (bench of c52e04a) |
+| bench runs (both levels) | all pass | 12 of 12 | whole sign-off runs E9 and T24a (bench of c52e04a); `make test-function` with the case `restart` |
 | line and branch coverage | 90% | top 99.8% of lines (1,736 of 1,739) and branches (1,089 of 1,091), engine 100% | whole sign-off runs E9 and T24a (runs/coverage.rst) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 93.3%, 85% | whole sign-off runs E5 and E9 |
 | mutants, top | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, open), 20 of 20 | whole sign-off run T24a (runs/function.rst) |
