@@ -272,19 +272,20 @@ check stays open in ``signoff/pending``.
 A restart within a case
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run that restarts the block in traffic stops comparing words with the
-model at the restart, and after it only decodes the output against the
-transmitted bits at any quarter turn. The fault that removes the assignment
-of ``restart_start`` in ``rxdsp_round_control.sv`` then passed every run:
-``read_keep`` and ``sym_valid`` in the collector are no longer cleared at the
+The runs that restart the block in traffic (``reset_core``, ``reset_adc``,
+``reset_axi``, ``sleep``) stop comparing words with the model at the
+restart, and after it only decode the output against the transmitted bits
+at any quarter turn. The fault that removes the assignment of
+``restart_start`` in ``rxdsp_round_control.sv`` passes all of them:
+``read_keep`` and ``sym_valid`` in the collector are then not cleared at the
 first dealt round after a restart, so the two symbols that were in flight at
 the boundary after the last dealt round (``t = 10`` and 11 of the readout
-that had begun) go through the carrier after the restart. ``phi`` advances by
-two more symbols, and the carrier takes the loop corrections of two more
+that had begun) go through the carrier after the restart. ``phi`` advances
+by two more symbols, and the carrier takes the loop corrections of two more
 pairs. The soft-bit output drops the words that they make, and the loops
 pull the phase in again, so the output still decodes.
 
-The reference model now makes a restart other than ``rst_core_n`` as the
+The reference model makes a restart other than ``rst_core_n`` as the
 specification describes it (Restart and discard): ``RxDsp.restart()`` passes
 the first ten symbols of the readout that had begun through the carrier and
 drops the rest and their words, drops the loop corrections that would fall
@@ -292,7 +293,7 @@ due after the dropped symbols, starts the pairing, the pair metrics and the
 stream index again with ``phi``, ``nu`` and ``psi`` kept, and returns the
 coefficient store to the gradients that it had added by the last dealt
 round (up to five rounds before it), discarding those still on their way. The
-generator's new case ``restart`` has a carrier 0.3 bins off, so that ``nu``
+generator's case ``restart`` has a carrier 0.3 bins off, so that ``nu``
 is about 39,300 and two more symbols turn ``phi`` by about 27 degrees, and
 coefficients from a perturbed start that adapt on both sides of the restart.
 Its ``info.txt`` gives the restart: the bench stops the converter before word
@@ -304,9 +305,8 @@ bring-up. All 800 words of the case, 528 before the restart and 272 after
 it, are compared bit-exact; the decoding against the bits is not used after
 the restart.
 
-The RTL as written matched the model's words on the first run. Results with
-the bench built by Verilator outside the sign-off command, on scratch copies
-of the repository outside it:
+Results with the bench built by Verilator outside the sign-off command, on
+scratch copies of the repository outside it:
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ of the specification.
 ``build/signoff/rxdsp_engine.function``) passes lock, design, bench and
 coverage at both levels and the engine's mutants. The top's mutants stay at
 25 of 30 (control 20 of 20) with the same five survivors, and its coverage
-at 99.8% of lines and of branches. The ``phase`` run now takes 7,680 cycles,
+at 99.8% of lines and of branches. The ``phase`` run takes 7,680 cycles,
 and the twelve runs take 2.4 s of simulation together (``rtl_simulation_s``
 2.355, limit 40 s).
 
