@@ -347,6 +347,9 @@ coverage at both levels and the engine's mutants. The top's mutants stay at
 at 99.8% of lines and of branches. The ``phase`` run takes 7,680 cycles,
 and the twelve runs take 2.4 s of simulation together (``rtl_simulation_s``
 2.355, limit 40 s).
+At gate level, ``signoff run --only gatesim`` with this bench passes at both
+levels on runs E10 and T28 (``runs/runs.rst``), the case ``restart``
+bit-exact in every ``phase`` run on the synthesized and final netlists.
 
 Checks added
 ------------

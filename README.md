@@ -13,9 +13,9 @@ length `FFT_LENGTH` is 64.
 ![Top level after the ECO and finishing (run T24a)](runs/rxdsp_routed_T24a.png)
 
 The design is **not signed off**. The engine signs off: its whole sign-off
-run gives **SIGNOFF PASS** with 27 checks passed (run E9, the engine of the
-build in `build/`, signed off again with the bench of c52e04a; E5 to E8
-gave the same figures). The top does not.
+run gives **SIGNOFF PASS** with 27 checks passed (run E9, signed off again
+with the bench of c52e04a; E5 to E8 gave the same figures, and so did E10,
+its rebuild in `build/`). The top does not.
 
 The RTL of the top has changed twice since its freeze at 17eddce. At
 5ca74b0 the configuration block passes offset writes and limit clears as
@@ -35,16 +35,21 @@ The bench compares the output with the model across a restart: the
 stops, `enable` is cleared and set again, and every soft word before and
 after the restart is checked bit-exact against the reference model, which
 now makes that restart as the specification describes it (Restart and
-discard). `make test-function` with this bench passes at both levels; the
-whole sign-off runs E9 and T24a, and their gate-level simulation, ran with
-the bench before it (`runs/function.rst`, A restart within a case).
+discard). `make test-function` with this bench passes at both levels, and
+so does its gate-level simulation on runs E10 and T28, rebuilds of E9 and
+T24a from an empty build folder with the same figures (`signoff run
+--only gatesim`; `runs/function.rst`, A restart within a case, and
+`runs/runs.rst`). The whole sign-off runs E9 and T24a ran with the bench
+before it.
 
-Run T24a is the top of the build in `build/` on the RTL of 08cbdad with the
+Run T24a is the top on the RTL of 08cbdad with the
 constraints of a9dfa47, made by `make gds-top THREADS=12` (`runs/runs.rst`:
 T24 from the floorplan, T24a its ECO and finishing again with the ECO of
 c66a840, which routes afresh the nets of violations that the routing before
 an ECO round carried on; later commits change only a comment in
-`flow/eco_rxdsp.tcl`). Detailed routing and the ECO end with no violation.
+`flow/eco_rxdsp.tcl`; `build/` holds T28, its rebuild from an empty
+folder with the same flow figures). Detailed routing and the ECO end with no
+violation.
 Its whole sign-off run gives **SIGNOFF OPEN** with 26 checks passed
 (`runs/rxdsp_signoff_T24a.txt`, figures in `runs/signoff.csv`): LVS, DRC,
 routing, electrical rules, clocks, gate-level simulation, power and levels
